@@ -146,9 +146,11 @@ What each reset does:
      - Scan chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``. The chains are
        stitched after placement; in the RTL ``scan_out`` is tied low.
 
-Every input is registered inside the partition, except that ``rec_credit`` and
-the ring inputs may pass one gate before their flop. Every output is driven by
-a flop.
+Every input is registered inside the partition, except that ``rec_credit``
+may pass one gate before its flop and the ring inputs pass the hop and status
+decode (about five gate levels) on their way to the output flops, so that a
+passing word takes one ``ring_clk`` cycle. The ring budget of 4 ns leaves ample
+room for that. Every output is driven by a flop.
 
 ``trig_spine`` ports
 --------------------
@@ -305,7 +307,8 @@ Crossing record
 
 A channel sends one record for each valid word with at least one crossing,
 while ``CTRL.rec_enable`` is 1 and once it has seen a ``timebase_align`` since
-its reset.
+its reset. The word sampled together with that first pulse (stamp 0) is the
+first that can give a record.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +391,10 @@ The cap keeps both band edges between the modes, so ramps and triangles, whose
 runs span the whole range, still trigger. The new band is loaded into every
 lane group's threshold registers at the start of window ``k+2``, so the first
 word of that window is compared against it. A search with no result leaves the
-band as it is. The search in window 0 reads a cleared bank and has no result.
+band as it is and sets ``STATUS.no_result``. The search in window 0 reads a
+cleared bank and has no result. ``FLOOR`` and the minimum count are taken
+when the search runs; for ``MIN_COUNT`` 0 the minimum is the committed window
+length (at least 1,024) divided by 1024.
 Until the first result after reset the band is ``mid = INIT_MID`` with
 ``half = FLOOR``.
 
@@ -433,7 +439,14 @@ where ``c`` is the time-base cycle. A crossing is a candidate when:
   has a time ``tA`` with ``t - 256*SEQ_WINDOW <= tA < t`` and ``tA`` after the
   last trigger event's time (an event re-arms the sequence).
 
-Crossings that a channel did not report (beyond K) take part in nothing.
+Crossings that a channel did not report (beyond K, or with
+``CTRL.rec_enable`` at 0) take part in nothing. The candidate's own channel
+need not be in ``CTRL.coinc``. In sequence mode ``CTRL.source``, ``CTRL.rise``
+and ``CTRL.fall`` are not used.
+
+Holdoff, coincidence and sequence windows are measured in continuous sample
+time. A ``timebase_sync`` in traffic renumbers the cycles but does not shorten
+or lengthen any of them.
 
 Event and holdoff
 ~~~~~~~~~~~~~~~~~
