@@ -675,8 +675,9 @@ Where requests meet
    * - Ring access and core reset
      - Answered with status ``10``; a waiting request is dropped; no replay.
    * - Ring write and band load
-     - A write of ``FLOOR`` or ``INIT_MID`` that lands in the boundary cycle
-       itself counts as landing before it.
+     - A write of ``FLOOR`` or ``INIT_MID`` takes part in a boundary's load
+       when it lands at least two cycles before the window's first word is
+       sampled; a later one waits for the next boundary.
    * - Slot merge, four channels
      - All four records of one slot are taken in the same cycle.
    * - Two candidates with equal time
