@@ -35,7 +35,9 @@ Levels
      - 21,000
      - 2 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
 
-``K``, the crossings interpolated per slope per cycle, is 2. At ``K = 2`` the
+``K``, the crossings interpolated per slope per cycle, is 2, the larger of the
+two values the architects accept, because the first synthesis of both levels
+came out under the size planned for them (see Sizes below). At ``K = 2`` the
 record holds four crossing slots of 13 bits and a 12-bit stamp, which fills 64
 bits exactly. The first synthesis of both levels and the choice of ``K`` are
 recorded under ``runs/``.
@@ -79,7 +81,9 @@ Channel pipeline
 ----------------
 
 The crossing path is a straight pipeline with no stall. The histogram is a side
-branch fed from the input register.
+branch fed from the input register. The operand mux shares stage 5 with the
+select, so that stage 6 can form three times the denominator and each divider
+stage compares against ``2d`` and ``d`` or ``3d`` without a three-input add.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +103,11 @@ branch fed from the input register.
        the previous valid word
    * - 5
      - first-K select
-     - the first two rising and the first two falling lanes
+     - the first two rising and the first two falling lanes, and the one-hot
+       mux of ``s[i-1]``, ``s[i]`` and the threshold of each crossing
    * - 6
      - operands
-     - ``s[i-1]``, ``s[i]`` and the threshold of each of the four crossings
+     - numerator, denominator and three times the denominator of each divider
    * - 7 to 10
      - dividers
      - four restoring dividers, two fraction bits a stage
@@ -151,10 +156,25 @@ pin to the edge at which a receiver first samples ``trg_valid``.
      - Cycles
    * - channel, pin to ``rec_valid`` (stages 1 to 14)
      - 14
-   * - spine, ``rec_valid`` to ``trg_valid``
-     - see the spine table below
-   * - total (measured by the testbench run ``latency``)
-     - at most 24
+   * - spine input register
+     - 1
+   * - buffer head register
+     - 1
+   * - merge register and ``rec_credit`` flop
+     - 1
+   * - first and second qualification stages
+     - 2
+   * - event stage into the ``trg_valid`` and ``trg_event`` flops
+     - 1
+   * - total, pin to a receiver's first sample of ``trg_valid``
+     - 20
+
+A word sampled at edge ``n`` is in the spine's input register after edge
+``n+14`` and loads ``trg_valid`` at edge ``n+19``, so a receiver samples it at
+``n+20``. The testbench run ``latency`` measures 20 cycles on every lane of
+every channel, which leaves 4 cycles of the bound for later stages. The credit
+loop is 5 cycles: the ``rec_credit`` flop loads 3 edges after the channel's
+record flop, and the channel can spend the credit 2 edges later.
 
 Resets
 ------
@@ -220,3 +240,207 @@ one, 23 in all, each reaching the top's ``scan_in`` and ``scan_out``. The scan
 ports stand in the RTL of both levels, with ``scan_out`` tied low until the
 chains are stitched after placement. ``scan_en`` drives the test enable of
 every clock gate, so every flop shifts.
+
+Partition floorplan
+-------------------
+
+The outline is computed by the floorplan script from the synthesized netlist, so it follows the RTL. The figures
+below are those of the first synthesis of the full partition RTL (13,714 cells, 3,132 flops, 71 clock gates).
+
+- Area: every flop is counted at the size of its scan twin (SDFHx1, 0.36 um2), which leaves the room that scan
+  insertion needs after placement. This gives 2,199 um2 of cells, and the three register files add 796 um2. At the
+  starting utilization of 54% the core is 5,546 um2.
+- Outline: the height comes from the 4:1 aspect ratio, rounded up to whole rows. The banks stand against the north
+  edge of the core, and their M4 pins repeat every 0.144 um from 0.048 um, so the row count is raised until each
+  bank's origin lies on the 0.048 um M4 track grid (row counts of 4 modulo 8). This gives 140 rows (37.80 um), and
+  the width then follows from the area (146.72 um). With a 1.08 um margin the partition is 148.88 x 39.96 um
+  (3.7:1, long side horizontal).
+- Rows beside the banks: 4.2 um (15 rows) below the banks and the queue.
+
+Macros and regions, west to east (x in um, from the partition's west edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - From
+     - To
+     - Contents
+   * - Bank 0 (``fakeregfile_128x64``, MY)
+     - 1.08
+     - 9.44
+     - against the west edge of the core, pins facing east
+   * - Histogram column
+     - 9.44
+     - 36.45
+     - update, forwarding, search, band, and the hold buffers at both banks' pins (27.0 um)
+   * - Bank 1 (``fakeregfile_128x64``, R0)
+     - 36.45
+     - 44.81
+     - pins facing west into the column
+   * - Lane datapath and record builder
+     - 44.81
+     - 133.43
+     - compare, arming scan, select, interpolators; the record builder takes the east 12 um
+   * - Queue (``fakeregfile_64x64``, R0)
+     - 133.43
+     - 141.79
+     - pins facing west; it stands 0.03 um below the core edge to keep its pins on the M4 tracks
+   * - Port column
+     - 141.79
+     - 147.80
+     - record, ring and scan port flops and buffers (6.0 um)
+
+- Keep-outs: rows stop 2 um short of each register file on both sides, which keeps the M4 pin edge free for pin
+  access, and 1 um above and below. The hold buffers at the pins go into the first rows outside that halo.
+- Pins: ``smp_valid`` and the 192 sample bits are on M5 along the south edge, from ``smp_valid`` at the west end
+  through lane 0 (``smp_data[11:0]``) to lane 15, at a 0.384 um pitch over 73.8 um of the lane datapath (46.8 to
+  120.6 um). ``clk`` is on M5 at the middle of the north edge, under the top's clock trunk. The spine side is on M4
+  along the east edge at a 0.288 um pitch, north to south: ``ring_clk``, ring input, ring output, the scan ports,
+  ``scan_en``, ``test_mode``, the resets, ``timebase_align``, ``rec_credit``, ``rec_valid`` and ``rec_data[63:0]``.
+- Taps: ``TAPCELL_ASAP7_75t_R`` every 25 um in each row piece, with end caps, which holds every cell within the
+  30 um rule. The 4 um row pieces of the port column get their own taps.
+- Layers: signals and supplies use M1 to M6.
+
+Top floorplan
+-------------
+
+- Order, west to east: ``u_ch0``, ``u_ch1``, the spine region, ``u_ch2`` (MY) and ``u_ch3`` (MY), so that the east
+  edge of every partition faces the spine.
+- Height, south to north: 2.16 um for the sample wires and their input buffers, the partitions (39.96 um), and a
+  corridor along the north edge. The partitions stand at 2.688 um, on the M4 track grid, which leaves 10.81 um of
+  corridor above them in a die 53.46 um tall.
+- Channels between ``u_ch0`` and ``u_ch1``, and between ``u_ch2`` and ``u_ch3``, are 8.66 um wide. They take the 115
+  east pins of the far partition up into the corridor and hold only routing and repeaters.
+- Soft placement blockages cover the channels, the corridor above the partitions and the margin below them, so global
+  placement keeps the spine's logic in its own region while repair buffers may still stand there. Without them the
+  placer drew 416 of the spine's flops into the west channel, next to the record pins of ``u_ch0``.
+- The spine region is sized like a partition, from the spine's cell area with every flop at 0.36 um2, at 54% over the
+  full height. The first synthesis of the spine (19,022 cells, 2,972 um2 with scan room) gives 105.0 um, and the die
+  is 723.17 x 53.46 um. Each partition origin is placed so that its M4 and M5 pins fall on the top's tracks,
+  mirrored or not.
+- Pins: every ``chN_smp_*`` pin lies on M5 on the south edge, at the x of the partition pin that it feeds. The trigger
+  events, ``timebase_sync``, the ring and scan ports, the test controls, resets and both clocks lie on M5 along the
+  spine's north edge, with ``clk`` and ``ring_clk`` near its middle.
+- Layers: signals use M1 to M7. The partitions block M1 to M6 and M7 is vertical in ASAP7, so signals cross a
+  partition from west to east only through the corridor.
+
+Partition port budget
+---------------------
+
+One set of port delays holds in all four placements. The spine is 15 um from a near partition's east edge. A far
+partition's ports reach it through its channel, up into the corridor and along it over the near partition, about
+200 um in all. Mirroring moves no port relative to the spine, so the far case sets every spine-side budget. Budgets
+count from the mean clock arrival at the port registers and are given as a share of the port's clock period, so the
+same figures serve ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+     - Reason
+   * - ``smp_valid``, ``smp_data``
+     - ``clk``
+     - 45% (450 ps)
+     - 55%
+     - The top's budget is 400 ps at its pin, which lies straight below. The input buffer and 3 um of M5 add under
+       50 ps. Inside, the pin feeds the input register through one buffer (27 ps at SS after placement).
+   * - ``timebase_align``, ``rec_credit``
+     - ``clk``
+     - 60% (600 ps)
+     - 40%
+     - A spine flop drives each, up to 200 um through the corridor. With repeaters every 60 to 70 um this takes about
+       150 ps, and skew and the spine's clock-to-output add 100 ps. Inside, at most one gate precedes the flop (about
+       60 ps).
+   * - ``rec_valid``, ``rec_data``
+     - ``clk``
+     - 60% (600 ps)
+     - 40%
+     - Driven by flops in the port column (126 ps to the pin at SS). Outside, 200 um of repeated wire and the spine's
+       input register setup take about 200 ps, which leaves the far case 400 ps of margin.
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 40% (4 ns)
+     - 60%
+     - The ring runs at 100 MHz, so we use the split of the top's ring ports.
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk`` (``ring_clk`` for chain 4)
+     - 60%
+     - 40%
+     - Scan ports run to the top's pins at the spine, as far as the records. ``scan_en`` and ``test_mode`` are held
+       by case analysis in both modes.
+   * - ``rst_n``, ``ring_rst_n``
+     - both
+     - bound of one period
+     - n/a
+     - Asynchronous. Each is bounded by one period of the receiving clock with ``set_max_delay -ignore_clock_latency``,
+       and its hold check is removed.
+
+Outputs are loaded with 10 fF, the wire to the first repeater at the top, and inputs are driven by
+``BUFx4_ASAP7_75t_L``.
+
+Power grid
+----------
+
+- Partition: VDD and VSS rails on M1 and M2 follow the rows. M5 straps (0.12 um wide, 5.4 um pitch) cross the
+  register files, whose M1 to M4 are blocked, and join their M4 supply rails through a macro grid. M6 straps
+  (0.288 um, 5.4 um pitch) run along the long side, seven of each net, and are the partition's supply pins.
+- Top: the spine, channel and corridor rows get the same rails and M5 and M6 straps, cut around the partitions. M7
+  straps (0.544 um, 5.4 um pitch) run over the whole die and drop onto the partitions' M6 pins. M8 (1.6 um, 10.8 um
+  pitch) and M9 (1.6 um, 21.6 um pitch) form the mesh, and the M9 straps are the supply pins.
+- Cuts above M6 are pitched by hand (0.078 um from M6 to M7, 0.114 um from M8 to M9), because pdngen's default
+  arrays there break the cut spacing rules. M8 and M9 get a resistance in the flow so that drop analysis can run.
+- The static drop limit of 3% is shared as 1% inside a partition and 2% at the top. Drop has not been analyzed yet.
+
+Clock plan
+----------
+
+- ``clk`` enters at the middle of the spine's north edge. A balanced trunk in the corridor feeds the ``clk`` pin at
+  the middle of each partition's north edge and the spine's own tree. The near partitions' pins lie about 125 um from
+  the entry and the far ones about 285 um, so the near branches carry the delay that balances them.
+- Each level builds its own tree under its pin. The register files are taken off the tree builder's macro tree and
+  hung on the register tree, so that they are clocked with their neighbouring flops.
+- ``ring_clk`` enters beside ``clk`` and runs the same way at 100 MHz. Its pin on each partition is at the north end
+  of the east edge.
+- The flops of every level should arrive within about 25 ps of their common mean. Port budgets count from that mean,
+  so the insertion delay does not come out of the budgets, and the integration notes will give the insertion delay
+  that each level presents.
+- Until the trees are built, all timing is with ideal clocks.
+
+Sizes
+-----
+
+The first synthesis of the complete RTL at ``K = 2`` (run ``placement_trial``
+in ``runs/``) gave these counts against the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized
+     - Placed
+   * - ``trig_channel`` (each)
+     - 21,000
+     - 13,714
+     - 14,210
+   * - spine
+     - 13,000 to 16,500
+     - 19,022
+     - 20,808
+   * - all, four partitions and the spine
+     - 97,000
+     - 73,878
+     - 77,648
+
+The partition is smaller than planned mainly because the four dividers take
+about 3,500 cells rather than 5,000, and the threshold copies, arming scan and
+operand muxes map densely. The spine is larger because its four record inputs
+hold 2,304 storage flops (four channels of an input register and eight
+64-bit entries), which the plan's 3,500 cells for inputs and merge did not
+allow for. ``K = 2`` is already the largest accepted value, and no logic is
+added to reach a size, so the design stands at about 78,000 cells as placed.
+Scan, hold repair and the clock trees will add to this.
