@@ -68,6 +68,17 @@ class Case:
         self.stimulus.data[channel, start:stop] = level
         self.stimulus.valid[channel, start:stop] = valid
 
+    def trim(self, edges):
+        stimulus = self.stimulus
+        if edges > stimulus.edges:
+            raise CaseError(f"{self.name}: needs {edges} edges, has {stimulus.edges}")
+        stimulus.edges = edges
+        stimulus.rst_n = stimulus.rst_n[:edges]
+        stimulus.ring_rst_n = stimulus.ring_rst_n[:edges]
+        stimulus.sync = stimulus.sync[:edges]
+        stimulus.valid = stimulus.valid[:, :edges]
+        stimulus.data = stimulus.data[:, :edges]
+
     def core_reset(self, start, length):
         self.stimulus.rst_n[start:start + length] = 0
 

@@ -1,16 +1,19 @@
+import itertools
 import pathlib
 import sys
 
 import numpy
 
 from casework import RELEASE, Case, CaseError
-from trig_model import (ABOVE, BELOW, LANES, RISING, SPINE, STATUS_IN_RESET, STATUS_NO_REGISTER, ModelError,
+from trig_model import (ABOVE, BELOW, FALLING, LANES, RISING, SPINE, STATUS_IN_RESET, STATUS_NO_REGISTER, ModelError,
                         interpolate, update_lane)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 LOW = 1000
 HIGH = 3000
+DEFAULT_UPPER = 2064
+DEFAULT_LOWER = 2032
 
 CTRL = 0x00
 HOLDOFF_LO = 0x01
@@ -71,6 +74,69 @@ def steps(edges, start_level, changes):
     for edge, lane, level in sorted(changes):
         flat[edge * LANES + lane:] = level
     return flat.reshape(edges, LANES)
+
+
+def sample_for_fraction(slope, threshold, before, fraction):
+    samples = range(threshold + 1, 4096) if slope == RISING else range(threshold - 1, -1, -1)
+    for sample in samples:
+        if interpolate(slope, threshold, before, sample) == fraction:
+            return sample
+    raise CaseError(f"no sample after {before} gives fraction {fraction} at {threshold}")
+
+
+# Each histogram block of 16 cycles samples every lane of its words once, so rotating the words of a
+# block whose words are all equal keeps every count. Rotating channel c by (c - block) mod 4 lanes gives
+# the earliest crossing of each such block to one channel after the other.
+def rotated_copy(case, source, start, stop, first_window):
+    for channel in range(4):
+        if channel == source:
+            continue
+        case.stimulus.data[channel, start:stop] = case.stimulus.data[source, start:stop]
+        case.stimulus.valid[channel, start:stop] = case.stimulus.valid[source, start:stop]
+    for block_start in range(first_window + (start - first_window) // LANES * LANES, stop, LANES):
+        if block_start < start or block_start + LANES > stop:
+            continue
+        block = case.stimulus.data[source, block_start:block_start + LANES]
+        if not case.stimulus.valid[source, block_start:block_start + LANES].all() or (block != block[0]).any():
+            continue
+        word = block[0].copy()
+        number = (block_start - first_window) // LANES
+        for channel in range(4):
+            shift = (channel - number) % 4
+            case.stimulus.data[channel, block_start:block_start + LANES] = numpy.roll(word, shift)
+
+
+# SPINE TEST WORDS
+# Crossings are pulses from a resting level, one sample wide, so every word starts and ends at rest.
+
+class SlotWords:
+    def __init__(self, slopes):
+        self.slopes = slopes
+        self.words = [[LOW if slope == RISING else HIGH] * LANES for slope in slopes]
+
+    def pulse(self, channel, lane, fraction):
+        slope = self.slopes[channel]
+        rest = self.words[channel][-1]
+        threshold = DEFAULT_UPPER if slope == RISING else DEFAULT_LOWER
+        self.words[channel][lane] = sample_for_fraction(slope, threshold, rest, fraction)
+
+    def store(self, case, edge):
+        for channel in range(4):
+            case.words(channel, edge, [self.words[channel]])
+
+
+def event_at(result, edge):
+    found = [word for event_edge, word in result.events if event_edge == edge]
+    if not found:
+        return None
+    word = found[0]
+    return word >> 60 & 3, word >> 8 & 15, word & 255
+
+
+def require_outcomes(result, outcomes, name):
+    for edge, expected in outcomes:
+        found = event_at(result, edge)
+        require(found == expected, f"{name}: slot at {edge} gives {found}, expected {expected}")
 
 
 # CASE CHECKS
@@ -145,10 +211,18 @@ def holdoff():
     words = numpy.array([split_word(LOW, HIGH, 1 + (edge * 7) % 15) for edge in range(case.stimulus.edges)])
     for start, stop in traffic:
         case.words(0, start, words[start:stop])
-    settings = [(1250, 54), (2850, 1000), (4700, 16000), (5600, 100), (7050, 0x10000)]
-    for issue, samples in settings:
-        case.write(issue, SPINE, HOLDOFF_LO, samples & 0xFFFF)
-        case.write(issue + 350, SPINE, HOLDOFF_HI, samples >> 16)
+    # Two of the low halves are staged during traffic, with a write to another spine register before
+    # the commit, and the committed halves are read back during traffic.
+    settings = [(1250, 1600, 54, None), (2400, 3200, 1000, (2850, COINC_WINDOW, 0x155)), (4700, 5050, 16000, None),
+                (5600, 5950, 100, None), (6600, 7400, 0x10000, (7050, SEQ_WINDOW, 0x200))]
+    for staged, committed, samples, between in settings:
+        case.write(staged, SPINE, HOLDOFF_LO, samples & 0xFFFF)
+        if between:
+            case.write(between[0], SPINE, between[1], between[2])
+        case.write(committed, SPINE, HOLDOFF_HI, samples >> 16)
+    for issue, address in [(4000, HOLDOFF_LO), (9000, HOLDOFF_LO), (9300, HOLDOFF_HI), (9600, COINC_WINDOW),
+                           (9900, SEQ_WINDOW)]:
+        case.read(issue, SPINE, address)
     case.read(12050, SPINE, EVENTS)
 
     def check(case, result):
@@ -169,15 +243,19 @@ def holdoff():
 def bank_boundary():
     case = Case("bank_boundary", 12100)
     channel = 1
-    case.write(300, SPINE, CTRL, spine_control(source=1 << channel))
+    case.write(300, SPINE, CTRL, spine_control(rise=1, fall=1, source=0xF))
     case.write(650, node(channel), WINDOW_LO, 0x400)
     case.write(1000, node(channel), WINDOW_HI, 0x00)
+    for index, other in enumerate((0, 2, 3)):
+        case.write(1300 + 600 * index, node(other), WINDOW_LO, 0x400)
+        case.write(1600 + 600 * index, node(other), WINDOW_HI, 0x00)
     boundaries = case.schedule()[channel].boundaries
     two_level = split_word(1032, 3080, 8)
     five_bin = [1032] * 3 + [2408] * 4 + [2424] * 2 + [3080] * 6 + [4008]
     case.hold(channel, RELEASE, boundaries[2], 1032)
     case.words(channel, boundaries[2], [two_level] * (boundaries[4] - boundaries[2]))
     case.words(channel, boundaries[4], [five_bin] * (case.stimulus.edges - boundaries[4]))
+    rotated_copy(case, channel, RELEASE, case.stimulus.edges, FIRST_WINDOW)
     case.read(4750, node(channel), STATUS)
     case.read(5100, node(channel), TOP)
     case.read(5800, node(channel), STATUS)
@@ -202,12 +280,211 @@ def bank_boundary():
         for _, window, _, counts in log.searches:
             if 4 <= window <= 6:
                 require(counts[250] == 64 and counts[150] == 2 * counts[151], "bank_boundary: counts")
+        for index in range(4):
+            bands = {window: band for _, window, _, band in result.channels[index].band_loads}
+            require(bands[4] == (2072, 2040), f"bank_boundary: ch{index} two-level band {bands[4]}")
+        sources = {word >> 60 & 3 for edge, word in result.events}
+        require(sources == {0, 1, 2, 3}, f"bank_boundary: events from channels {sources}")
     case.checks.append(check)
     return case
 
 
+# THRESHOLD TESTS
+# Each channel's words change only in the cycles whose edge mod 4 is the channel, so every crossing is
+# alone in its slot and leaves as an event. MIN_COUNT 0xFFFF keeps every search without a result, so
+# INIT_MID and FLOOR set the band at each boundary: the default, a wider band, then two narrower ones.
+THRESHOLD_BANDS = [[(2048, 16), (2048, 1549), (1698, 1022), (1379, 516)],
+                   [(2048, 16), (2048, 1664), (1654, 771), (1753, 125)],
+                   [(2048, 16), (2048, 1173), (2153, 669), (2191, 109)],
+                   [(2048, 16), (2048, 1505), (1856, 830), (1673, 367)]]
+
+# s[-1] at each load by channel: old upper + 1 or old lower - 1 (inside the wider band), then new
+# upper + 1, new upper, new lower - 1 or new lower
+LAST_SAMPLES = [("old_above", "above", "below"), ("old_below", "below", "above"),
+                ("old_above", "upper", "below"), ("old_below", "above", "lower")]
+
+
+def band_of(mid, floor):
+    return min(mid + floor, 4095), max(mid - floor, 0)
+
+
+class OwnCycles:
+    def __init__(self, case, channel, edge):
+        self.case = case
+        self.channel = channel
+        self.edge = edge
+        self.last = None
+        self.high = False
+
+    def fill(self, stop):
+        if stop > self.edge:
+            if self.last is None:
+                self.case.hold(self.channel, self.edge, stop, 0, valid=0)
+            else:
+                self.case.hold(self.channel, self.edge, stop, self.last)
+            self.edge = stop
+
+    def place(self, samples, at=0, high=None):
+        target = max(self.edge, at)
+        target += (self.channel - target) % 4
+        self.fill(target)
+        self.case.words(self.channel, target, [samples])
+        self.last = samples[-1]
+        self.edge = target + 1
+        if high is not None:
+            self.high = high
+        return target
+
+    def gap(self, length, level):
+        self.case.hold(self.channel, self.edge, self.edge + length, level, valid=0)
+        self.edge += length
+
+
+# Upper threshold, then the code below and above it, in every lane, and the same at the lower one. The
+# crossing after each probe has s[i-1] on the threshold, so its fraction is 0.
+def threshold_probes(stream, band, outcomes):
+    upper, lower = band
+    low = lower - 200
+    high = upper + 200
+    channel = stream.channel
+    if stream.high:
+        edge = stream.place([low] * LANES, high=False)
+        outcomes.append((edge, (channel, 0, interpolate(FALLING, lower, stream_before(stream, edge), low))))
+    for lane in range(LANES):
+        if lane == 0:
+            word = [upper] + [upper + 1] * 15
+        elif lane < 15:
+            word = [low] * (lane - 1) + [upper - 1, upper] + [upper + 1] * (15 - lane)
+        else:
+            word = [low] * 14 + [upper - 1, upper]
+        edge = stream.place(word)
+        outcomes.append((edge, (channel, lane + 1, 0) if lane < 15 else None))
+        if lane == 0:
+            word = [lower] + [lower - 1] * 15
+        elif lane < 15:
+            word = [high] * (lane - 1) + [lower + 1, lower] + [lower - 1] * (15 - lane)
+        else:
+            word = [upper + 1] + [high] * 13 + [lower + 1, lower]
+        edge = stream.place(word)
+        outcomes.append((edge, (channel, lane + 1, 0) if lane < 15 else (channel, 0, 0)))
+    edge = stream.place([lower - 1] + [low] * 15, high=False)
+    outcomes.append((edge, (channel, 0, 0)))
+
+
+def stream_before(stream, edge):
+    return int(stream.case.stimulus.data[stream.channel, edge - 1, -1])
+
+
+# Eight invalid words that would cross, between an armed state and its crossing at lane 0
+def invalid_gaps(stream, band, outcomes):
+    upper, lower = band
+    before = stream.last
+    stream.gap(8, 4000)
+    edge = stream.place([upper + 300] * LANES, high=True)
+    outcomes.append((edge, (stream.channel, 0, interpolate(RISING, upper, before, upper + 300))))
+    stream.gap(8, 0)
+    edge = stream.place([lower - 300] * LANES, high=False)
+    outcomes.append((edge, (stream.channel, 0, interpolate(FALLING, lower, upper + 300, lower - 300))))
+
+
+# The last word before a load crosses both thresholds of the old band with samples that the new band
+# would not interpolate, and ends with s[-1] on one side of the new band. The first word after the
+# load repeats s[-1] on every channel, so a wrong carry shows as a crossing alone in its slot, and the
+# next word of the channel crosses at lane 0 from s[-1].
+def band_change(stream, old, new, kind, boundary, outcomes, breaks):
+    old_upper, old_lower = old
+    new_upper, new_lower = new
+    last = {"old_above": old_upper + 1, "old_below": old_lower - 1, "above": new_upper + 1, "upper": new_upper,
+            "below": new_lower - 1, "lower": new_lower}[kind]
+    ends_low = kind in ("old_below", "above", "upper")
+    if new_upper < old_upper:
+        rise_from, rise_to = (new_upper + old_upper + 1) // 2, old_upper + 40
+        fall_from, fall_to = (old_lower + new_lower) // 2, old_lower - 40
+    else:
+        rise_from = fall_from = (old_lower + old_upper) // 2
+        rise_to, fall_to = (old_upper + new_upper + 1) // 2, (new_lower + old_lower) // 2
+    rise = [rise_from] * 2 + [rise_to] * 3
+    fall = [fall_from] * 3 + [fall_to] * 3
+    channel = stream.channel
+    stream.place([old_lower - 100 if ends_low else old_upper + 100] * LANES, at=boundary - 8)
+    if ends_low:
+        word = rise + fall + [last] * 5
+        first = (channel, 2, interpolate(RISING, old_upper, rise_from, rise_to))
+    else:
+        word = [fall_from] * 2 + [fall_to] * 3 + [rise_from] * 3 + [rise_to] * 3 + [last] * 5
+        first = (channel, 2, interpolate(FALLING, old_lower, fall_from, fall_to))
+    edge = stream.place(word, at=boundary - 4)
+    if edge >= boundary:
+        raise CaseError(f"ch{channel}: last word before the load at {boundary} placed at {edge}")
+    outcomes.append((edge, first))
+    breaks.append((channel, edge))
+    if kind in ("old_above", "above", "lower"):
+        after = new_lower - 100
+        crossing = (channel, 0, interpolate(FALLING, new_lower, last, after))
+    else:
+        after = new_upper + 100
+        crossing = (channel, 0, interpolate(RISING, new_upper, last, after))
+    edge = stream.place([after] * LANES, at=boundary + 1, high=after > new_upper)
+    if edge >= boundary + 5:
+        raise CaseError(f"ch{channel}: first word after the load at {boundary} placed at {edge}")
+    outcomes.append((edge, crossing))
+
+
+def threshold_part(case, release, outcomes):
+    boundaries = [release + 130 + 4096 * window for window in range(4)]
+    frames = []
+
+    def frame(issue, node_index, address, value=None):
+        if value is None:
+            case.read(issue, node_index, address)
+        else:
+            case.write(issue, node_index, address, value)
+        frames.append(issue)
+
+    frame(release + 100, SPINE, CTRL, spine_control(rise=1, fall=1, source=0xF))
+    issue = release + 700
+    for channel in range(4):
+        frame(issue + 300 * channel, node(channel), MIN_COUNT, 0xFFFF)
+        frame(issue + 1200 + 300 * channel, node(channel), FLOOR, THRESHOLD_BANDS[channel][1][1])
+    for index, channel in enumerate((0, 2, 3)):
+        frame(issue + 2400 + 300 * index, node(channel), MIN_COUNT)
+    for window, reads in [(1, [(0, FLOOR), (1, INIT_MID), (2, UPPER)]), (2, [(2, FLOOR), (3, INIT_MID), (3, LOWER)])]:
+        issue = boundaries[window] + 430
+        for channel in range(4):
+            mid, floor = THRESHOLD_BANDS[channel][window + 1]
+            frame(issue, node(channel), INIT_MID, mid)
+            frame(issue + 300, node(channel), FLOOR, floor)
+            issue += 600
+        for channel, address in reads:
+            frame(issue, node(channel), address)
+            issue += 300
+    issue = boundaries[3] + 40
+    for channel, address in [(0, UPPER), (2, INIT_MID), (3, FLOOR), (1, STATUS)]:
+        frame(issue, node(channel), address)
+        issue += 300
+
+    breaks = []
+    for channel in range(4):
+        stream = OwnCycles(case, channel, release)
+        bands = [band_of(*setting) for setting in THRESHOLD_BANDS[channel]]
+        # First valid word after the reset, on the other side of the band from the last one before it
+        if channel == 0:
+            edge = stream.place([bands[0][0] + 200] * LANES, at=release + 520, high=True)
+        else:
+            edge = stream.place([bands[0][1] - 200] * LANES, at=release + 520, high=False)
+        outcomes.append((edge, None))
+        for window in range(4):
+            if window:
+                band_change(stream, bands[window - 1], bands[window], LAST_SAMPLES[channel][window - 1],
+                            boundaries[window], outcomes, breaks)
+            threshold_probes(stream, bands[window], outcomes)
+            invalid_gaps(stream, bands[window], outcomes)
+        stream.fill(frames[-1] + 450)
+    return frames[-1] + 450, boundaries, breaks
+
+
 def band_load():
-    case = Case("band_load", 10000)
+    case = Case("band_load", 26000)
     channel = 2
     case.write(300, SPINE, CTRL, spine_control(rise=1, fall=1, source=1 << channel))
     case.write(650, node(channel), WINDOW_LO, 0x400)
@@ -231,10 +508,21 @@ def band_load():
     ramp = numpy.round(700 + 0.5 * numpy.arange((ramp_words + 24) * LANES)).astype(int)
     case.words(channel, b[5] - ramp_words, ramp.reshape(-1, LANES))
     case.words(channel, b[5] + 24, [lower_pair] * (b[6] - b[5] - 24))
-    case.words(channel, b[6], [upper_pair] * (case.stimulus.edges - b[6]))
+    first_part = 10000
+    case.words(channel, b[6], [upper_pair] * (first_part - b[6]))
     for issue, address in [(5400, UPPER), (5750, LOWER), (6450, UPPER), (6800, LOWER), (7450, UPPER),
                            (7800, LOWER), (8450, UPPER), (8900, TOP), (9500, UPPER)]:
         case.read(issue, node(channel), address)
+
+    # THRESHOLDS AFTER A CORE RESET
+    # The last valid words before the reset leave ch0 low and the others high.
+    for index, level in enumerate((LOW, HIGH, HIGH, HIGH)):
+        case.hold(index, first_part, first_part + 50, level)
+    release = first_part + 200
+    case.core_reset(release - 100, 100)
+    outcomes = []
+    end, boundaries, breaks = threshold_part(case, release, outcomes)
+    case.trim(end)
 
     def check(case, result):
         log = result.channels[channel]
@@ -262,6 +550,25 @@ def band_load():
                 f"band_load: carry of the slow edge {update}")
         slow = [c for c in log.crossings if b[5] <= c[0] < b[5] + 24 and c[2] == RISING and c[4]]
         require(slow, "band_load: slow edge not reported")
+
+        require(result.releases == [RELEASE, release], "band_load: releases")
+        require_outcomes(result, outcomes, "band_load")
+        for index in range(4):
+            loads = {edge: new_band for edge, _, _, new_band in result.channels[index].band_loads}
+            for window, edge in enumerate(boundaries):
+                require(loads.get(edge) == band_of(*THRESHOLD_BANDS[index][window]),
+                        f"band_load: ch{index} band {loads.get(edge)} at {edge}")
+        for index, edge in breaks:
+            log = result.channels[index]
+            loads = {load_edge: new_band for load_edge, _, _, new_band in log.band_loads}
+            new_band = loads[min(load_edge for load_edge in loads if load_edge > edge)]
+            late = [c for c in log.crossings if c[0] == edge]
+            for _, _, slope, _, _, before, sample, _ in late:
+                try:
+                    interpolate(slope, new_band[0] if slope == RISING else new_band[1], before, sample)
+                except ModelError:
+                    continue
+                raise CaseError(f"band_load: ch{index} crossing at {edge} also fits the new band")
     case.checks.append(check)
     return case
 
@@ -269,13 +576,17 @@ def band_load():
 def lane_lock():
     case = Case("lane_lock", 9000)
     channel = 3
-    case.write(300, SPINE, CTRL, spine_control(source=1 << channel))
+    case.write(300, SPINE, CTRL, spine_control(rise=1, fall=1, source=0xF))
     case.write(650, node(channel), WINDOW_LO, 0x400)
     case.write(1000, node(channel), WINDOW_HI, 0x00)
+    for index, other in enumerate((1, 2)):
+        case.write(1650 + 600 * index, node(other), WINDOW_LO, 0x400)
+        case.write(1950 + 600 * index, node(other), WINDOW_HI, 0x00)
     start = FIRST_WINDOW + 16 * 36
     sample = numpy.arange(start * LANES, case.stimulus.edges * LANES)
-    for index in range(4):
-        phase = (15 * sample + 64 * index) % 256
+    # Offsets never half a period apart, so no two channels cross at the same time
+    for index, offset in enumerate((0, 40, 100, 180)):
+        phase = (15 * sample + offset) % 256
         case.words(index, start, numpy.where(phase < 128, HIGH, LOW).reshape(-1, LANES))
     case.write(1350, node(0), INIT_MID, 8)
     case.read(5500, node(0), LOWER)
@@ -285,45 +596,58 @@ def lane_lock():
         case.read(issue, node(channel), address)
 
     def check(case, result):
-        log = result.channels[channel]
-        for _, window, found, counts in log.searches:
-            if window >= 0:
-                require(found is not None and found[:2] == (187, 62), f"lane_lock: window {window} gives {found}")
-                require(min(counts[62], counts[187]) >= sum(counts) // 4, "lane_lock: one mode starved")
+        for index in (1, 2, 3):
+            for _, window, found, counts in result.channels[index].searches:
+                if window >= 0:
+                    require(found is not None and found[:2] == (187, 62),
+                            f"lane_lock: ch{index} window {window} gives {found}")
+                    require(min(counts[62], counts[187]) >= sum(counts) // 4, "lane_lock: one mode starved")
         require(result.events[-1][0] > case.stimulus.edges - 40, "lane_lock: triggers stopped")
+        for index in range(4):
+            late = [edge for edge, word in result.events if word >> 60 & 3 == index and edge > 8422]
+            require(late, f"lane_lock: no late events from ch{index}")
     case.checks.append(check)
     return case
 
 
 def core_reset():
     case = Case("core_reset", 11800)
-    channel = 0
     reset_start, reset_length = 5450, 300
     release = reset_start + reset_length
-    case.write(300, node(channel), WINDOW_LO, 0x400)
-    case.write(650, node(channel), WINDOW_HI, 0x00)
+    case.write(300, SPINE, CTRL, spine_control(rise=1, fall=1, source=0xF))
+    for channel in range(4):
+        case.write(650 + 700 * channel, node(channel), WINDOW_LO, 0x400)
+        case.write(1000 + 700 * channel, node(channel), WINDOW_HI, 0x00)
+    # A square wave of eight words, one word later on each channel, gives every crossing a slot of its own
     sample = numpy.arange(case.stimulus.edges * LANES)
-    before = numpy.where((sample + 5) % 64 < 32, 3400, 600).reshape(-1, LANES)
-    after = numpy.where((sample + 9) % 64 < 32, 2808, 1496).reshape(-1, LANES)
-    case.hold(channel, RELEASE, 200, 600)
-    case.words(channel, 200, before[200:reset_start - 80])
-    case.hold(channel, reset_start - 80, release + 60, 600)
-    case.words(channel, release + 60, after[release + 60:])
+    for channel in range(4):
+        before = numpy.where((sample + 5 - 16 * channel) % 128 < 64, 3400, 600).reshape(-1, LANES)
+        after = numpy.where((sample + 9 - 16 * channel) % 128 < 64, 2808, 1496).reshape(-1, LANES)
+        case.hold(channel, RELEASE, 800, 600)
+        case.words(channel, 800, before[800:reset_start - 80])
+        case.hold(channel, reset_start - 80, 6300, 600, valid=int(channel == 0))
+        case.words(channel, 6300, after[6300:])
     case.core_reset(reset_start, reset_length)
-    case.read(4800, node(channel), TOP)
-    case.write(reset_start + 100, node(channel), FLOOR, 0x40, expect_status=STATUS_IN_RESET)
+    case.read(4800, node(0), TOP)
+    case.write(reset_start + 100, node(0), FLOOR, 0x40, expect_status=STATUS_IN_RESET)
+    case.write(release + 100, SPINE, CTRL, spine_control(rise=1, fall=1, source=0xF))
     for issue, address in [(6300, STATUS), (6650, FLOOR), (7000, UPPER)]:
-        case.read(issue, node(channel), address)
-    case.write(7350, node(channel), WINDOW_LO, 0x400)
-    case.write(7700, node(channel), WINDOW_HI, 0x00)
-    for issue, address in [(10420, STATUS), (10770, TOP), (11120, UPPER), (11470, LOWER)]:
+        case.read(issue, node(0), address)
+    for channel in range(4):
+        case.write(7350 + 600 * channel, node(channel), WINDOW_LO, 0x400)
+        case.write(7650 + 600 * channel, node(channel), WINDOW_HI, 0x00)
+    for issue, channel, address in [(10420, 0, STATUS), (10770, 1, TOP), (11120, 2, UPPER), (11470, 3, LOWER)]:
         case.read(issue, node(channel), address)
 
     def check(case, result):
         require(result.releases == [RELEASE, release], "core_reset: releases")
-        log = result.channels[channel]
-        loads = [(edge, new) for edge, _, _, new in log.band_loads if edge > release]
-        require(loads[1][1] == (2064, 2032) and loads[2][1] == (2168, 2136), f"core_reset: bands {loads[:3]}")
+        for channel in range(4):
+            log = result.channels[channel]
+            loads = [(edge, new) for edge, _, _, new in log.band_loads if edge > release]
+            require(loads[1][1] == (2064, 2032) and loads[2][1] == (2168, 2136),
+                    f"core_reset: ch{channel} bands {loads[:3]}")
+            sources = {word >> 60 & 3 for edge, word in result.events if edge > 6300}
+            require(sources == {0, 1, 2, 3}, f"core_reset: events after the reset from channels {sources}")
     case.checks.append(check)
     return case
 
@@ -331,22 +655,25 @@ def core_reset():
 def glitch_triangle():
     case = Case("glitch_triangle", 11700)
     channel = 1
-    case.write(300, SPINE, CTRL, spine_control(rise=1, fall=1, source=1 << channel))
-    case.write(650, node(channel), WINDOW_LO, 0x800)
-    case.write(1000, node(channel), WINDOW_HI, 0x00)
-    case.write(1350, node(channel), INIT_MID, 4090)
+    case.write(300, SPINE, CTRL, spine_control(rise=1, fall=1, source=0xF))
+    for index, target in enumerate((1, 0, 2, 3)):
+        case.write(600 + 900 * index, node(target), WINDOW_LO, 0x800)
+        case.write(900 + 900 * index, node(target), WINDOW_HI, 0x00)
+        case.write(1200 + 900 * index, node(target), INIT_MID, 4090)
     b = case.schedule()[channel].boundaries
     two_level = numpy.array([split_word(808, 1608, 8)] * (b[2] - RELEASE))
-    for window in (0, 1):
-        edge = b[window] + 1500
-        lane = update_lane(edge - FIRST_WINDOW)
-        two_level[edge - RELEASE, lane] = 4095
+    glitches = [b[window] + 1500 for window in (0, 1)]
+    for edge in glitches:
+        two_level[edge - RELEASE, update_lane(edge - FIRST_WINDOW)] = 4095
     case.words(channel, RELEASE, two_level)
+    rotated_copy(case, channel, RELEASE, b[2], FIRST_WINDOW)
+    # The triangles of the other channels run a quarter period apart, so their crossings never meet
     period = 1000
-    sample = numpy.arange(b[2] * LANES, case.stimulus.edges * LANES) - b[2] * LANES
-    position = (sample % period) / period
-    triangle = 1024 + 2047 * numpy.where(position < 0.5, 2 * position, 2 - 2 * position)
-    case.words(channel, b[2], numpy.round(triangle).astype(int).reshape(-1, LANES))
+    for target, offset in ((1, 0), (0, 500), (2, 250), (3, 750)):
+        sample = numpy.arange(b[2] * LANES, case.stimulus.edges * LANES) - b[2] * LANES + offset
+        position = (sample % period) / period
+        triangle = 1024 + 2047 * numpy.where(position < 0.5, 2 * position, 2 - 2 * position)
+        case.words(target, b[2], numpy.round(triangle).astype(int).reshape(-1, LANES))
     for issue, address in [(4400, UPPER), (4750, LOWER), (5500, TOP), (5850, BASE), (6450, UPPER), (6800, LOWER)]:
         case.read(issue, node(channel), address)
     for issue, address in [(8500, UPPER), (8850, LOWER), (10550, UPPER), (10900, LOWER), (11250, STATUS)]:
@@ -362,8 +689,11 @@ def glitch_triangle():
         require(bands[1] == (4095, 4074) and bands[2] == (1224, 1192) and bands[3] == (1224, 1192),
                 f"glitch_triangle: bands {bands}")
         require(min(triangle) == 1024 and max(triangle) == 3071, "glitch_triangle: sweep range")
-        late = [edge for edge, _ in result.events if edge >= b[4]]
-        require(len(late) > 4, "glitch_triangle: triggers stopped after the triangle band")
+        for index in range(4):
+            bands = {window: band for _, window, _, band in result.channels[index].band_loads}
+            require(bands[1] == (4095, 4074) and bands[3] == (1224, 1192), f"glitch_triangle: ch{index} bands {bands}")
+            late = [edge for edge, word in result.events if edge >= b[4] and word >> 60 & 3 == index]
+            require(len(late) > 4, f"glitch_triangle: ch{index} triggers stopped after the triangle band")
     case.checks.append(check)
     return case
 
@@ -427,15 +757,145 @@ def timebase():
     return case
 
 
+# QUALIFICATION PHASES
+# COINC_WINDOW is 3 samples for the pairs, and their crossings lie in lanes 0 to 12, so none reaches
+# into the next slot.
+PAIR_WINDOW = 3
+HISTORY_FRACTIONS = [0xB7, 0x5A, 0xC8, 0x9D, 0xE2, 0x6B, 0xD4, 0x96, 0xF1, 0x7E, 0xAB, 0x63]
+
+# Lanes of the crossing under test by the extra crossings in front of it: none, the partner's first
+# crossing at lane 0, its own first at lane 0, or both (partner at 0, own at 4)
+REACH_LANES = {(0, 0): range(3, 13), (0, 1): range(5, 13), (1, 0): range(7, 13), (1, 1): range(11, 13)}
+SAME_LANES = {(0, 0): range(0, 13), (0, 1): range(4, 13), (1, 0): range(4, 13), (1, 1): range(8, 13)}
+
+
+def coincidence_pairs(case, edge, slope, generator):
+    outcomes = []
+    reach_lanes = {key: itertools.cycle(lanes) for key, lanes in REACH_LANES.items()}
+    same_lanes = {key: itertools.cycle(lanes) for key, lanes in SAME_LANES.items()}
+    for index in range(16):
+        if (index // 2) % 2 != slope:
+            continue
+        channel = index // 4
+        for partner in range(6):
+            other = (channel + 1 + partner // 2) % 4
+            extras = (index % 2, partner % 2)
+            # reach tie in at a high lane and at another, reach tie out, same lane partner earlier and
+            # later, equal times
+            for variant in range(6):
+                fraction = int(generator.integers(100, 251))
+                if variant == 0:
+                    lane = REACH_LANES[extras][-1 - partner % 2]
+                elif variant < 3:
+                    lane = next(reach_lanes[extras])
+                else:
+                    lane = next(same_lanes[extras])
+                partner_lane = lane - PAIR_WINDOW if variant < 3 else lane
+                partner_fraction = fraction + (0, 0, -1, -1, 1, 0)[variant]
+                words = SlotWords([slope] * 4)
+                if extras == (1, 1):
+                    words.pulse(channel, 4, int(generator.integers(100, 251)))
+                elif extras == (1, 0):
+                    words.pulse(channel, 0, int(generator.integers(100, 251)))
+                if extras[1]:
+                    words.pulse(other, 0, int(generator.integers(100, 251)))
+                words.pulse(channel, lane, fraction)
+                words.pulse(other, partner_lane, partner_fraction)
+                words.store(case, edge)
+                expected = [(channel, lane, fraction), (channel, lane, fraction), None, (channel, lane, fraction),
+                            (other, lane, partner_fraction), (min(channel, other), lane, fraction)][variant]
+                outcomes.append((edge, expected))
+                edge += 1
+    return edge, outcomes
+
+
+def history_ties(window):
+    ties = []
+    for back in range(1, 4):
+        for partner_lane in range(16):
+            lane = partner_lane + window - 16 * back
+            if 0 <= lane <= 13:
+                ties.append((back, partner_lane, lane))
+    return ties
+
+
+# A crossing of each channel and slope a few slots before a crossing of another channel, at exactly the
+# window and one 1/256 sample beyond it, and one slot back when the window spans more than a slot.
+def coincidence_history(case, edge, slope, window):
+    outcomes = []
+    ties = history_ties(window)
+    gap = window // 16 + 3
+    count = 0
+    for partner in range(4):
+        for back in sorted({tie[0] for tie in ties}):
+            options = [tie for tie in ties if tie[0] == back]
+            for inside in (True, False):
+                _, partner_lane, lane = options[count % len(options)]
+                channel = (partner + 1 + count % 3) % 4
+                fraction = HISTORY_FRACTIONS[count % len(HISTORY_FRACTIONS)]
+                count += 1
+                words = SlotWords([slope] * 4)
+                words.pulse(partner, partner_lane, fraction)
+                words.store(case, edge)
+                words = SlotWords([slope] * 4)
+                words.pulse(channel, lane, fraction if inside else fraction + 1)
+                words.store(case, edge + back)
+                outcomes.append((edge, None))
+                outcomes.append((edge + back, (channel, lane, fraction) if inside else None))
+                edge += back + gap
+        if window > 16:
+            channel = (partner + 2) % 4
+            words = SlotWords([slope] * 4)
+            words.pulse(partner, 0, 100)
+            words.store(case, edge)
+            words = SlotWords([slope] * 4)
+            words.pulse(channel, 13, 255)
+            words.store(case, edge + 1)
+            outcomes.append((edge + 1, (channel, 13, 255) if window >= 32 else None))
+            edge += 1 + gap
+    return edge, outcomes
+
+
+# Sequence A crossings in earlier slots than B, with SEQ_WINDOW 20: ties at the window, a B pair
+# with A beyond the window, the second B of a pair taken when holdoff blocks the first, and re-arm
+# through an A in the slot of the last event.
+class SequenceWords:
+    def __init__(self, case, a_channel, a_slope, b_channel, b_slope):
+        self.case = case
+        self.a = (a_channel, a_slope)
+        self.b = (b_channel, b_slope)
+        self.slots = {}
+        self.outcomes = []
+
+    def crossing(self, kind, edge, lane, fraction):
+        channel, slope = self.a if kind == "a" else self.b
+        if edge not in self.slots:
+            slopes = [RISING] * 4
+            slopes[self.a[0]] = self.a[1]
+            slopes[self.b[0]] = self.b[1]
+            self.slots[edge] = SlotWords(slopes)
+        self.slots[edge].pulse(channel, lane, fraction)
+
+    def expect(self, edge, lane=None, fraction=None):
+        self.outcomes.append((edge, None if lane is None else (self.b[0], lane, fraction)))
+
+    def store(self):
+        for edge, words in self.slots.items():
+            words.store(self.case, edge)
+
+
 def qualify():
-    case = Case("qualify", 7400)
+    case = Case("qualify", 20000)
     changes = {channel: [] for channel in range(4)}
 
     def pulse(channel, sample, width):
         changes[channel].append((sample // LANES, sample % LANES, HIGH))
         changes[channel].append(((sample + width) // LANES, (sample + width) % LANES, LOW))
 
+    # MIN_COUNT beyond any count keeps the default band on every channel
     case.write(300, SPINE, CTRL, spine_control(rise=0, fall=1, source=0x4))
+    for channel, issue in enumerate((600, 900, 1200, 2250)):
+        case.write(issue, node(channel), MIN_COUNT, 0xFFFF)
     for channel, period in enumerate((40, 52, 70, 90)):
         for sample in range(750 * LANES + 7 * channel, 1400 * LANES, period * 8):
             pulse(channel, sample, period * 4)
@@ -481,14 +941,149 @@ def qualify():
                 pulse(2, base + offset, 4)
             else:
                 b_pulse(base + offset)
+    first_part = 7400
     for channel in range(4):
-        words = steps(case.stimulus.edges, LOW, changes[channel])
+        words = steps(first_part, LOW, changes[channel])
         case.words(channel, RELEASE, words[RELEASE:])
     case.read(7000, SPINE, EVENTS)
 
+    generator = numpy.random.default_rng(12)
+    outcomes = []
+    frames = [7000]                     # the EVENTS read above
+
+    def frame(edge, node_index, address, value=None):
+        issue = max(edge, frames[-1] + 300)
+        frames.append(issue)
+        if value is None:
+            case.read(issue, node_index, address)
+        else:
+            case.write(issue, node_index, address, value)
+        return issue
+
+    # A setting lands at most 400 edges after its frame, so traffic waits 450
+    def setting(edge, *writes):
+        for address, value in writes:
+            edge = frame(edge, SPINE, address, value)
+        return edge + 450
+
+    def rest(edge, levels, lane):
+        for channel, level in enumerate(levels):
+            before = case.stimulus.data[channel, edge - 1, -1]
+            case.words(channel, edge, [[before] * lane + [level] * (LANES - lane)])
+            case.hold(channel, edge + 1, case.stimulus.edges, level)
+        return edge + 40
+
+    def coincidence(rise):
+        return spine_control(rise=rise, fall=1 - rise, coinc=1, source=0xF, coinc_mask=0xF)
+
+    # COINCIDENCE PAIRS AND ONE SLOT OF HISTORY, RISING THEN FALLING
+    for channel in range(4):
+        case.hold(channel, first_part, case.stimulus.edges, LOW)
+    edge = setting(first_part, (CTRL, coincidence(1)), (COINC_WINDOW, PAIR_WINDOW))
+    frame(edge, SPINE, COINC_WINDOW)
+    edge, found = coincidence_pairs(case, edge, RISING, generator)
+    outcomes += found
+    edge, found = coincidence_history(case, edge + 2, RISING, PAIR_WINDOW)
+    outcomes += found
+    outcomes.append((edge, (0, 5, interpolate(RISING, DEFAULT_UPPER, LOW, HIGH))))
+    edge = setting(rest(edge, [HIGH] * 4, 5), (CTRL, coincidence(0)))
+    frame(edge, SPINE, CTRL)
+    edge, found = coincidence_pairs(case, edge, FALLING, generator)
+    outcomes += found
+    edge, found = coincidence_history(case, edge + 2, FALLING, PAIR_WINDOW)
+    outcomes += found
+
+    # HISTORY OF 37 SAMPLES, FALLING THEN RISING
+    # SEQ and SEQ_WINDOW are set here for the sequence phase, which they do not touch before.
+    edge = setting(edge + 40, (COINC_WINDOW, 37))
+    frame(edge, SPINE, SEQ_WINDOW, 20)
+    frame(edge, SPINE, SEQ, 3 | 0 << 2 | 2 << 4 | 1 << 6)
+    edge, found = coincidence_history(case, edge, FALLING, 37)
+    outcomes += found
+    outcomes.append((edge, (0, 7, interpolate(FALLING, DEFAULT_LOWER, HIGH, LOW))))
+    edge = setting(rest(edge, [LOW] * 4, 7), (CTRL, coincidence(1)))
+    frame(edge, SPINE, COINC_WINDOW)
+    edge, found = coincidence_history(case, edge, RISING, 37)
+    outcomes += found
+
+    # SEQUENCE A OF AN EARLIER SLOT: A ch3 rising, B ch2 falling, no holdoff
+    edge = setting(rest(edge, [HIGH, LOW, HIGH, LOW], 6), (CTRL, spine_control(rise=0, sequence=1, source=0x0)))
+    frame(edge, SPINE, HOLDOFF_LO, 30)
+    words = SequenceWords(case, 3, RISING, 2, FALLING)
+    fractions = iter(HISTORY_FRACTIONS * 3)
+    for inside in (True, False):
+        fraction = next(fractions)
+        words.crossing("a", edge, 6, fraction)
+        words.crossing("b", edge + 1, 10, fraction if inside else fraction + 1)
+        words.expect(edge + 1, *((10, fraction) if inside else ()))
+        edge += 5
+    words.crossing("a", edge, 4, 120)
+    words.crossing("b", edge + 2, 3, 130)
+    words.crossing("b", edge + 2, 11, 140)
+    words.expect(edge + 2)
+    edge += 6
+    words.crossing("a", edge, 8, 120)
+    words.crossing("b", edge + 1, 2, 130)
+    words.crossing("b", edge + 1, 9, 140)
+    words.expect(edge + 1, 2, 130)
+    edge += 5
+    # re-armed by an A after the event in its own slot, then not re-armed by one before it
+    words.crossing("a", edge, 8, 200)
+    words.crossing("b", edge + 1, 2, 180)
+    words.crossing("a", edge + 1, 6, 190)
+    words.crossing("b", edge + 2, 1, 170)
+    words.expect(edge + 1, 2, 180)
+    words.expect(edge + 2, 1, 170)
+    edge += 6
+    words.crossing("a", edge, 8, 200)
+    words.crossing("a", edge + 1, 1, 190)
+    words.crossing("b", edge + 1, 2, 180)
+    words.crossing("b", edge + 2, 1, 170)
+    words.expect(edge + 1, 2, 180)
+    words.expect(edge + 2)
+    edge += 6
+    # an A at the same time as B does not arm it
+    words.crossing("a", edge, 5, 150)
+    words.crossing("b", edge, 5, 150)
+    words.expect(edge)
+    edge += 4
+    words.store()
+    outcomes += words.outcomes
+
+    # SEQUENCE A OF AN EARLIER SLOT: A ch0 falling, B ch1 rising, holdoff 30 samples
+    edge = setting(rest(edge, [HIGH, LOW, LOW, LOW], 4), (SEQ, 0 | 1 << 2 | 1 << 4 | 0 << 6), (HOLDOFF_HI, 0))
+    frame(edge, SPINE, HOLDOFF_LO)
+    words = SequenceWords(case, 0, FALLING, 1, RISING)
+    for back, a_lane, b_lane in [(1, 4, 8), (2, 13, 1)]:
+        for inside in (True, False):
+            fraction = next(fractions)
+            words.crossing("a", edge, a_lane, fraction)
+            words.crossing("b", edge + back, b_lane, fraction if inside else fraction + 1)
+            words.expect(edge + back, *((b_lane, fraction) if inside else ()))
+            edge += back + 4
+    words.crossing("a", edge, 4, next(fractions))
+    words.crossing("b", edge + 2, 2, 150)
+    words.crossing("b", edge + 2, 9, 160)
+    words.expect(edge + 2)
+    edge += 6
+    first, second = next(fractions), next(fractions)
+    words.crossing("a", edge, 4, first)
+    words.crossing("b", edge + 1, 8, first)
+    words.expect(edge + 1, 8, first)
+    words.crossing("a", edge + 2, 8, second)
+    words.crossing("b", edge + 3, 2, 170)
+    words.crossing("b", edge + 3, 12, second)
+    words.expect(edge + 3, 12, second)
+    edge += 8
+    words.store()
+    outcomes += words.outcomes
+    frame(edge, SPINE, SEQ)
+    case.trim(frames[-1] + 450)
+
     def check(case, result):
-        channels = [word >> 60 & 3 for _, word in result.events]
+        channels = [word >> 60 & 3 for edge, word in result.events if edge < first_part]
         require(3 in channels and 0 in channels and 2 in channels, "qualify: phases without events")
+        require_outcomes(result, outcomes, "qualify")
     case.checks.append(check)
     return case
 

@@ -178,8 +178,55 @@ def check_qualify():
     for index, offset in sequence.items():
         sample = (5850 + 90 * index) * 16 + 60 + 5 * index + offset
         expected.append(event(sample // 16 - FIRST_CYCLE, sample % 16, 123, 3, 1, 1))
-    found = [word for word in events("qualify") if word >> 60 & 3 != 2]
+    found = [word for word in events("qualify") if word >> 60 & 3 != 2 and word >> 12 & 0xFFFFFF < 7400 - FIRST_CYCLE]
     return found == expected
+
+
+# Rising pairs with a coincidence window of 3 samples, recomputed from the records: a crossing is a
+# candidate when a rising crossing of another channel lies at most 768 before it in the same slot.
+def check_coincidence_pairs():
+    start, stop = 8150, 8438
+    crossings = {}
+    for channel in range(4):
+        for edge, value in records("qualify", channel).items():
+            if start <= edge < stop:
+                for slot in (0, 1):
+                    field = value >> (13 * slot) & 0x1FFF
+                    if field >> 12:
+                        crossings.setdefault(edge, []).append((field & 0xFFF, channel))
+    found = {edge: word for edge, word in zip(event_edges("qualify"), events("qualify")) if start <= edge < stop}
+    expected = {}
+    for edge, slot in crossings.items():
+        candidates = [(time, channel) for time, channel in slot
+                      if any(other != channel and time - 768 <= before <= time for before, other in slot)]
+        if candidates:
+            time, channel = min(candidates)
+            expected[edge] = event(edge - FIRST_CYCLE, time >> 8, time & 255, channel, 0)
+    return found == expected and len(found) > 200
+
+
+# In window 1 after the core reset of band_load, each channel's band is INIT_MID 2048 with its FLOOR. A
+# probe crossing has fraction 0, and s[i-1] and s[i] one code apart across the threshold.
+def check_threshold_probes():
+    floors = (1549, 1664, 1173, 1505)
+    start, stop = 14426, 18522
+    good = True
+    for channel, floor in enumerate(floors):
+        upper, lower = 2048 + floor, 2048 - floor
+        valid, samples = stimulus("band_load", channel)
+        probes = 0
+        for edge, word in zip(event_edges("band_load"), events("band_load")):
+            if not start <= edge < stop or word >> 60 & 3 != channel or word & 255:
+                continue
+            lane = word >> 8 & 15
+            before = samples[edge, lane - 1] if lane else samples[edge - 1, 15]
+            if word >> 62 & 1:
+                good &= (before, samples[edge, lane]) == (lower, lower - 1)
+            else:
+                good &= (before, samples[edge, lane]) == (upper, upper + 1)
+            probes += 1
+        good &= probes >= 32
+    return good
 
 
 def check_resets():
@@ -188,7 +235,8 @@ def check_resets():
 
 
 CHECKS = [check_lane_rotation, check_latency, check_workload_records, check_workload_events, check_bank_boundary_band,
-          check_band_load_records, check_holdoff_phase, check_qualify, check_resets]
+          check_band_load_records, check_holdoff_phase, check_qualify, check_coincidence_pairs, check_threshold_probes,
+          check_resets]
 
 
 def main():

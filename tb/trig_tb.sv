@@ -1500,6 +1500,21 @@ module trig_tb;
     check_event_counter("end of run");
     check_no_loss("end of run");
     check_ring_clean("end of run");
+
+    // RESETS FROM THE PINS IN TEST MODE
+    // The synchronizers pass the pins straight through, so both resets still clear what they own.
+    expect_write(0, 8'h03, 16'h0155, "COINC_WINDOW before resets in test mode");
+    expect_write(3, 8'h04, 16'h0033, "ch2 FLOOR before resets in test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    core_reset(0);
+    ring_reset();
+    wait_core_ready();
+    expect_read(0, 8'h03, 16'h03FF, 16'h0010, "COINC_WINDOW after a core reset in test mode");
+    expect_read(3, 8'h04, 16'h0FFF, 16'h0010, "ch2 FLOOR after a core reset in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    check_ring_clean("after resets in test mode");
     model_enabled = 1'b0;
     model_active = 1'b0;
     drop_pending("end of run");
