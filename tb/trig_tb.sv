@@ -849,6 +849,18 @@ module trig_tb;
     watchdog_edge = ((end_edge > stim_count) ? end_edge : stim_count) + 2 * ring_count * RING_TIMEOUT * 10 + 20000;
     apply_stim(stim_memory[0][799:0]);
     case_mode = 1'b1;
+
+    // A node may send a lone word from its power-up state before the ring
+    // reset reaches it, so frames count only from four cycles after that reset.
+    fork
+      begin
+        wait (ring_rst_n === 1'b0);
+        wait (ring_rst_n === 1'b1);
+        repeat (4) @(posedge ring_clk);
+        u_ring.discard();
+      end
+    join_none
+
     play_ring();
     wait (edge_number >= end_edge && edge_number >= stim_count);
     if (!core_reset_seen) begin
