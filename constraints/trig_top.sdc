@@ -19,8 +19,19 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Test controls are static in each mode, 0 in func and 1 in shift, where every flop shifts and the resets come from
 # the pins.
-set test_value [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_value [get_ports {scan_en test_mode}]
+# The flow leaves scan_en free at the functional period, so that one repair closes the shift paths too.
+if {$mode eq "flow"} {
+  # Held at its functional value
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en is static in func and changes at the shift period, ten functional cycles.
+  set_multicycle_path 10 -setup -from [get_ports scan_en]
+  # The hold check stays at the launching edge.
+  set_multicycle_path 9 -hold -from [get_ports scan_en]
+} else {
+  set test_value [expr {$mode eq "shift" ? 1 : 0}]
+  # Held at the mode's value
+  set_case_analysis $test_value [get_ports {scan_en test_mode}]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -97,14 +97,18 @@ their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
        column are about 99% full against 54%.
      - medium
      - Column about 27 um, lane datapath about 88 um.
-     - floorplan check ``scripts/check_floorplan.py`` on the placed partition
+     - floorplan check ``scripts/check_floorplan.py`` on the placed
+       partition: the column is 27.01 um and 34% full after placement, the lane
+       datapath 56% (``make check``)
    * - R11
      - 16 crossings at K = 2 need about 10,000 cells of qualification, taking
        the spine to about 16,500.
      - medium
      - Spine budget 13,000 to 16,500; K chosen from the first synthesis of
        both levels; spine region sized from it.
-     - first synthesis cell counts in ``runs/``
+     - first synthesis cell counts in ``runs/placement_trial.rst``: spine
+       19,022 cells, over the budget because its record buffers hold 2,304
+       flops; region sized to 105 um
    * - R12
      - A 400 ps clock latency at the ``trg_*`` flops leaves -17 to -70 ps
        against a 450 ps output delay.
@@ -113,6 +117,7 @@ their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
        registers, so the insertion delay cancels; the integration notes give
        the insertion delay.
      - top sign-off run, ``trg_*`` output slack in both modes at both corners
+       (not run yet: the top's detailed route had not finished)
    * - S1
      - A triangle over codes 1,024 to 3,071 fills bins 64 to 191 evenly, both
        mode widths are 128 bins and the half-width is 2,048 codes, so both
@@ -160,3 +165,30 @@ their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
        heads are discarded with their credit returned; a channel sends no
        record between a core reset and its first align.
      - ``test=timebase``
+   * - L1
+     - A stale head is discarded one a cycle, so after one stale record a
+       channel that sends every cycle stays one record behind and every later
+       record is stale too, until a cycle without a record.
+     - medium
+     - None yet. In this integration no record is ever stale, because stamps
+       and slots run from one align pulse through fixed delays; a merge that
+       discards a stale head and takes the next in the same cycle would end
+       it.
+     - open; no run reaches a stale record (see the mutant survivors in
+       ``signoff/pending``)
+   * - L2
+     - Gate simulation from random or all-ones state fires the RTL
+       assertions before the reset synchronizer has flushed, and a ring node
+       sends one word from its power-up state.
+     - low
+     - Assertions wait for the first reset; the bench counts ring frames from
+       four cycles after the ring reset.
+     - ``runs/gatesim_fix.rst``: partition ``gatesim`` passes 24 of 24
+   * - L3
+     - An ``rst_n`` pulse shorter than the minimum can reach the core but not
+       the ring node's synchronizer, which then waits for an acknowledge that
+       never comes and discards frames until a ring reset.
+     - low
+     - None: the minimum ``rst_n`` length of 8 ``ring_clk`` periods rules it
+       out, and the interface note states it.
+     - ``test=resets`` applies every reset at its minimum length

@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 # Environment that changes what a stage builds
-FLOW_ENV = ["LEVEL", "BUILD_DIR", "DESIGN_JSON", "LIB_DIR", "FLOW_HOME", "SIGNOFF_MODE", "CORNERS", "TIMING_VIEWS", "THREADS"]
+FLOW_ENV = ["LEVEL", "BUILD_DIR", "DESIGN_JSON", "LIB_DIR", "FLOW_HOME", "SIGNOFF_MODE", "CORNERS", "TIMING_VIEWS", "CHANNEL_DIR", "CHECKPOINT", "PICTURE"]
 
 
 def digest(command, inputs):

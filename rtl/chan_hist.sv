@@ -194,8 +194,17 @@ module chan_hist (
 
   // ASSERTIONS
   // A bank under search takes no update, and no port serves two users at once.
+  // Gate simulation starts from random state, so the checks wait for the first reset
+  logic [15:0] checks_armed_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed_q <= 16'hA5C3;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed_q == 16'hA5C3) begin
       assert (!(search_busy && update_write_enable && (update_write_bank == search_bank)));
       assert (!(search_busy && update_read_enable && (update_read_bank == search_bank)));
       assert (!(update_write_enable && clear[update_write_bank]));

@@ -29,8 +29,17 @@ module chan_interp (
   assign triple[0] = in_triple;
   assign quotient[0] = 8'd0;
 
+  // Gate simulation starts from random state, so the checks wait for the first reset
+  logic [15:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (!rst && in_valid) begin
+    if (rst) begin
+      checks_armed_q <= 16'hA5C3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed_q == 16'hA5C3 && in_valid) begin
       assert (in_triple == 14'(3 * in_denominator));
     end
   end
@@ -67,7 +76,7 @@ module chan_interp (
 
     // Numerator below denominator, so the fraction stays below one
     always_ff @(posedge clk) begin
-      if (!rst && valid[s]) begin
+      if (!rst && checks_armed_q == 16'hA5C3 && valid[s]) begin
         assert (remainder[s] < denominator[s]);
       end
     end

@@ -129,16 +129,25 @@ module chan_queue (
     late_data <= early_data;
   end
 
-  // RECORD PORT
-  // The registered read flag steers the data mux, since send_late, the
-  // other source, carries the credit check.
+  // Gate simulation starts from random state, so the checks wait for the first reset
+  logic [15:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed_q <= 16'hA5C3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed_q == 16'hA5C3) begin
       assert (count_q <= DEPTH);
       assert (!(send_late && read_pending_q));
     end
   end
 
+  // RECORD PORT
+  // The registered read flag steers the data mux, since send_late, the
+  // other source, carries the credit check.
   always_ff @(posedge clk) begin
     if (rst) begin
       rec_valid <= 1'b0;

@@ -56,8 +56,17 @@ module chan_record (
     assign slots[13*j +: 13] = slot_valid[j] ? {1'b1, slot_lane[4*j +: 4], slot_fraction[8*j +: 8]} : 13'd0;
   end
 
+  // Gate simulation starts from random state, so the checks wait for the first reset
+  logic [15:0] checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed_q <= 16'hA5C3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed_q == 16'hA5C3) begin
       assert (pending[DELAY] == (|slot_valid));
     end
   end

@@ -213,8 +213,17 @@ module spine_event (
   assign trg_event = trg_event_q;
 
   // CHECKS
+  // Gate simulation starts from random state, so the checks wait for the first reset
+  logic [15:0] checks_armed_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed_q <= 16'hA5C3;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed_q == 16'hA5C3) begin
       assert ((winner & (winner - 16'd1)) == 16'd0)
         else $error("spine_event: more than one winner in a slot");
       assert (!fire || (winner != 16'd0))

@@ -153,8 +153,17 @@ module spine_input (
   assign head_crossings = head_q[51:0];
 
   // CHECKS
+  // Gate simulation starts from random state, so the checks wait for the first reset
+  logic [15:0] checks_armed_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed_q <= 16'hA5C3;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed_q == 16'hA5C3) begin
       assert (!(input_valid_q && stored_full))
         else $error("spine_input: record buffer overflow");
       assert (!(pop && !head_valid_q))

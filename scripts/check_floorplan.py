@@ -308,6 +308,85 @@ def check_top(layout, settings):
     print("trig_top: region density " + ", ".join(f"{name} {value:.0f}%" for name, value in densities.items()))
 
 
+def expected_chains(level):
+    text = Path(f"flow/settings/{level}.tcl").read_text()
+    match = re.search(r"^set scan_chains \{(.*)\}", text, re.M)
+    found = {}
+    for clock, bits in re.findall(r"(\w+) \{([\d ]+)\}", match[1] if match else ""):
+        found[clock] = [int(bit) for bit in bits.split()]
+    return found
+
+
+def loads_through_buffers(net, depth=12):
+    pins, ports, pending = [], [], [(net, 0)]
+    while pending:
+        current, level = pending.pop()
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst, name = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if re.match(r"(BUF|HB)\w*", master) and level < depth:
+                pending.append((inst.findITerm("Y").getNet(), level + 1))
+            else:
+                pins.append((inst, name))
+    return pins, ports
+
+
+def clock_source(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(40):
+        if net is None:
+            return None
+        bterms = [bterm.getName() for bterm in net.getBTerms()]
+        if bterms:
+            return bterms[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        source = driver.findITerm("CLK") if driver.getMaster().getName().startswith("ICG") else driver.findITerm("A")
+        net = source.getNet() if source else None
+    return None
+
+
+def check_chains(layout, level):
+    expected = expected_chains(level)
+    check(bool(expected), f"flow settings give the {level} scan chains by clock")
+    scan_flops = {inst.getName(): inst for inst in layout.cells if inst.getMaster().getName().startswith("SDFH")}
+    if not scan_flops:
+        return
+    chained, lengths = {}, {}
+    for clock, bits in expected.items():
+        for bit in bits:
+            net = layout.block.findBTerm(f"scan_in[{bit}]").getNet()
+            order, end = [], None
+            while net is not None and len(order) <= len(scan_flops):
+                pins, ports = loads_through_buffers(net)
+                nxt = [inst for inst, name in pins if name == "SI"]
+                if len(nxt) != 1:
+                    end = ports
+                    break
+                order.append(nxt[0])
+                net = nxt[0].findITerm("QN").getNet()
+            domains = {clock_source(inst) for inst in order}
+            check(len(order) > 0, f"chain {bit} has flops")
+            check(end == [f"scan_out[{bit}]"], f"chain {bit} ends at scan_out[{bit}]")
+            check(domains == {clock}, f"chain {bit} holds only flops on {clock} ({sorted(map(str, domains))})")
+            check(not any("stage1_q" in inst.getName() for inst in order), f"chain {bit} holds no synchronizer first stage")
+            for inst in order:
+                chained[inst.getName()] = chained.get(inst.getName(), 0) + 1
+            lengths.setdefault(clock, []).append(len(order))
+            print(f"{level}: chain {bit} on {clock}, {len(order)} flops")
+    check(all(chained.get(name) == 1 for name in scan_flops), f"every scan flop on exactly one chain "
+          f"({sum(1 for name in scan_flops if chained.get(name) != 1)} are not)")
+    for clock, counts in lengths.items():
+        check(max(counts) - min(counts) <= 1, f"chains on {clock} balanced ({counts})")
+    plain = [inst.getName() for inst in layout.cells if inst.getMaster().getName().startswith("DFF")]
+    check(all("stage1_q" in name for name in plain), f"only synchronizer first stages stay plain flops ({len(plain)})")
+
+
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in ("trig_channel", "trig_top"):
         sys.exit("usage: check_floorplan.py trig_channel|trig_top DATABASE")
@@ -317,6 +396,7 @@ def main():
     layout = Layout(path)
     settings = settings_of(level)
     (check_channel if level == "trig_channel" else check_top)(layout, settings)
+    check_chains(layout, level)
     for what in failures:
         print(f"FAIL {what}")
     print(f"{level}: {len(passes)} checks passed, {len(failures)} failed")

@@ -61,4 +61,34 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
+reason = "the flow swaps every flop but the synchronizers' first stages for a scan flop after the floorplan and stitches the chains by clock after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ack_q", "u_ring.request_q"]
+reason = "request and acknowledge of the ring node's four-phase handshake, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_rst_ring.u_sync.stage1_q"]
+reason = "the ring reset is asynchronous at the pin and enters ring_clk through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_core.u_sync.stage1_q", "u_rst_core_ring.u_sync.stage1_q"]
+reason = "the core reset is asynchronous at the pin and enters clk and ring_clk through a reset synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["acc_addr", "acc_write", "acc_wdata"]
+reason = "the ring node holds the access's address, direction and data stable from before its request until the acknowledge returns, and the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.response_data_q", "u_ring.response_error_q"]
+reason = "the core holds the read data and error flag stable from before its acknowledge until the next request, and the ring side samples them only after the synchronized acknowledge"

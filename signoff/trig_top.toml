@@ -32,4 +32,34 @@ lib = { slow = "build/flow/trig_channel/trig_channel_SS.lib", typical = "build/f
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and scan_out is tied low in the RTL"
+reason = "the flow swaps every flop but the synchronizers' first stages for a scan flop after the floorplan and stitches the chains by clock after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_ring_node.ack_q", "u_spine.u_ring_node.request_q"]
+reason = "request and acknowledge of the spine's ring node four-phase handshake, each through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_spine.u_reset_ring.u_sync.stage1_q"]
+reason = "the ring reset is asynchronous at the pin and enters the spine's ring_clk through its reset synchronizer; each partition synchronizes its own copy"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_spine.u_reset_core.u_sync.stage1_q", "u_spine.u_reset_core_ring.u_sync.stage1_q"]
+reason = "the core reset is asynchronous at the pin and enters the spine's clk and ring_clk through a reset synchronizer each; each partition synchronizes its own copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.acc_addr", "u_spine.acc_write", "u_spine.acc_wdata"]
+reason = "the spine's ring node holds the access's address, direction and data stable from before its request until the acknowledge returns, and the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_ring_node.response_data_q", "u_spine.u_ring_node.response_error_q"]
+reason = "the spine's core side holds the read data and error flag stable from before its acknowledge until the next request, and the ring side samples them only after the synchronized acknowledge"

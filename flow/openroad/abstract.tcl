@@ -1,4 +1,4 @@
-set checkpoint 3_place
+set checkpoint 6_final
 source flow/openroad/load.tcl
 
 # ABSTRACT

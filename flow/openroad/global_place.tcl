@@ -5,8 +5,8 @@ source flow/openroad/checks.tcl
 # CHECKS
 check_macros
 check_supplies
-# The partitions' scan outputs are tied low until the chains are stitched, so the top's scan_out has no path yet.
-check_constraints $build_dir/3_1_check_setup.rpt {scan_out*}
+# Until the chains are stitched after this stage the scan flops' SI pins are open, and the scan outputs are tied low.
+check_constraints $build_dir/3_1_check_setup.rpt {scan_out* */SI}
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density

@@ -26,4 +26,8 @@ if {$checkpoint ne "synth"} {
 }
 
 # CONSTRAINTS
-read_sdc constraints/$level.sdc
+# After the tree the budgets count from the registers' mean arrival, so those stages read the SDC once the
+# parasitics are estimated.
+if {![info exists ::clock_tree_built]} {
+  read_sdc constraints/$level.sdc
+}

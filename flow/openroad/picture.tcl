@@ -1,7 +1,9 @@
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/3_place.odb
+set checkpoint $::env(CHECKPOINT)
+set picture $::env(PICTURE)
+read_db $build_dir/$checkpoint.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,4 +24,15 @@ gui::set_heatmap Placement rebuild
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 
 set width [expr {$level eq "trig_top" ? 1600 : 900}]
-save_image -width $width -area $area runs/${level}_placed.png
+if {$checkpoint eq "6_final"} {
+  set width [expr {$width * 2 / 3}]
+}
+if {$checkpoint eq "6_final"} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
+save_image -width $width -area $area $picture

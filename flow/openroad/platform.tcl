@@ -2,6 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $::env(LIB_DIR)
 set build_dir $::env(BUILD_DIR)
 set level $::env(LEVEL)
+set channel_dir build/flow/trig_channel
+if {[info exists ::env(CHANNEL_DIR)]} {
+  set channel_dir $::env(CHANNEL_DIR)
+}
 
 source flow/settings/$level.tcl
 set_thread_count $::env(THREADS)
@@ -15,7 +19,7 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
 if {$level eq "trig_top"} {
-  read_lef build/flow/trig_channel/trig_channel.lef
+  read_lef $channel_dir/trig_channel.lef
 }
 
 # LIBERTY
@@ -36,6 +40,6 @@ foreach corner $corners {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
   if {$level eq "trig_top"} {
-    read_liberty -corner $corner build/flow/trig_channel/trig_channel_$corner.lib
+    read_liberty -corner $corner $channel_dir/trig_channel_$corner.lib
   }
 }

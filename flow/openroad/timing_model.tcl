@@ -1,8 +1,11 @@
-set checkpoint 3_place
+set checkpoint 6_final
+set ::clock_tree_built 1
 source flow/openroad/load.tcl
 
 # TIMING MODEL
-# One corner is loaded in this session, so the view keeps its own corner's clock-to-output.
+# One corner is loaded in this session, so the view keeps its own corner's clock-to-output. The clocks are propagated
+# through the partition's own tree, so every arc counts from the clk pin.
 set corner [lindex $corners 0]
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
+source constraints/$level.sdc
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib

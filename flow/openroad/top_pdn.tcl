@@ -1,4 +1,4 @@
-set checkpoint 2_floorplan
+set checkpoint 2_1_scan
 source flow/openroad/load.tcl
 
 # SUPPLIES

@@ -14,11 +14,30 @@ set pin_halo 2.0                   ;# on the side with the register file pins
 set max_layer M6
 set tap_distance 25                ;# under the 30 um tap rule
 
+# SCAN
+set scan_chains {clk {0 1 2 3} ring_clk {4}}    ;# scan_in and scan_out bits by clock
+set scan_port_edge east
+set scan_column 2.0                ;# serpentine column width, um
+
 # POWER
 set pin_layer M6
 set m5_pitch 5.4
 set m6_pitch 5.4
 
 # PLACEMENT
+set fixed_port_buffers {}            ;# input buffers fixed below their ports
 set place_density 0.62
 set slvt_max_pct 25
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_extra_args {}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+
+# ROUTING
+set layer_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

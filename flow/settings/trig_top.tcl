@@ -13,6 +13,11 @@ set macro_halo 0.54
 set max_layer M7
 set tap_distance 25                ;# under the 30 um tap rule
 
+# SCAN
+set scan_chains {clk {20 21} ring_clk {22}}    ;# scan_in and scan_out bits by clock
+set scan_port_edge north
+set scan_column 2.0                ;# serpentine column width, um
+
 # POWER
 set pin_layer M9
 set m5_pitch 5.4
@@ -22,5 +27,24 @@ set m8_pitch 10.8
 set m9_pitch 21.6
 
 # PLACEMENT
+set fixed_port_buffers ch*_smp_*      ;# input buffers fixed below their ports
 set place_density 0.62
 set slvt_max_pct 25
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_extra_args {}
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_spacing 60.0             ;# repeater distance along the corridor, um
+set corridor_offset 3.0            ;# trunk height above the partitions, um
+set delay_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 10.0         ;# ps, against the 25 ps target
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+
+# ROUTING
+set layer_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

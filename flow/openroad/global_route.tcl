@@ -1,0 +1,29 @@
+set checkpoint 4_2_repair
+set ::clock_tree_built 1
+source flow/openroad/load.tcl
+source flow/openroad/timing.tcl
+
+# GLOBAL ROUTING
+set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+global_route -congestion_report_file $build_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
+
+read_constraints_after_tree global_routing
+report_corners global_route
+
+# REPAIR ON ROUTED ESTIMATES
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_corners repaired
+
+# ANTENNAS
+check_antennas -report_file $build_dir/5_1_antenna.rpt
+
+write_db $build_dir/5_1_grt.odb
+write_guides $build_dir/5_1_route.guide

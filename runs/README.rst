@@ -1,0 +1,104 @@
+Runs
+====
+
+One row for each run that decided something. Timing is in ps at SS (setup) and the worst of SS and FF (hold),
+from the flow's own reports unless the row says sign-off. Area is the placed standard cell area without fill and
+taps, from sign-off where it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``placement_trial``
+     - ``trig_channel``
+     - placed, ideal clocks
+     - +140.2
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 2,052 (51.4%)
+   * - ``placement_trial``
+     - ``trig_top``
+     - placed, ideal clocks
+     - +90.2
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - spine region 51%
+   * - ``channel_route`` (flow, extracted)
+     - ``trig_channel``
+     - GDS and views
+     - +200.9
+     - 0
+     - -23.4 (flow mode, ``scan_en`` paths)
+     - 0
+     - 0 router markers
+     - 2,622 (62%)
+   * - ``channel_route``, first sign-off
+     - ``trig_channel``
+     - sign-off
+     - +119.8
+     - 0
+     - +1.5
+     - 0
+     - 11,642 deck markers, 11,045 router rules (patches dropped)
+     - 2,622
+   * - ``channel_route``, second sign-off
+     - ``trig_channel``
+     - sign-off
+     - +119.8
+     - 0
+     - +1.5
+     - 0
+     - 0 (``drc`` and ``routing`` pass)
+     - 2,622
+   * - ``top_clock`` trial, stock tree
+     - ``trig_top``
+     - clock tree
+     - -106.1 before repair
+     - -850.7
+     - -107.8 before repair
+     - 83,553 (trial placement)
+     - not routed
+     - not measured
+   * - ``top_congestion`` trial
+     - ``trig_top``
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 6,752, then 100
+     - not routed
+     - not measured
+   * - ``top_route``
+     - ``trig_top``
+     - detailed route, unfinished
+     - -10.4 (global route)
+     - -20.0
+     - +5.0 (FF)
+     - 0
+     - router: 15,729 after iteration 0, 222 after 3, 23 after 5, still running
+     - not measured
+
+Records
+-------
+
+- ``placement_trial.rst``: first placement of both levels.
+- ``scan_insertion.rst``: scan flops, chains and their check.
+- ``channel_route.rst``: the partition's tree, repair, routing, the post-route hold round that was dropped.
+- ``top_clock.rst``: the top's trunk and the balance of the levels' clock arrivals.
+- ``top_congestion.rst``: the top's global route and the sample input buffers.
+- ``top_route.rst``: the top's routing and sign-off.
+- ``signoff.csv``: the partition's figures, written by ``signoff run --record``.
+
+Pictures: ``trig_channel_routed.png``. The top has no routed picture yet.

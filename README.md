@@ -13,41 +13,55 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Placed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_placed.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size
-with every unit and all 12 SRAMs. Scan stitching, clock trees, routing, GDS and
-the full sign-off runs are the next pass. The open items are in
-`signoff/pending`.
+**Status: not signed off.** Every unit and all 12 SRAMs are in at full size.
+The partition is scanned, clocked, routed and streamed to GDS, and its full
+sign-off run is `SIGNOFF OPEN`: 25 checks pass and `ir` and `clocks` stay open
+(`gatesim`, open in that run, passes in a later `--only gatesim` run after the
+bench and assertion fix in `runs/gatesim_fix.rst`). The top is scanned,
+clocked and globally routed without overflow; its detailed route had not
+finished in this pass, so it has no GDS and no full sign-off run yet. The open
+items are in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the runs named; placed timing is at SS with the SDC's
-derates and uncertainty, ideal clocks and placement parasitics, and rests on
-the typical-only SRAM views, so it is an estimate.
+Partition figures are from its full sign-off run (`runs/channel_route.rst`,
+`runs/signoff.csv`), with extracted parasitics and 5% OCV; top figures are the
+flow's own after global route (`runs/top_route.rst`). Paths through the SRAMs
+rest on their typical-only views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 1.0 GHz, WNS >= 0 | partition +140.2 ps, top +90.2 ps (placed, ideal clocks) | `runs/placement_trial.rst` |
-| Hold at FF | WNS >= 0 | not run (no clock tree yet) | |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +119.8 ps (sign-off); top -10.4 ps, TNS -20 ps (flow, global route) | `runs/channel_route.rst`, `runs/top_route.rst` |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +1.5 ps at FF, +14.8 at SS (sign-off); top +5.0 ps at FF (flow) | same |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,802 ps setup, +1.5 ps hold | `runs/channel_route.rst` |
 | Throughput | 64 samples a cycle over four channels | 64 | bench `test=workload` |
 | Latency, pin to `trg_valid` | at most 24 cycles | 20 | bench `test=latency` |
-| Partition outline | about 4:1, 54% start | 148.88 x 39.96 um (3.7:1), 55.2% with scan room | `runs/placement_trial.rst` |
+| Partition outline | about 4:1, 54% start | 148.88 x 39.96 um (3.7:1), 55.2% with scan room at start, 62.1% routed | `runs/placement_trial.rst`, sign-off |
 | Top die | about 720 to 740 x 55 um | 723.17 x 53.46 um | `runs/placement_trial.rst` |
 | Channels between partitions | at most 12 um | 8.66 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 0.0% | `runs/placement_trial.rst` |
-| Cells as placed | about 97,000 and 12 SRAMs | 77,648 and 12 SRAMs | `runs/placement_trial.rst` |
-| Static IR drop | 1% partition, 2% top | not run | |
-| Mutants | 26 of 30, 14 of 20 | 17 of 30, 14 of 20 | `signoff run --only mutants` |
+| Cells | about 97,000 and 12 SRAMs | 77,648 placed before scan and clock tree; partition 18,163 routed | `runs/placement_trial.rst`, sign-off |
+| Static IR drop | 1% partition, 2% top | partition 1.46% (miss); top not run | sign-off |
+| Clock-pin slew at TT | 60 ps | partition 88.6 ps on 25 of 3,132 pins (miss) | sign-off |
+| Clock skew, insertion | about 25 ps across levels | partition skew 82 ps, latency 241 ps at SS, port skew 20.5 ps | sign-off |
+| Power (TT, workload) | | partition 27.6 mW, of which 19.7 mW the SRAMs | sign-off |
+| Mutants | 26 of 30, 14 of 20 | top 25 of 30, 17 of 20; partition 26 of 30, 17 of 20 | `signoff run --only mutants`, sign-off |
+| Coverage | 90% lines and branches | 98.4% lines, 95.3% branches | `signoff run --only coverage` |
+| DRC, LVS, router | clean | partition clean (0 beyond the stock markers), LVS pass, 0 router violations | sign-off |
 
 ## Running it
 
 The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
 checks `lock`, `design`, `bench` and `mutants` on the top, the partition flow
 through global placement, `signoff run --early` on both levels and the
-floorplan check, in about 10 minutes on 15 cores.
+floorplan and scan-chain check, in about 10 minutes on 15 cores.
 
 - `make` builds both levels through placement, with the partition's abstract
-  and timing views; `make vectors` regenerates the bench vectors from the
-  reference model.
+  and timing views; `make signoff` rebuilds every level to GDS and runs the
+  sign-off command on the partition, then the top, then the project's own
+  checks (`make own-checks`: four-state reset simulation, flat timing across
+  the levels, scan shift through every chain); `make vectors` regenerates the
+  bench vectors from the reference model.
 - `build/` holds every result and is not part of the repository.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
