@@ -11,15 +11,16 @@ CHANNEL := $(BUILD)/trig_channel
 TOP := $(BUILD)/trig_top
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 STAGE := $(PYTHON) flow/stage.py
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 # Lines that fail an OpenROAD stage: a constraint that names nothing, and any error
 FORBID := --forbid 'STA-[0-9]+.*not found' --forbid '^\[ERROR'
 
-.PHONY: all synth floorplan place views pictures check early ci clean-flow FORCE
-.PHONY: channel-synth channel-floorplan channel-pdn channel-global channel-place channel-views
-.PHONY: top-synth top-floorplan top-pdn top-global top-place
+.PHONY: all synth floorplan place views pictures check early ci clean-flow signoff vectors FORCE
+.PHONY: channel-synth channel-floorplan channel-pdn channel-global channel-place channel-cts channel-route channel-final
+.PHONY: channel-views top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-final
 
 all: place
 
@@ -36,15 +37,34 @@ $(LIB_DIR)/%.lib:
 	if [ -f $(KIT_LIB)/$*.lib.gz ]; then gzip -dc $(KIT_LIB)/$*.lib.gz > $@.part; else cp $(KIT_LIB)/$*.lib $@.part; fi
 	mv $@.part $@
 
+# STAGES
+# One OpenROAD script a stage, each reading the checkpoint before it and writing its own. A stage runs again only when
+# the content of its inputs changes: $(1) level, $(2) stage, $(3) checkpoint written, $(4) checkpoint read,
+# $(5) script, $(6) more inputs, $(7) more outputs, $(8) environment.
+define openroad_stage
+$$($(1))/$(3): $$($(1))/$(4) $(6) FORCE
+	$$($(1)_ENV) $(8) $$(STAGE) $$($(1)_NAME)-$(2) $$(FORBID) \
+	  --inputs $$< $(6) flow/openroad/$(5).tcl $$($(1)_SETUP) \
+	  --outputs $$@ $(7) --log $$($(1))/logs/$(basename $(3)).log -- $$(OPENROAD) flow/openroad/$(5).tcl
+endef
+
+COMMON := flow/openroad/platform.tcl flow/openroad/load.tcl flow/openroad/checks.tcl flow/openroad/timing.tcl \
+  flow/openroad/levels.tcl
+REPAIR_CORNERS := CORNERS="SS FF"
+
 # PARTITION
-CHANNEL_ENV := LEVEL=trig_channel BUILD_DIR=$(CHANNEL) DESIGN_JSON=designs/trig_channel.json SIGNOFF_MODE=func
-CHANNEL_SETUP := flow/openroad/platform.tcl flow/openroad/load.tcl flow/settings/trig_channel.tcl constraints/trig_channel.sdc
+CHANNEL_NAME := channel
+CHANNEL_ENV := LEVEL=trig_channel BUILD_DIR=$(CHANNEL) DESIGN_JSON=designs/trig_channel.json SIGNOFF_MODE=flow
+CHANNEL_SETUP := $(COMMON) flow/settings/trig_channel.tcl constraints/trig_channel.sdc
 
 channel-synth: $(CHANNEL)/1_synth.v
 channel-floorplan: $(CHANNEL)/2_floorplan.odb
 channel-pdn: $(CHANNEL)/2_pdn.odb
 channel-global: $(CHANNEL)/3_1_global.odb
 channel-place: $(CHANNEL)/3_place.json
+channel-cts: $(CHANNEL)/4_2_repair.odb
+channel-route: $(CHANNEL)/5_2_route.odb
+channel-final: $(CHANNEL)/6_final.odb $(CHANNEL)/6_final.gds
 channel-views: $(CHANNEL)/trig_channel.lef $(CHANNEL)/trig_channel_SS.lib $(CHANNEL)/trig_channel_TT.lib $(CHANNEL)/trig_channel_FF.lib
 
 $(CHANNEL)/1_synth.v: FORCE $(LIBS)
@@ -57,107 +77,83 @@ $(CHANNEL)/2_floorplan.odb: $(CHANNEL)/1_synth.v FORCE
 	  --inputs $< flow/openroad/channel_floorplan.tcl $(CHANNEL_SETUP) \
 	  --outputs $@ --log $(CHANNEL)/logs/2_floorplan.log -- $(OPENROAD) flow/openroad/channel_floorplan.tcl
 
-$(CHANNEL)/2_pdn.odb: $(CHANNEL)/2_floorplan.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-pdn $(FORBID) \
-	  --inputs $< flow/openroad/channel_pdn.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/2_pdn.log -- $(OPENROAD) flow/openroad/channel_pdn.tcl
-
-$(CHANNEL)/3_1_global.odb: $(CHANNEL)/2_pdn.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-global $(FORBID) \
-	  --inputs $< flow/openroad/global_place.tcl flow/openroad/checks.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/3_1_global.log -- $(OPENROAD) flow/openroad/global_place.tcl
-
-$(CHANNEL)/3_2_repair.odb: $(CHANNEL)/3_1_global.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-repair $(FORBID) \
-	  --inputs $< flow/openroad/repair_design.tcl flow/openroad/checks.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/3_2_repair.log -- $(OPENROAD) flow/openroad/repair_design.tcl
-
-$(CHANNEL)/3_3_timing.odb: $(CHANNEL)/3_2_repair.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-timing $(FORBID) \
-	  --inputs $< flow/openroad/timing_place.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/3_3_timing.log -- $(OPENROAD) flow/openroad/timing_place.tcl
-
-$(CHANNEL)/3_4_legal.odb: $(CHANNEL)/3_3_timing.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-legalize $(FORBID) \
-	  --inputs $< flow/openroad/legalize.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/3_4_legal.log -- $(OPENROAD) flow/openroad/legalize.tcl
-
-$(CHANNEL)/3_place.odb: $(CHANNEL)/3_4_legal.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-detail $(FORBID) \
-	  --inputs $< flow/openroad/detail_place.tcl flow/openroad/checks.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/3_place.log -- $(OPENROAD) flow/openroad/detail_place.tcl
-
-$(CHANNEL)/3_place.json: $(CHANNEL)/3_place.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-report $(FORBID) \
-	  --inputs $< flow/openroad/report_placed.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/3_report.log -- $(OPENROAD) flow/openroad/report_placed.tcl
-
-$(CHANNEL)/trig_channel.lef: $(CHANNEL)/3_place.odb FORCE
-	$(CHANNEL_ENV) $(STAGE) channel-abstract $(FORBID) \
-	  --inputs $< flow/openroad/abstract.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/4_abstract.log -- $(OPENROAD) flow/openroad/abstract.tcl
+$(eval $(call openroad_stage,CHANNEL,scan,2_1_scan.odb,2_floorplan.odb,scan_swap))
+$(eval $(call openroad_stage,CHANNEL,pdn,2_pdn.odb,2_1_scan.odb,channel_pdn))
+$(eval $(call openroad_stage,CHANNEL,global,3_1_global.odb,2_pdn.odb,global_place))
+$(eval $(call openroad_stage,CHANNEL,stitch,3_1_stitch.odb,3_1_global.odb,scan_stitch))
+$(eval $(call openroad_stage,CHANNEL,repair,3_2_repair.odb,3_1_stitch.odb,repair_design))
+$(eval $(call openroad_stage,CHANNEL,timing,3_3_timing.odb,3_2_repair.odb,timing_place))
+$(eval $(call openroad_stage,CHANNEL,legalize,3_4_legal.odb,3_3_timing.odb,legalize))
+$(eval $(call openroad_stage,CHANNEL,detail,3_place.odb,3_4_legal.odb,detail_place))
+$(eval $(call openroad_stage,CHANNEL,report,3_place.json,3_place.odb,report_placed))
+$(eval $(call openroad_stage,CHANNEL,cts,4_1_cts.odb,3_place.odb,cts))
+$(eval $(call openroad_stage,CHANNEL,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,,,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,CHANNEL,grt,5_1_grt.odb,4_2_repair.odb,global_route,,$(CHANNEL)/5_1_route.guide,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,CHANNEL,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL)/5_1_route.guide))
+$(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_2_route.odb,finish,,$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/trig_channel_clock.txt,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,CHANNEL,abstract,trig_channel.lef,6_final.odb,abstract))
 
 # One session a corner, so that each view has its own corner's clock-to-output.
-$(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/3_place.odb FORCE
+$(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/6_final.odb FORCE
 	$(CHANNEL_ENV) CORNERS=$* TIMING_VIEWS=1 $(STAGE) channel-model-$* $(FORBID) \
-	  --inputs $< flow/openroad/timing_model.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/4_model_$*.log -- $(OPENROAD) flow/openroad/timing_model.tcl
+	  --inputs $< $(CHANNEL)/6_final.spef flow/openroad/timing_model.tcl $(CHANNEL_SETUP) \
+	  --outputs $@ --log $(CHANNEL)/logs/6_model_$*.log -- $(OPENROAD) flow/openroad/timing_model.tcl
+
+# The register files have no layout, so they stay black boxes in the GDS.
+KIT_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+REGISTER_FILES := fakeregfile_128x64 fakeregfile_64x64
+
+$(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.odb FORCE
+	$(CHANNEL_ENV) $(STAGE) channel-gds --inputs $(CHANNEL)/6_final.def flow/klayout/stream.py \
+	  --outputs $@ --log $(CHANNEL)/logs/6_gds.log -- $(PYTHON_EXE) flow/klayout/stream.py --def $(CHANNEL)/6_final.def \
+	  --top trig_channel --lef $(KIT_LEF) --gds $(KIT_GDS) --black-boxes $(REGISTER_FILES) --out $@
 
 # TOP
-TOP_ENV := LEVEL=trig_top BUILD_DIR=$(TOP) DESIGN_JSON=design.json SIGNOFF_MODE=func
-TOP_SETUP := flow/openroad/platform.tcl flow/openroad/load.tcl flow/settings/trig_top.tcl constraints/trig_top.sdc
-CHANNEL_VIEWS := $(CHANNEL)/trig_channel.lef $(CHANNEL)/trig_channel_SS.lib $(CHANNEL)/trig_channel_FF.lib
+# The top is built on the routed partition's abstract and timing views.
+TOP_NAME := top
+TOP_ENV := LEVEL=trig_top BUILD_DIR=$(TOP) DESIGN_JSON=design.json SIGNOFF_MODE=flow
+TOP_SETUP := $(COMMON) flow/settings/trig_top.tcl constraints/trig_top.sdc
+CHANNEL_VIEWS := $(CHANNEL)/trig_channel.lef $(CHANNEL)/trig_channel_SS.lib $(CHANNEL)/trig_channel_FF.lib \
+  $(CHANNEL)/trig_channel_clock.txt
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/2_pdn.odb
 top-global: $(TOP)/3_1_global.odb
 top-place: $(TOP)/3_place.json
+top-cts: $(TOP)/4_2_repair.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 $(TOP)/1_synth.v: FORCE $(LIBS)
 	$(TOP_ENV) $(STAGE) top-synth --design design.json \
 	  --inputs flow/yosys/synth_top.tcl flow/yosys/map.tcl flow/settings/trig_top.tcl \
 	  --outputs $@ $(TOP)/synth_stat.txt --log $(TOP)/logs/1_synth.log -- $(YOSYS) -c flow/yosys/synth_top.tcl
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(CHANNEL_VIEWS) FORCE
-	$(TOP_ENV) $(STAGE) top-floorplan $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/top_floorplan.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/2_floorplan.log -- $(OPENROAD) flow/openroad/top_floorplan.tcl
+$(eval $(call openroad_stage,TOP,floorplan,2_floorplan.odb,1_synth.v,top_floorplan,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,scan,2_1_scan.odb,2_floorplan.odb,scan_swap,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,pdn,2_pdn.odb,2_1_scan.odb,top_pdn,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,global,3_1_global.odb,2_pdn.odb,global_place,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,stitch,3_1_stitch.odb,3_1_global.odb,scan_stitch,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,repair,3_2_repair.odb,3_1_stitch.odb,repair_design,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,timing,3_3_timing.odb,3_2_repair.odb,timing_place,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,legalize,3_4_legal.odb,3_3_timing.odb,legalize,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,detail,3_place.odb,3_4_legal.odb,detail_place,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,report,3_place.json,3_place.odb,report_placed,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL_VIEWS) $(TOP)/5_1_route.guide))
+$(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS),$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
 
-$(TOP)/2_pdn.odb: $(TOP)/2_floorplan.odb FORCE
-	$(TOP_ENV) $(STAGE) top-pdn $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/top_pdn.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/2_pdn.log -- $(OPENROAD) flow/openroad/top_pdn.tcl
-
-$(TOP)/3_1_global.odb: $(TOP)/2_pdn.odb FORCE
-	$(TOP_ENV) $(STAGE) top-global $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/global_place.tcl flow/openroad/checks.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/3_1_global.log -- $(OPENROAD) flow/openroad/global_place.tcl
-
-$(TOP)/3_2_repair.odb: $(TOP)/3_1_global.odb FORCE
-	$(TOP_ENV) $(STAGE) top-repair $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/repair_design.tcl flow/openroad/checks.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/3_2_repair.log -- $(OPENROAD) flow/openroad/repair_design.tcl
-
-$(TOP)/3_3_timing.odb: $(TOP)/3_2_repair.odb FORCE
-	$(TOP_ENV) $(STAGE) top-timing $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/timing_place.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/3_3_timing.log -- $(OPENROAD) flow/openroad/timing_place.tcl
-
-$(TOP)/3_4_legal.odb: $(TOP)/3_3_timing.odb FORCE
-	$(TOP_ENV) $(STAGE) top-legalize $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/legalize.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/3_4_legal.log -- $(OPENROAD) flow/openroad/legalize.tcl
-
-$(TOP)/3_place.odb: $(TOP)/3_4_legal.odb FORCE
-	$(TOP_ENV) $(STAGE) top-detail $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/detail_place.tcl flow/openroad/checks.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/3_place.log -- $(OPENROAD) flow/openroad/detail_place.tcl
-
-$(TOP)/3_place.json: $(TOP)/3_place.odb FORCE
-	$(TOP_ENV) $(STAGE) top-report $(FORBID) \
-	  --inputs $< $(CHANNEL_VIEWS) flow/openroad/report_placed.tcl $(TOP_SETUP) \
-	  --outputs $@ --log $(TOP)/logs/3_report.log -- $(OPENROAD) flow/openroad/report_placed.tcl
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds FORCE
+	$(TOP_ENV) $(STAGE) top-gds --inputs $(TOP)/6_final.def $(CHANNEL)/6_final.gds flow/klayout/stream.py \
+	  --outputs $@ --log $(TOP)/logs/6_gds.log -- $(PYTHON_EXE) flow/klayout/stream.py --def $(TOP)/6_final.def \
+	  --top trig_top --lef $(KIT_LEF) $(CHANNEL)/trig_channel.lef --gds $(KIT_GDS) --blocks $(CHANNEL)/6_final.gds \
+	  --black-boxes $(REGISTER_FILES) --out $@
 
 # BOTH LEVELS
 synth: channel-synth top-synth
@@ -165,12 +161,27 @@ floorplan: channel-floorplan top-floorplan
 place: channel-place top-place
 views: channel-views
 
-pictures: runs/trig_channel_placed.png runs/trig_top_placed.png
+pictures: runs/trig_channel_placed.png runs/trig_top_placed.png runs/trig_channel_routed.png runs/trig_top_routed.png
 
 runs/%_placed.png: $(BUILD)/%/3_place.odb FORCE
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(STAGE) picture-$* \
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* CHECKPOINT=3_place PICTURE=$@ $(STAGE) picture-$* \
 	  --inputs $< flow/openroad/picture.tcl --outputs $@ --log $(BUILD)/$*/logs/picture.log -- \
 	  xvfb-run -a $(OPENROAD) -gui flow/openroad/picture.tcl
+
+runs/%_routed.png: $(BUILD)/%/6_final.odb FORCE
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* CHECKPOINT=6_final PICTURE=$@ $(STAGE) picture-routed-$* \
+	  --inputs $< flow/openroad/picture.tcl --outputs $@ --log $(BUILD)/$*/logs/picture_routed.log -- \
+	  xvfb-run -a $(OPENROAD) -gui flow/openroad/picture.tcl
+
+# SIGN-OFF
+# Every level from its sources to GDS, the partition's views, then the sign-off command on each level and the
+# project's own checks. A failing level does not stop the others from being judged.
+signoff: channel-final channel-views top-final
+	status=0; \
+	signoff run signoff/trig_channel.toml --out build/signoff/trig_channel -j 8 || status=1; \
+	signoff run signoff/trig_top.toml --out build/signoff/trig_top -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # CHECKS
 check: $(CHANNEL)/3_place.odb $(TOP)/3_place.odb
@@ -184,7 +195,13 @@ early: $(CHANNEL)/3_place.odb $(TOP)/3_place.odb
 ci:
 	./.ci/run
 
+# BENCH VECTORS
+vectors:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/spot_check.py
+
 clean-flow:
 	rm -rf $(CHANNEL) $(TOP)
 
 FORCE:
+include scripts/own_checks.mk

@@ -1,0 +1,29 @@
+PYTHON ?= python3
+
+.PHONY: own-checks reset-xcheck flat-timing flat-timing-placed scan-shift scan-shift-placed
+
+# OWN CHECKS
+# Every check runs even when an earlier one fails, so one miss does not hide the others.
+own-checks:
+	status=0; \
+	$(PYTHON) scripts/reset_xcheck.py || status=1; \
+	$(PYTHON) scripts/flat_timing.py || status=1; \
+	$(PYTHON) scripts/scan_shift.py || status=1; \
+	exit $$status
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py
+
+# Routed netlists and extracted parasitics, from sign-off's outputs of both levels
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py
+
+# Placed databases with estimated parasitics and ideal clocks, while no routed database exists
+flat-timing-placed:
+	$(PYTHON) scripts/flat_timing.py --placed
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py
+
+scan-shift-placed:
+	$(PYTHON) scripts/scan_shift.py --placed
