@@ -61,8 +61,8 @@ took about 8 minutes each::
         Completing 100% with 2241 violations.      (iteration 2)
         Completing 60% with 21 violations.         (iteration 6, 60 minutes in)
 
-Iterations 1 to 5 left 2,985, 2,241, 222, 65 and 23 violations. It had not finished at the end of this pass, so
-the top has no routed database, GDS or sign-off run yet. The same
-``make top-final`` goes on to fill, extraction and the GDS when the router ends.
+Iterations 1 to 6 left 2,985, 2,241, 222, 65, 23 and 19 violations. The run was stopped during iteration 7, about
+75 minutes in, with the end of this pass, so the top has no routed database, GDS or sign-off run yet. The next pass
+starts from ``5_1_grt.odb``; at about 8 minutes an iteration the router needs two or three more iterations.
 
 Not run on the top: the whole ``signoff run``, the routed picture, power, IR drop, DRC and LVS.
