@@ -45,9 +45,14 @@ rest on their typical-only views, so those figures are estimates.
 | Clock-pin slew at TT | 60 ps | partition 88.6 ps on 25 of 3,132 pins (miss) | sign-off |
 | Clock skew, insertion | about 25 ps across levels | partition skew 82 ps, latency 241 ps at SS, port skew 20.5 ps | sign-off |
 | Power (TT, workload) | | partition 27.6 mW, of which 19.7 mW the SRAMs | sign-off |
-| Mutants | 26 of 30, 14 of 20 | top 25 of 30, 17 of 20; partition 26 of 30, 17 of 20 | `signoff run --only mutants`, sign-off |
+| Mutants | 26 of 30, 14 of 20 | top 26 of 30, 17 of 20 (25 of 30 when run under load, see below); partition 26 of 30, 17 of 20 | CI, sign-off |
 | Coverage | 90% lines and branches | 98.4% lines, 95.3% branches | `signoff run --only coverage` |
 | DRC, LVS, router | clean | partition clean (0 beyond the stock markers), LVS pass, 0 router violations | sign-off |
+
+The six mutant survivors left need a spine buffer entry beyond the head or a
+channel without credit, which the top never reaches: stamps and slots run from
+one align pulse through fixed delays. One more is equivalent and is set aside
+only when the check's analysis finishes in time, so CI runs the check alone.
 
 ## Running it
 
