@@ -105,7 +105,7 @@ part of the flow.
 Stage stamps
 ------------
 
-While these stages ran we edited flow helper scripts (reports, the top's level balancing) and the thread count was
+While these stages ran we edited support scripts of the flow (reports, the top's level balancing) and the thread count was
 part of the stage hash. Those edits did not change what the partition's stages build, so we rewrote the stamps of
 the finished stages to the new input hashes instead of routing the partition a second time. A run of
 ``make signoff`` from a clean checkout would rebuild them; it was not run.
