@@ -90,14 +90,21 @@ $(eval $(call openroad_stage,CHANNEL,cts,4_1_cts.odb,3_place.odb,cts))
 $(eval $(call openroad_stage,CHANNEL,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,,,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,grt,5_1_grt.odb,4_2_repair.odb,global_route,,$(CHANNEL)/5_1_route.guide,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL)/5_1_route.guide))
-$(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_2_route.odb,finish,,$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef $(CHANNEL)/trig_channel_clock.txt,$(REPAIR_CORNERS)))
+# ECO on the routed database: a buffer beside each driver within 5% of a capacitance or slew limit on the extracted
+# wires. Its detailed route is pinned to four threads, so that its result repeats whatever THREADS the flow runs at.
+$(eval $(call openroad_stage,CHANNEL,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,flow/openroad/limits.tcl))
+$(eval $(call openroad_stage,CHANNEL,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL)/5_3_eco_nets.txt $(CHANNEL)/5_1_route.guide,,THREADS=4))
+$(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_3_eco.odb,finish,flow/openroad/limits.tcl,$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,abstract,trig_channel.lef,6_final.odb,abstract))
 
 # One session a corner, so that each view has its own corner's clock-to-output.
 $(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/6_final.odb FORCE
 	$(CHANNEL_ENV) CORNERS=$* TIMING_VIEWS=1 $(STAGE) channel-model-$* $(FORBID) \
 	  --inputs $< $(CHANNEL)/6_final.spef flow/openroad/timing_model.tcl $(CHANNEL_SETUP) \
-	  --outputs $@ --log $(CHANNEL)/logs/6_model_$*.log -- $(OPENROAD) flow/openroad/timing_model.tcl
+	  --outputs $@ $(CHANNEL)/trig_channel_clock_$*.txt --log $(CHANNEL)/logs/6_model_$*.log -- \
+	  $(OPENROAD) flow/openroad/timing_model.tcl
+
+$(CHANNEL)/trig_channel_clock_%.txt: $(CHANNEL)/trig_channel_%.lib ;
 
 # The register files have no layout, so they stay black boxes in the GDS.
 KIT_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -117,7 +124,7 @@ TOP_NAME := top
 TOP_ENV := LEVEL=trig_top BUILD_DIR=$(TOP) DESIGN_JSON=design.json SIGNOFF_MODE=flow
 TOP_SETUP := $(COMMON) flow/settings/trig_top.tcl constraints/trig_top.sdc
 CHANNEL_VIEWS := $(CHANNEL)/trig_channel.lef $(CHANNEL)/trig_channel_SS.lib $(CHANNEL)/trig_channel_FF.lib \
-  $(CHANNEL)/trig_channel_clock.txt
+  $(CHANNEL)/trig_channel_clock_SS.txt
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -147,7 +154,9 @@ $(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS
 $(eval $(call openroad_stage,TOP,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL_VIEWS) $(TOP)/5_1_route.guide))
-$(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS),$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl))
+$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_1_route.guide,,THREADS=4))
+$(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds FORCE
 	$(TOP_ENV) $(STAGE) top-gds --inputs $(TOP)/6_final.def $(CHANNEL)/6_final.gds flow/klayout/stream.py \

@@ -386,14 +386,16 @@ Power grid
 ----------
 
 - Partition: VDD and VSS rails on M1 and M2 follow the rows. M5 straps (0.12 um wide, 5.4 um pitch) cross the
-  register files, whose M1 to M4 are blocked, and join their M4 supply rails through a macro grid. M6 straps
+  core. Over each register file, whose M1 to M4 are blocked, a macro grid has its own M5 straps at 2.16 um, four of
+  each net, joined to the macro's M4 supply rails below and the M6 straps above. Each register file draws about a
+  third of the partition's power, and the core pitch left one strap of each net over the queue. M6 straps
   (0.288 um, 5.4 um pitch) run along the long side, seven of each net, and are the partition's supply pins.
 - Top: the spine, channel and corridor rows get the same rails and M5 and M6 straps, cut around the partitions. M7
   straps (0.544 um, 5.4 um pitch) run over the whole die and drop onto the partitions' M6 pins. M8 (1.6 um, 10.8 um
   pitch) and M9 (1.6 um, 21.6 um pitch) form the mesh, and the M9 straps are the supply pins.
 - Cuts above M6 are pitched by hand (0.078 um from M6 to M7, 0.114 um from M8 to M9), because pdngen's default
   arrays there break the cut spacing rules. M8 and M9 get a resistance in the flow so that drop analysis can run.
-- The static drop limit of 3% is shared as 1% inside a partition and 2% at the top. Drop has not been analyzed yet.
+- The static drop limit of 3% is shared as 1% inside a partition and 2% at the top.
 
 Clock plan
 ----------
@@ -401,8 +403,12 @@ Clock plan
 - ``clk`` enters at the middle of the spine's north edge. A balanced trunk in the corridor feeds the ``clk`` pin at
   the middle of each partition's north edge and the spine's own tree. The near partitions' pins lie about 125 um from
   the entry and the far ones about 285 um, so the near branches carry the delay that balances them.
-- Each level builds its own tree under its pin. The register files are taken off the tree builder's macro tree and
-  hung on the register tree, so that they are clocked with their neighbouring flops.
+- Each level builds its own tree under its pin. The register files are taken off the tree builder's macro tree.
+  After the tree each gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
+  buffer, so that it is clocked at the leaves' level without loading a leaf net.
+- The tree builder gives each clock gate a small tree of its own, and those registers arrived up to 45 ps ahead of
+  the free register tree. Delay buffers ahead of each gate's clock pin bring every gate's registers within 8 ps of the
+  free registers' mean.
 - ``ring_clk`` enters beside ``clk`` and runs the same way at 100 MHz. Its pin on each partition is at the north end
   of the east edge.
 - The flops of every level should arrive within about 25 ps of their common mean. Port budgets count from that mean,

@@ -20,10 +20,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # REGISTER FILES
-# Their supply pins are M4 rails across the macro, joined to the M5 straps above.
+# Their supply pins are M4 rails across the macro. Each register file draws a third of the partition's power through
+# them, so it gets M5 straps of its own at a finer pitch than the core's, which gave one strap a net over the queue.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo [list $pin_halo $macro_halo $pin_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_m5_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

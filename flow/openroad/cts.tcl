@@ -1,6 +1,7 @@
 set checkpoint 3_place
 source flow/openroad/load.tcl
 source flow/openroad/timing.tcl
+source flow/openroad/levels.tcl
 
 set block [ord::get_db_block]
 
@@ -37,7 +38,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -repair_clock_nets {*}$cts_extra_args
 
 # REGISTER FILES ON THE REGISTER TREE
-# Each pin takes the leaf net of its own clock whose driver stands nearest to it.
+# Each register file gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf
+# buffer, so it is clocked at the leaves' level. Hung on a leaf net, the pins 20 um away slowed that leaf's flops
+# past the clock slew limit.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -76,9 +79,17 @@ proc driver_of {net} {
   return NULL
 }
 
+set macro_pins {}
 foreach {iterm name} $detached {
+  dict lappend macro_pins [list [[$iterm getInst] getName] $name] $iterm
+}
+set units [$block getDbUnitsPerMicron]
+dict for {key iterms} $macro_pins {
+  lassign $key macro name
   set root [$block findNet $name]
-  set box [$iterm getBBox]
+  set inst [$block findInst $macro]
+  set outline [$inst getBBox]
+  set box [[lindex $iterms 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best NULL
@@ -92,24 +103,38 @@ foreach {iterm name} $detached {
     set d [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$d < $distance} {
       set distance $d
-      set best $net
+      set best $driver
     }
   }
-  if {$best eq "NULL"} {
-    set best $root
+  set feed $root
+  set master BUFx4_ASAP7_75t_L
+  if {$best ne "NULL"} {
+    set feed [[$best findITerm A] getNet]
+    set master [[$best getMaster] getName]
   }
-  $iterm connect $best
-  puts [format "CTS %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+
+  # Beside the pin edge, outside the keep-out
+  if {$x - [$outline xMin] < [$outline xMax] - $x} {
+    set bx [expr {([$outline xMin] - 2.0 * $units) / double($units)}]
+  } else {
+    set bx [expr {([$outline xMax] + 1.0 * $units) / double($units)}]
+  }
+  set by [expr {$y / double($units)}]
+  set net [insert_clock_buffer $feed {} $master clkbuf_macro_[string map {. _} $macro] $bx $by]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "CTS %s clock pins on their own %s at %.1f %.1f, fed from %s" $macro $master $bx $by [$feed getName]]
 }
+
+set ::clock_tree_built 1
+read_constraints_after_tree placement
+balance_gated_branches clk
 
 # LEVELS
 # Each partition's flops arrive at its clk pin arrival plus the mean latency that the partition measured on its own
 # routed tree. The trunk and the delay buffers bring those within balance_tolerance of the spine's registers.
-set ::clock_tree_built 1
-read_constraints_after_tree placement
 if {[dict size $partition_pins]} {
-  source flow/openroad/levels.tcl
   set partitions [lsort -unique [lmap iterm [concat {*}[dict values $partition_pins]] {$iterm getInst}]]
   dict for {clock iterms} $partition_pins {
     set branches [build_trunk $clock $iterms]

@@ -1,7 +1,8 @@
-set checkpoint 5_2_route
+set checkpoint 5_3_eco
 set ::clock_tree_built 1
 source flow/openroad/load.tcl
 source flow/openroad/timing.tcl
+source flow/openroad/limits.tcl
 
 # FILL
 filler_placement $fill_cells
@@ -21,12 +22,11 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
 # TIMING ON EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-source constraints/$level.sdc
+read_extracted $build_dir/6_final.spef
 report_corners final
-report_clock_latencies $build_dir/${level}_clock.txt
+near_limit max_capacitance 0
+near_limit max_slew 0
+report_clock_latencies
 report_checks -path_delay max -group_path_count 10 -format end > $build_dir/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $build_dir/6_final_hold.rpt
 report_power -scene [lindex $corners 0] > $build_dir/6_final_power.rpt

@@ -5,6 +5,11 @@ source flow/openroad/timing.tcl
 
 # GLOBAL ROUTING
 set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
+if {[info exists layer_adjustments]} {
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+}
 set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 global_route -congestion_report_file $build_dir/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
@@ -12,7 +17,12 @@ read_constraints_after_tree global_routing
 report_corners global_route
 
 # REPAIR ON ROUTED ESTIMATES
-repair_design
+# Extracted wires can come out above the global-route estimate, so a level may keep a margin on capacitance and slew.
+set margins {}
+if {[info exists electrical_margin]} {
+  set margins [list -cap_margin $electrical_margin -slew_margin $electrical_margin]
+}
+repair_design {*}$margins
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,8 +1,8 @@
 # PARTITION LATENCY
-# The mean register latency inside the partition at SS, from its own final report.
+# The mean register latency inside the partition at SS, written with its slow timing view.
 proc partition_latency {clock} {
   global channel_dir
-  set file [open $channel_dir/trig_channel_clock.txt]
+  set file [open $channel_dir/trig_channel_clock_SS.txt]
   set lines [split [read $file] "\n"]
   close $file
   foreach line $lines {
@@ -10,7 +10,7 @@ proc partition_latency {clock} {
       return [lindex $line 2]
     }
   }
-  error "no SS latency of $clock in $channel_dir/trig_channel_clock.txt"
+  error "no SS latency of $clock in $channel_dir/trig_channel_clock_SS.txt"
 }
 
 # Spine registers' mean, and each partition's registers at its pin arrival plus its own mean latency, at SS.
@@ -94,49 +94,140 @@ proc delay_ahead {inst pin master name x y} {
 }
 
 # BALANCE
-# Each partition's branch and the spine's own tree get delay buffers at their start until every partition's
-# registers lie within balance_tolerance of the spine's mean.
+# First the spine's own tree gets delay buffers at its start until it reaches the latest partition, then each early
+# partition's branch gets them until it meets the spine. A branch buffer goes in only while the gap exceeds half of
+# the step that the last one made, so it overshoots by at most half a step. The two sides are never moved in turn,
+# which took the latency from 490 to 650 ps when both were moved at a fixed tolerance.
 proc balance_levels {clock partitions branches} {
   global delay_buffer balance_tolerance
   set block [ord::get_db_block]
   set root [$block findNet $clock]
   set spine_root [$block findInst clkbuf_0_$clock]
   set added 0
-  for {set round 0} {$round < 60} {incr round} {
-    set arrivals [level_arrivals $clock $partitions]
+
+  # SPINE
+  set arrivals [level_arrivals $clock $partitions]
+  for {set round 0} {$round < 40 && $spine_root ne "NULL"} {incr round} {
     set spine [dict get $arrivals spine]
     set latest [tcl::mathfunc::max {*}[lmap inst $partitions {dict get $arrivals [$inst getName]}]]
+    if {$latest - $spine <= $balance_tolerance} {
+      break
+    }
+    # The spine's trees hang on the root net beside the trunk: all of them move behind the new buffer.
+    set loads {}
+    foreach iterm [$root getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && ![string match trunk_* $name] && ![string match delay_${clock}_u_* $name]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$spine_root getLocation] x y
+    insert_clock_buffer $root $loads $delay_buffer delay_${clock}_spine_$round [microns $x] [microns $y]
+    set arrivals [level_arrivals $clock $partitions]
+    incr added
+  }
+
+  # PARTITION BRANCHES
+  foreach inst $partitions {
+    set name [$inst getName]
+    set step [expr {2.0 * $balance_tolerance}]
+    for {set round 0} {$round < 40} {incr round} {
+      set spine [dict get $arrivals spine]
+      set before [dict get $arrivals $name]
+      if {$spine - $before <= max($balance_tolerance, $step / 2.0)} {
+        break
+      }
+      lassign [dict get $branches $name] first x y
+      delay_ahead [$block findInst $first] A $delay_buffer delay_${clock}_${name}_$round $x $y
+      set arrivals [level_arrivals $clock $partitions]
+      set step [expr {[dict get $arrivals $name] - $before}]
+      incr added
+    }
+  }
+
+  dict for {name time} $arrivals {
+    puts [format "LEVELS %s %s registers %.1f ps" $clock $name $time]
+  }
+  puts "LEVELS $clock $added delay buffers"
+}
+
+# GATED BRANCHES
+# The tree builder clocks the registers behind a clock gate about 35 ps ahead of the free register tree, since each
+# gate's own small tree is shallower. Delay buffers ahead of each gate's clock pin bring its registers' mean within
+# gate_tolerance of the free registers' mean.
+proc clock_source_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc gate_groups {clock} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins means
+  set groups {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [clock_source_gate $iterm]
+    set key [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend groups $key [sta::time_sta_ui [dict get $corners SS]]
+  }
+  return $groups
+}
+
+proc mean_time {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc balance_gated_branches {clock} {
+  global delay_buffer gate_tolerance
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set groups [gate_groups $clock]
+    if {![dict exists $groups free]} {
+      return
+    }
+    set free [mean_time [dict get $groups free]]
     set moved 0
-    if {$latest - $spine > $balance_tolerance && $spine_root ne "NULL"} {
-      # The spine's trees hang on the root net beside the trunk: all of them move behind the new buffer.
-      set loads {}
-      foreach iterm [$root getITerms] {
-        set name [[$iterm getInst] getName]
-        if {[$iterm isInputSignal] && ![string match trunk_* $name] && ![string match delay_${clock}_u_* $name]} {
-          lappend loads $iterm
-        }
+    dict for {name times} $groups {
+      if {$name eq "free" || $free - [mean_time $times] <= $gate_tolerance} {
+        continue
       }
-      lassign [$spine_root getLocation] x y
-      set root [insert_clock_buffer $root $loads $delay_buffer delay_${clock}_spine_$round [microns $x] [microns $y]]
-      set root [$block findNet $clock]
+      set gate [$block findInst $name]
+      lassign [$gate getLocation] x y
+      delay_ahead $gate CLK $delay_buffer delay_${clock}_gate_${added} [microns $x] [microns $y]
+      incr added
       set moved 1
-    } else {
-      foreach inst $partitions {
-        set name [$inst getName]
-        if {$spine - [dict get $arrivals $name] > $balance_tolerance} {
-          lassign [dict get $branches $name] first x y
-          delay_ahead [$block findInst $first] A $delay_buffer delay_${clock}_${name}_$round $x $y
-          set moved 1
-        }
-      }
     }
     if {!$moved} {
       break
     }
-    incr added
   }
-  dict for {name time} $arrivals {
-    puts [format "LEVELS %s %s registers %.1f ps" $clock $name $time]
-  }
-  puts "LEVELS $clock balanced in $added rounds"
+  set groups [gate_groups $clock]
+  set means [lmap {name times} $groups {mean_time $times}]
+  puts [format "GATES %s %d gates, %d delay buffers, free registers %.1f ps, gated means %.1f to %.1f ps" $clock \
+    [expr {[dict size $groups] - 1}] $added [mean_time [dict get $groups free]] [tcl::mathfunc::min {*}$means] \
+    [tcl::mathfunc::max {*}$means]]
 }

@@ -23,6 +23,7 @@ set scan_column 2.0                ;# serpentine column width, um
 set pin_layer M6
 set m5_pitch 5.4
 set m6_pitch 5.4
+set macro_m5_pitch 2.16              ;# four straps a net over each register file
 
 # PLACEMENT
 set fixed_port_buffers {}            ;# input buffers fixed below their ports
@@ -33,6 +34,8 @@ set slvt_max_pct 25
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_extra_args {}
+set delay_buffer BUFx2_ASAP7_75t_L
+set gate_tolerance 8.0               ;# ps, gated registers' mean against the free registers'
 
 # TIMING REPAIR
 set setup_margin 10

@@ -5,7 +5,7 @@ set clock_period 1000
 set utilization 0.54               ;# spine region
 set partition_gap 8.64             ;# channel between the partitions of one side, um
 set corridor 10.26                 ;# north of the partitions, um
-set south_margin 2.16              ;# below the partitions, for the sample wires
+set south_margin 3.24              ;# three rows below the partitions, for the sample wires and their hold buffers
 set edge_margin 2.16               ;# west and east of the outer partitions
 set core_margin 0.54
 set scan_flop_area 0.36            ;# SDFHx1, um2
@@ -40,11 +40,16 @@ set trunk_spacing 60.0             ;# repeater distance along the corridor, um
 set corridor_offset 3.0            ;# trunk height above the partitions, um
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0         ;# ps, against the 25 ps target
+set gate_tolerance 8.0               ;# ps, gated registers' mean against the free registers'
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+set electrical_margin 15            ;# percent on capacitance and slew at global route, for the extracted wires
 
 # ROUTING
 set layer_adjustment 0.25
+# The detailed router's markers were mostly end-of-line keep-outs on M2, while M5 to M7 stayed nearly empty, so
+# the global router takes more of M2 and M3 off and less of the upper layers.
+set layer_adjustments {M2 0.5 M3 0.35 M5-M7 0.15}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

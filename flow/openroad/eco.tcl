@@ -1,0 +1,107 @@
+set checkpoint 5_2_route
+set ::clock_tree_built 1
+source flow/openroad/load.tcl
+source flow/openroad/timing.tcl
+
+# NETS TO BUFFER
+# Listed from the extracted wires in a session of its own, since extraction drops the router's patches.
+set eco_buffer BUFx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set file [open $build_dir/5_3_eco_nets.txt]
+set nets {}
+foreach name [split [string trim [read $file]] "\n"] {
+  if {$name ne ""} {
+    lappend nets [$block findNet $name]
+  }
+}
+close $file
+if {![llength $nets]} {
+  puts "ECO no net within the margin"
+  write_db $build_dir/5_3_eco.odb
+  exit
+}
+
+# NETS BEFORE THE REPAIR
+proc net_state {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_state $net]
+  }
+}
+set cells_before [llength [$block getInsts]]
+
+# FIXED CELLS
+# Cells that are there stay where they are, so that their wires remain valid.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# GUIDES
+read_guides $build_dir/5_1_route.guide
+
+# REPAIR
+set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
+set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+global_route -start_incremental
+set units [$block getDbUnitsPerMicron]
+set index 0
+foreach net $nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -net [$net getName] -buffer_cell $eco_buffer \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name eco_buffer_$index -net_name eco_net_$index
+  puts "ECO buffer eco_buffer_$index after [$driver getName] on [$net getName]"
+  incr index
+}
+
+# PLACEMENT OF NEW CELLS
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES OF CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets to route again"
+
+# ROUTING
+global_route -end_incremental
+detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/5_3_antenna.rpt
+
+write_db $build_dir/5_3_eco.odb
