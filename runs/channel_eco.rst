@@ -61,8 +61,8 @@ Stage stamps
 The kept ECO ran in a scratch folder with the same scripts, inputs and thread count as the stage, and its
 database, list and logs were placed in the build with stamps computed by ``flow/stage.py``'s own hash, so that the
 top could start on the final views at once. The final, abstract, view and GDS stages then ran as stages. The
-``eco`` stage was run again afterwards as a stage, on four threads, to confirm that it repeats (see the runs
-table).
+``eco`` stage was then run again as a stage, on four threads (``channel-eco: done in 1661 s``), and wrote a
+database byte for byte equal to the kept one.
 
 The top sets ``electrical_margin`` (15% on capacitance and slew at global route), so that its long corridor nets
 are repaired before routing rather than by this ECO.

@@ -1,5 +1,7 @@
 include = "signoff/trig_top.limits.toml"
 design = "design.json"
+# The top simulates and checks four partitions and the spine flat, so each tool gets twice its time-out.
+patience = 2
 
 [files]
 synth = "build/flow/trig_top/1_synth.v"
