@@ -91,8 +91,7 @@ $(eval $(call openroad_stage,CHANNEL,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_r
 $(eval $(call openroad_stage,CHANNEL,grt,5_1_grt.odb,4_2_repair.odb,global_route,,$(CHANNEL)/5_1_route.guide,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL)/5_1_route.guide))
 # ECO on the routed database: a buffer beside each driver within 5% of a capacitance or slew limit on the extracted
-# wires. Its detailed route is pinned to a thread count of its own at each level, so that its result repeats
-# whatever THREADS the flow runs at.
+# wires. Its detailed route is pinned to four threads, so that its result repeats whatever THREADS the flow runs at.
 $(eval $(call openroad_stage,CHANNEL,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,flow/openroad/limits.tcl))
 $(eval $(call openroad_stage,CHANNEL,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL)/5_3_eco_nets.txt $(CHANNEL)/5_1_route.guide,,THREADS=4))
 $(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_3_eco.odb,finish,flow/openroad/limits.tcl,$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef,$(REPAIR_CORNERS)))
@@ -155,9 +154,11 @@ $(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS
 $(eval $(call openroad_stage,TOP,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL_VIEWS) $(TOP)/5_1_route.guide))
+# No ECO at the top in this pass. Its slew misses are the far partitions' boundary nets, which placement drew out
+# to the unblocked strips at the die's west and east ends; a buffer beside the driver does not mend that, and the
+# list stage still reports them.
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl))
-$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_1_route.guide,,THREADS=8))
-$(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl $(TOP)/5_3_eco_nets.txt,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS) FINAL_FROM=5_2_route))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds FORCE
 	$(TOP_ENV) $(STAGE) top-gds --inputs $(TOP)/6_final.def $(CHANNEL)/6_final.gds flow/klayout/stream.py \

@@ -89,6 +89,42 @@ taps, from sign-off where it ran.
      - 0
      - router: 15,729 after iteration 0, 222 after 3, 23 after 5, still running
      - not measured
+   * - ``channel_clock_power``, sign-off
+     - ``trig_channel``
+     - sign-off
+     - +163.7
+     - 0
+     - +0.7
+     - 0
+     - 0; ``electrical`` failed on one pin (23.73 fF against 23.04)
+     - 2,610
+   * - ``channel_eco``, sign-off (``SIGNOFF PASS``)
+     - ``trig_channel``
+     - sign-off
+     - +163.5
+     - 0
+     - +0.7
+     - 0
+     - 0 (``drc``, ``routing`` and ``electrical`` pass)
+     - 2,611
+   * - ``top_second_pass``, first placement
+     - ``trig_top``
+     - detailed route, stopped
+     - -28.1 (global route)
+     - -43.5
+     - +5.0 (FF)
+     - 0
+     - router: 27,640 after iteration 0 and 18,658 after 1, so stopped
+     - 2-row margin under the partitions 87% full
+   * - ``top_second_pass``
+     - ``trig_top``
+     - see the record
+     - -8.9 (global route)
+     - -9.3
+     - +5.0 (FF)
+     - 0
+     - see the record
+     - see the record
 
 Records
 -------
@@ -98,7 +134,10 @@ Records
 - ``channel_route.rst``: the partition's tree, repair, routing, the post-route hold round that was dropped.
 - ``top_clock.rst``: the top's trunk and the balance of the levels' clock arrivals.
 - ``top_congestion.rst``: the top's global route and the sample input buffers.
-- ``top_route.rst``: the top's routing and sign-off.
+- ``top_route.rst``: the top's first routing, stopped before it finished.
+- ``channel_clock_power.rst``: the partition's register-file straps and clock buffers, and the gated-branch balance.
+- ``channel_eco.rst``: the routed-database ECO and the partition's passing sign-off.
+- ``top_second_pass.rst``: the top on the passing partition, its level balance, margin and routing, and sign-off.
 - ``signoff.csv``: the partition's figures, written by ``signoff run --record``.
 
 Pictures: ``trig_channel_routed.png``. The top has no routed picture yet.

@@ -218,6 +218,8 @@ def read_facts(path):
             facts["unannotated"].append(words[1])
         elif words[0] == "mean_arrival":
             facts.setdefault("mean", {})[words[1]] = words[2]
+        elif words[0] == "level_arrival":
+            facts.setdefault("levels", []).append(words[1:])
         else:
             facts[words[0]] = words[1:]
     return facts
@@ -318,6 +320,7 @@ def main():
     rows = []
     negative_ports = []
     summary = []
+    arrivals = []
     for mode in MODES:
         for corner in CORNERS:
             facts = read_facts(out_dir / f"{mode}_{corner}.tsv")
@@ -325,6 +328,9 @@ def main():
             loaded, unloaded = facts["annotation"]
             result = {key: to_ns(facts[key][0], scale) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
             summary.append((mode, corner, result, int(loaded), int(unloaded)))
+            for clock, level, count, earliest, mean_time, latest in facts.get("levels", []):
+                arrivals.append((mode, corner, clock, level, count, to_ns(earliest, scale), to_ns(mean_time, scale),
+                                 to_ns(latest, scale)))
             if int(loaded):
                 fail(failures, f"{mode} {corner}: {loaded} loaded nets unannotated, e.g. {facts['unannotated'][:3]}")
             for key in ("setup_wns", "hold_wns"):
@@ -379,7 +385,7 @@ def main():
         writer = csv.DictWriter(file, fieldnames=fields)
         writer.writeheader()
         writer.writerows(rows)
-    text = boundary_text(rows, summary, args.placed)
+    text = boundary_text(rows, summary, arrivals, args.placed)
     (out_dir / "boundary.txt").write_text(text)
     print(text)
     print(f"boundary table: {out_dir / 'boundary.csv'}, {out_dir / 'boundary.txt'}")
@@ -393,12 +399,17 @@ def worst(values):
     return "unloaded" if all(value == "unloaded" for value in values) else "inf"
 
 
-def boundary_text(rows, summary, placed):
+def boundary_text(rows, summary, arrivals, placed):
     lines = ["Flat timing, " + ("placed, estimated parasitics, ideal clocks" if placed else "routed, extracted parasitics, propagated clocks"), ""]
     lines.append(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} {'unannotated':>12}")
     for mode, corner, result, loaded, unloaded in summary:
         lines.append(f"{mode:6} {corner:6} {result['setup_wns']:>10} {result['setup_tns']:>10} {result['hold_wns']:>10} "
                      f"{result['hold_tns']:>10} {loaded:>12}")
+    if arrivals:
+        lines.append("")
+        lines.append("Register clock arrival by level, ns: count, earliest, mean, latest")
+        for mode, corner, clock, level, count, earliest, mean_time, latest in arrivals:
+            lines.append(f"{mode:6} {corner:6} {clock:9} {level:6} {count:>6} {earliest:>8} {mean_time:>8} {latest:>8}")
     lines.append("")
     lines.append("Times in ns. Outside is the partition constraints' delay at the port, inside the rest of the period, and")
     lines.append("each instance shows the flat setup / hold slack, the worst over the bits of the port.")

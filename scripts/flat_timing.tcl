@@ -141,6 +141,31 @@ foreach clock {clk ring_clk} {
   }
 }
 
+# CLOCK ARRIVAL BY LEVEL
+# Register clock pins of the spine and of each partition instance: count, earliest, mean and latest.
+if {$::env(FLAT_PROPAGATED)} {
+  foreach clock {clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set levels {}
+    dict for {pin corners} $pins {
+      set path [get_full_name $pin]
+      set level spine
+      if {[regexp {^(u_ch[0-9])/} $path -> instance]} {
+        set level $instance
+      }
+      dict lappend levels $level [lindex [dict values $corners] 0]
+    }
+    dict for {level times} $levels {
+      set total 0.0
+      foreach time $times {
+        set total [expr {$total + $time}]
+      }
+      emit level_arrival $clock $level [llength $times] [as_number [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]] \
+        [as_number [sta::time_sta_ui [expr {$total / [llength $times]}]]] [as_number [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]]
+    }
+  }
+}
+
 # BOUNDARY
 # Every path across a partition port passes the leaf loads on the far side of it: inside for an input, in the top for
 # an output. Their slacks are those of the port, and the arrival is taken at the partition's own side.

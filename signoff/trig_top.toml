@@ -57,6 +57,20 @@ to = ["u_spine.u_reset_core.u_sync.stage1_q", "u_spine.u_reset_core_ring.u_sync.
 reason = "the core reset is asynchronous at the pin and enters the spine's clk and ring_clk through a reset synchronizer each; each partition synchronizes its own copies"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_ch*.rst_n"]
+reason = "each partition takes the core reset asynchronously at its pin and synchronizes it into clk and ring_clk inside, where the partition's own sign-off checks those synchronizers as reset crossings; here the pin is a hardened block's, which the reset scheme does not take"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ch*.ring_rst_n"]
+reason = "each partition takes the ring reset asynchronously at its pin and synchronizes it into ring_clk inside, where the partition's own sign-off checks that synchronizer as a reset crossing; here the pin is a hardened block's, which the reset scheme does not take"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_spine.acc_addr", "u_spine.acc_write", "u_spine.acc_wdata"]
 reason = "the spine's ring node holds the access's address, direction and data stable from before its request until the acknowledge returns, and the core samples them only after the synchronized request"

@@ -13,7 +13,12 @@ set nets {}
 foreach kind {max_capacitance max_slew} {
   lassign [near_limit $kind 0.05] worst pins
   foreach name $pins {
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set net [[ord::get_db_block] findNet $name]
+    } else {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
     if {$net ne "NULL" && [lsearch -exact $nets [$net getName]] < 0} {
       lappend nets [$net getName]
     }

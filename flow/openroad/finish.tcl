@@ -1,4 +1,7 @@
 set checkpoint 5_3_eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set checkpoint $::env(FINAL_FROM)
+}
 set ::clock_tree_built 1
 source flow/openroad/load.tcl
 source flow/openroad/timing.tcl

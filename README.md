@@ -11,58 +11,75 @@ slope, coincidence, A-then-B sequence and holdoff, and sends at most one 64-bit
 trigger event a cycle. Configuration and readback use a 16-bit register ring on
 its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
-![Placed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_placed.png)
+![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: not signed off.** Every unit and all 12 SRAMs are in at full size.
-The partition is scanned, clocked, routed and streamed to GDS, and its full
-sign-off run is `SIGNOFF OPEN`: 25 checks pass and `ir` and `clocks` stay open
-(`gatesim`, open in that run, passes in a later `--only gatesim` run after the
-bench and assertion fix in `runs/gatesim_fix.rst`). The top is scanned,
-clocked and globally routed without overflow; its detailed route had not
-finished in this pass, so it has no GDS and no full sign-off run yet. The open
-items are in `signoff/pending`.
+**Status: not signed off.** The partition `trig_channel` passes its full
+sign-off run (`SIGNOFF PASS`). The top `trig_top` is placed, clocked, routed
+without violations and streamed to GDS with all four partitions, and its full
+sign-off run passes 24 checks; it fails `slack` (by 0.9 ps and 7.4 ps),
+`ir` (8.43% on one rail under the partitions), `mutants` (25 of 30, on a
+loaded machine) and `crossings` (two reset entries for the partitions' pins,
+added since and passing in a `--only crossings` run), and `electrical`
+(signal slew on the far partitions' outputs) stands open. Flat timing across both levels misses hold by 8 ps at
+FF on the near partitions' record outputs. Every miss is in `signoff/pending`
+with its figure and cause.
 
 ## Targets and results
 
-Partition figures are from its full sign-off run (`runs/channel_route.rst`,
-`runs/signoff.csv`), with extracted parasitics and 5% OCV; top figures are the
-flow's own after global route (`runs/top_route.rst`). Paths through the SRAMs
-rest on their typical-only views, so those figures are estimates.
+Partition figures are from its sign-off run (`SIGNOFF PASS`,
+`runs/channel_eco.rst`, `runs/signoff.csv`); top figures from the top's
+sign-off run (`runs/top_second_pass.rst`); flat figures from
+`scripts/flat_timing.py` on both levels' sign-off netlists and parasitics. All
+timing is with extracted parasitics and 5% OCV. Paths through the SRAMs rest on
+their typical-only views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +119.8 ps (sign-off); top -10.4 ps, TNS -20 ps (flow, global route) | `runs/channel_route.rst`, `runs/top_route.rst` |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +1.5 ps at FF, +14.8 at SS (sign-off); top +5.0 ps at FF (flow) | same |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,802 ps setup, +1.5 ps hold | `runs/channel_route.rst` |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +163.5 ps; top -7.4 ps (one scan output port) and -0.9 ps (one spine path), 2 of 18,196 endpoints; flat -1 ps | sign-off, flat timing |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.7 ps; top +1.6 ps; flat -8 ps (TNS -268 ps) on near partitions' `rec_data` | sign-off, flat timing |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,801.8 ps setup, +0.7 ps hold; top +5,226 ps, +1.6 ps; flat +5,264 ps, -8 ps | sign-off, flat timing |
 | Throughput | 64 samples a cycle over four channels | 64 | bench `test=workload` |
 | Latency, pin to `trg_valid` | at most 24 cycles | 20 | bench `test=latency` |
-| Partition outline | about 4:1, 54% start | 148.88 x 39.96 um (3.7:1), 55.2% with scan room at start, 62.1% routed | `runs/placement_trial.rst`, sign-off |
-| Top die | about 720 to 740 x 55 um | 723.17 x 53.46 um | `runs/placement_trial.rst` |
-| Channels between partitions | at most 12 um | 8.66 um | `scripts/check_floorplan.py` |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 61.7% routed | partition sign-off |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | top sign-off |
+| Channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 0.0% | `runs/placement_trial.rst` |
-| Cells | about 97,000 and 12 SRAMs | 77,648 placed before scan and clock tree; partition 18,163 routed | `runs/placement_trial.rst`, sign-off |
-| Static IR drop | 1% partition, 2% top | partition 1.46% (miss); top not run | sign-off |
-| Clock-pin slew at TT | 60 ps | partition 88.6 ps on 25 of 3,132 pins (miss) | sign-off |
-| Clock skew, insertion | about 25 ps across levels | partition skew 82 ps, latency 241 ps at SS, port skew 20.5 ps | sign-off |
-| Power (TT, workload) | | partition 27.6 mW, of which 19.7 mW the SRAMs | sign-off |
-| Mutants | 26 of 30, 14 of 20 | top 26 of 30, 17 of 20 (25 of 30 when run under load, see below); partition 26 of 30, 17 of 20 | CI, sign-off |
-| Coverage | 90% lines and branches | 98.4% lines, 95.3% branches | `signoff run --only coverage` |
-| DRC, LVS, router | clean | partition clean (0 beyond the stock markers), LVS pass, 0 router violations | sign-off |
+| Cells | about 97,000 and 12 SRAMs | 97,812 placed (25,964 in the top, 17,962 in each partition), 12 SRAMs | sign-off of both levels |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top VDD 2.12%, VSS 8.43% (misses) | sign-off |
+| Clock slew at TT | 60 ps | partition 31.6 ps, top 35.6 ps | sign-off |
+| Clock skew, insertion (SS) | about 25 ps of the common mean | flat: all registers 471 to 539 ps around 490 ps, level means 484 to 493 ps; partition skew 33.3 ps and latency 259.2 ps alone; top skew 38.6 ps | flat timing, sign-off |
+| Signal slew, capacitance | Liberty limits | partition clean; top 45 pins over 320 ps at SS (far partitions' outputs) | sign-off |
+| Power (TT, workload) | | top 119.9 mW, of which each partition 27.6 mW (19.7 mW its SRAMs) | sign-off |
+| Mutants | 85% of 30, 85% of 20 | partition 26 of 30, 17 of 20; top 26 of 30 idle, 25 of 30 under load, 17 of 20 | sign-off, CI |
+| Coverage | 90% lines and branches | top bench 98.5% lines, 95.5% branches; partition 99.3%, 98.8% | sign-off |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | sign-off |
 
-The six mutant survivors left need a spine buffer entry beyond the head or a
-channel without credit, which the top never reaches: stamps and slots run from
-one align pulse through fixed delays. One more is equivalent and is set aside
-only when the check's analysis finishes in time, so CI runs the check alone.
+## RTL freeze
+
+The RTL is frozen at commit `be4d6ad` (the last change to `rtl/`). Later RTL
+changes need a reason from a report, a review or a failing test. With the
+frozen netlist at 54% starting utilization the outlines are:
+
+| Level | Die width x height (um) | Die area (um2) | Run |
+|---|---|---|---|
+| `trig_channel` | 149.526 x 39.960 | 5,975.1 | partition sign-off (`die_area_um2`) |
+| `trig_top` | 723.168 x 54.540 | 39,441.6 | top floorplan (`OUTLINE` line of `2_floorplan.log`) |
+
+The top's spine region is sized at 54% from the spine's synthesis; the partitions
+and the channels, corridor and margins around them follow the plan.
 
 ## Running it
 
 The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
-checks `lock`, `design`, `bench` and `mutants` on the top, the partition flow
-through global placement, `signoff run --early` on both levels and the
-floorplan and scan-chain check, in about 10 minutes on 15 cores.
+checks `lock`, `design`, `bench`, `coverage` and `mutants` on the top, the
+partition flow through global placement, `signoff run --early` on both levels
+and the floorplan and scan-chain check, in about 8 minutes on 15 cores. The
+mutant check runs first and alone: one equivalent mutant is set aside only when
+its proof finishes within the check's limit of about a minute, which it did not
+on a loaded machine (25 of 30 there, against 26 of 30 and a bar of 85%).
 
-- `make` builds both levels through placement, with the partition's abstract
-  and timing views; `make signoff` rebuilds every level to GDS and runs the
+- `make` builds both levels through placement; `make signoff` rebuilds every
+  level to GDS, with the partition's abstract and timing views, and runs the
   sign-off command on the partition, then the top, then the project's own
   checks (`make own-checks`: four-state reset simulation, flat timing across
   the levels, scan shift through every chain); `make vectors` regenerates the
@@ -80,6 +97,7 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 |---|---|
 | `doc/plan.rst` | the specification's structure: pipeline, latency, resets, floorplans, budgets, grid, clocks, sizes |
 | `doc/interface.rst` | ports, record and event formats, registers, ring frames, and the outcome where requests meet |
+| `doc/integration.rst` | views, outline, pins, clocks, budgets and supplies for the chip's top level |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of `tests/cases/` |
