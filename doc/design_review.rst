@@ -116,8 +116,11 @@ their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
      - None: port budgets count from the mean clock arrival at the port's
        registers, so the insertion delay cancels; the integration notes give
        the insertion delay.
-     - top sign-off run, ``trg_*`` output slack in both modes at both corners
-       (not run yet: the top's detailed route had not finished)
+     - top sign-off run: its worst output paths in both modes at both
+       corners are scan outputs, not ``trg_*``; on the top's final database
+       with its extraction, ``trg_*`` output slack is +344 ps setup and +74 ps
+       hold at SS, +431 ps and +34 ps at FF in ``func``, and over +5.8 ns and
+       +55 ps in ``shift``
    * - S1
      - A triangle over codes 1,024 to 3,071 fills bins 64 to 191 evenly, both
        mode widths are 128 bins and the half-width is 2,048 codes, so both

@@ -254,7 +254,7 @@ below are those of the first synthesis of the full partition RTL (13,714 cells, 
   edge of the core, and their M4 pins repeat every 0.144 um from 0.048 um, so the row count is raised until each
   bank's origin lies on the 0.048 um M4 track grid (row counts of 4 modulo 8). This gives 140 rows (37.80 um), and
   the width then follows from the area (146.72 um). With a 1.08 um margin the partition is 148.88 x 39.96 um
-  (3.7:1, long side horizontal).
+  (3.7:1, long side horizontal). The frozen netlist (13,841 cells) gives 147.37 um of core and 149.526 x 39.96 um.
 - Rows beside the banks: 4.2 um (15 rows) below the banks and the queue.
 
 Macros and regions, west to east (x in um, from the partition's west edge):
@@ -307,17 +307,18 @@ Top floorplan
 
 - Order, west to east: ``u_ch0``, ``u_ch1``, the spine region, ``u_ch2`` (MY) and ``u_ch3`` (MY), so that the east
   edge of every partition faces the spine.
-- Height, south to north: 2.16 um for the sample wires and their input buffers, the partitions (39.96 um), and a
-  corridor along the north edge. The partitions stand at 2.688 um, on the M4 track grid, which leaves 10.81 um of
-  corridor above them in a die 53.46 um tall.
-- Channels between ``u_ch0`` and ``u_ch1``, and between ``u_ch2`` and ``u_ch3``, are 8.66 um wide. They take the 115
+- Height, south to north: 3.24 um (twelve rows) for the sample wires, their input buffers and the hold buffers on
+  them, the partitions (39.96 um), and a corridor along the north edge. The partitions stand at 3.792 um, on the M4
+  track grid, which leaves 10.79 um of corridor above them in a die 54.54 um tall. The margin was 2.16 um until
+  the router could not clear the sample nets' jogs under the partitions there.
+- Channels between ``u_ch0`` and ``u_ch1``, and between ``u_ch2`` and ``u_ch3``, are 8.63 um wide. They take the 115
   east pins of the far partition up into the corridor and hold only routing and repeaters.
 - Soft placement blockages cover the channels, the corridor above the partitions and the margin below them, so global
   placement keeps the spine's logic in its own region while repair buffers may still stand there. Without them the
   placer drew 416 of the spine's flops into the west channel, next to the record pins of ``u_ch0``.
 - The spine region is sized like a partition, from the spine's cell area with every flop at 0.36 um2, at 54% over the
   full height. The first synthesis of the spine (19,022 cells, 2,972 um2 with scan room) gives 105.0 um, and the die
-  is 723.17 x 53.46 um. Each partition origin is placed so that its M4 and M5 pins fall on the top's tracks,
+  is 723.17 x 54.54 um. Each partition origin is placed so that its M4 and M5 pins fall on the top's tracks,
   mirrored or not.
 - Pins: every ``chN_smp_*`` pin lies on M5 on the south edge, at the x of the partition pin that it feeds. The trigger
   events, ``timebase_sync``, the ring and scan ports, the test controls, resets and both clocks lie on M5 along the

@@ -115,16 +115,25 @@ taps, from sign-off where it ran.
      - +5.0 (FF)
      - 0
      - router: 27,640 after iteration 0 and 18,658 after 1, so stopped
-     - 2-row margin under the partitions 87% full
-   * - ``top_second_pass``
+     - not measured
+   * - ``top_second_pass``, sign-off
      - ``trig_top``
-     - see the record
-     - -8.9 (global route)
-     - -9.3
-     - +5.0 (FF)
+     - sign-off (``SIGNOFF FAIL``)
+     - -7.4
+     - -8.4
+     - +1.6
      - 0
-     - see the record
-     - see the record
+     - 0 (``drc`` and ``routing`` pass)
+     - 3,694 (top cells only)
+   * - ``top_second_pass``, flat timing
+     - both
+     - flat, routed
+     - -1
+     - -1
+     - -8 (FF)
+     - 0
+     - not applicable
+     - not applicable
 
 Records
 -------
@@ -140,4 +149,4 @@ Records
 - ``top_second_pass.rst``: the top on the passing partition, its level balance, margin and routing, and sign-off.
 - ``signoff.csv``: the partition's figures, written by ``signoff run --record``.
 
-Pictures: ``trig_channel_routed.png``. The top has no routed picture yet.
+Pictures: ``trig_channel_routed.png``, ``trig_top_routed.png``, and the placed ones of the first pass.

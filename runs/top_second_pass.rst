@@ -42,14 +42,17 @@ The first detailed route of this pass did not converge::
     Short                0  10621    599   2222 ...
     [INFO DRT-0199]   Number of violations = 18658.     (iteration 1; the first pass had 2,985)
 
-Most were M2 shorts. Hold repair at global route had put 2,054 buffers in the two-row margin under the partitions,
-on the sample inputs (against 1,167 in a trial on the earlier partition views), beside the 772 fixed input buffers.
-With about 3,600 cells the two rows were about 87% full. The margin is now three rows (``south_margin`` 3.24 um, die
-height 54.54 um), which puts it at about 64%, and the router's first iteration left 10,259 violations.
+Most were M2 shorts. Hold repair at global route had put 2,054 buffers in the 2.16 um margin under the partitions
+(eight rows), all on the sample inputs, against 1,167 in a trial on the earlier partition views, beside the 772
+fixed input buffers. By cell area the margin is only about 19% full, so we take the cause to be the horizontal
+tracks: every sample net runs from its port up through its buffers to the partition pin above, 193 nets under each
+partition, and their jogs share the margin's M2 and M3 tracks. The margin is now 3.24 um (twelve rows, die height
+54.54 um), and the router's first iteration left 10,259 violations.
 
 The partition's FF latency relative to its SS latency is larger than the spine's, since the trunk and the spine's
 delay chain scale differently between corners, and the balance is made at SS only. So at FF the partitions' flops
-are clocked a little after the spine's mean, and each sample input needs a few ps of hold delay at the top.
+are clocked up to 21 ps after the spine's mean (flat timing below), and each sample input needs a few ps of hold
+delay at the top.
 
 Routing settings
 ----------------
@@ -96,3 +99,114 @@ The setup misses after the tree are the scan outputs of the far partitions, whic
 functional period against the 40% output budget of a top port about 300 um away.
 
 Global route: no overflow (M2 39.5%, M3 23.2%, M4 36.1%, M5 5.5%, M6 20.3%, M7 0.2%).
+
+Routing and final stage
+-----------------------
+
+Detailed route: 10,259, 1,924, 1,761, 114, 20 and 0 violations in six iterations, 48 minutes on 8 threads
+(``top-route: done in 2867 s``), 253,641 um of wire and 300,227 vias. The ``eco-nets`` stage listed 52 pins within
+5% of a slew limit and none near a capacitance limit. 43 of them are the inputs of the first buffer on a far
+partition's ``rec_data`` or ``ring_out`` bit, for example::
+
+    Driver pins
+     u_ch3/rec_data[6] output (trig_channel) 0.1 (571, 25)
+    Load pins
+     place4758/A input (BUFx3_ASAP7_75t_L) 0.4-0.6 (721, 20)
+
+The channels and the corridor carry soft blockages, but the 2.16 um strips at the die's west and east ends do not,
+so placement drew those buffers out to the die's edge, 150 um the wrong way, and the wire back to the spine passes
+over the partition. A buffer beside the driver does not mend that, so the top has no ECO stage in this pass; the
+strips need the same blockage in the next placement. The final stage then gave (flow mode, both repair corners)::
+
+    TIMING final SS setup WNS -5.5 TNS -6.4 ps, hold WNS 9.7 TNS 0.0 ps
+    TIMING final FF setup WNS 101.9 TNS 0.0 ps, hold WNS -0.1 TNS -0.1 ps
+    LIMITS max_slew: worst slack -136.69, 45 pins within 0% of the limit
+
+Sign-off
+--------
+
+``signoff run signoff/trig_top.toml --record`` (8 jobs, while the partition was being rebuilt beside it)::
+
+    SIGNOFF FAIL trig_top (not signed off): 24 passed; failed: mutants, crossings, ir, slack; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.9 ps (``trg_event[10]`` to ``u_spine.u_event.remaining_carry_q``) and output setup -7.4 ps
+       (``u_ch3/scan_out[3]`` to ``scan_out[18]``), func SS; hold +1.6 ps at FF; shift setup +5,226 ps
+   * - ir
+     - VDD 2.12% (14.8 mV) at ``u_ch1``'s supply; VSS 8.43% (59 mV) on the rail at y = 3.24 um under ``u_ch3``,
+       where the VSS M5 straps of the margin stop at y = 2.72 um and leave that rail without a via
+   * - electrical
+     - 45 pins over the 320 ps slew limit at SS, 14 at TT and 7 at FF, worst 456.7 ps (pending)
+   * - mutants
+     - 25 of 30 (83.3%, bar 85%) and 17 of 20; the equivalent mutant's proof did not finish under load
+   * - crossings
+     - ``rst_n`` and ``ring_rst_n`` into the partitions' pins had no entry; with two ``other`` entries a
+       ``--only crossings`` run passes
+   * - clocks
+     - latency 491.0 ps (SS mean), skew 38.6 ps, port skew 10.1 ps, TT clock slew 35.6 ps
+   * - power
+     - 119.9 mW at TT, of which 110.5 mW the four partitions
+   * - placement, routing, drc, lvs
+     - 25,964 cells in the top (97,812 with the partitions), 0 router violations, 0 DRC beyond the stock markers,
+       LVS pass
+   * - levels, gatesim, bench, coverage
+     - pass; coverage 98.5% lines, 95.5% branches
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` on both levels' sign-off netlists and parasitics, all four instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - func SS
+     - -1 / -1
+     - +4 / 0
+   * - func FF
+     - +119 / 0
+     - -8 / -268
+   * - shift SS
+     - +5,264 / 0
+     - +4 / 0
+   * - shift FF
+     - +5,418 / 0
+     - -8 / -268
+
+The hold misses are on ``rec_data`` from ``u_ch1`` and ``u_ch2``, 52 bits in each mode, where the top's sign-off on
+the partition's views read +1.6 ps. Register clock arrival by level (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - spine
+     - ``u_ch0``
+     - ``u_ch1``
+     - ``u_ch2``
+     - ``u_ch3``
+   * - SS, min / mean / max
+     - 0.473 / 0.491 / 0.512
+     - 0.476 / 0.489 / 0.536
+     - 0.471 / 0.484 / 0.531
+     - 0.480 / 0.493 / 0.539
+     - 0.478 / 0.492 / 0.538
+   * - FF, min / mean / max
+     - 0.267 / 0.279 / 0.293
+     - 0.288 / 0.297 / 0.332
+     - 0.272 / 0.281 / 0.316
+     - 0.277 / 0.286 / 0.321
+     - 0.292 / 0.300 / 0.335
+
+At SS the level means lie within 9 ps of each other, and every register within 19 ps before and 49 ps after the
+common mean of 490 ps; the late ones are a few gated groups inside the partitions. At FF the far partitions run
+18 to 21 ps after the spine. The boundary table before the rebudget is ``build/own/flat_timing/boundary.txt``;
+its summary is in the README.

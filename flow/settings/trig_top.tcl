@@ -5,7 +5,7 @@ set clock_period 1000
 set utilization 0.54               ;# spine region
 set partition_gap 8.64             ;# channel between the partitions of one side, um
 set corridor 10.26                 ;# north of the partitions, um
-set south_margin 3.24              ;# three rows below the partitions, for the sample wires and their hold buffers
+set south_margin 3.24              ;# twelve rows below the partitions, for the sample wires and their hold buffers
 set edge_margin 2.16               ;# west and east of the outer partitions
 set core_margin 0.54
 set scan_flop_area 0.36            ;# SDFHx1, um2

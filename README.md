@@ -42,7 +42,7 @@ their typical-only views, so those figures are estimates.
 | Latency, pin to `trg_valid` | at most 24 cycles | 20 | bench `test=latency` |
 | Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 61.7% routed | partition sign-off |
 | Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | top sign-off |
-| Channels between partitions | at most 12 um | 8.64 um | `scripts/check_floorplan.py` |
+| Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 0.0% | `runs/placement_trial.rst` |
 | Cells | about 97,000 and 12 SRAMs | 97,812 placed (25,964 in the top, 17,962 in each partition), 12 SRAMs | sign-off of both levels |
 | Static IR drop | 1% partition, 2% top | partition 0.53%; top VDD 2.12%, VSS 8.43% (misses) | sign-off |
@@ -53,6 +53,36 @@ their typical-only views, so those figures are estimates.
 | Mutants | 85% of 30, 85% of 20 | partition 26 of 30, 17 of 20; top 26 of 30 idle, 25 of 30 under load, 17 of 20 | sign-off, CI |
 | Coverage | 90% lines and branches | top bench 98.5% lines, 95.5% branches; partition 99.3%, 98.8% | sign-off |
 | DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | sign-off |
+
+## Flat timing and the boundary table
+
+`scripts/flat_timing.py` links the top's and the partition's sign-off
+netlists with all four instances and reads each level's extracted
+parasitics (`runs/top_second_pass.rst`). Worst flat slack of each partition
+port in `func` over the four instances, in ps, before the rebudget; the
+budget is the partition constraints' delay outside the partition and the
+rest of the period inside:
+
+| Port | Outside / inside (ns) | SS setup | SS hold | FF setup | FF hold |
+|---|---|---|---|---|---|
+| `smp_data` | 0.450 / 0.550 | +250 (u_ch3) | +27 (u_ch2) | +416 (u_ch3) | +1 (u_ch2) |
+| `smp_valid` | 0.450 / 0.550 | +259 (u_ch0) | +30 (u_ch2) | +419 (u_ch0) | +1 (u_ch2) |
+| `timebase_align` | 0.600 / 0.400 | +456 (u_ch3) | +221 (u_ch1) | +672 (u_ch3) | +102 (u_ch1) |
+| `rec_credit` | 0.600 / 0.400 | +470 (u_ch0) | +115 (u_ch1) | +699 (u_ch0) | +41 (u_ch1) |
+| `rec_data` | 0.600 / 0.400 | +268 (u_ch3) | +4 (u_ch1) | +453 (u_ch3) | **-8 (u_ch1)** |
+| `rec_valid` | 0.600 / 0.400 | +223 (u_ch0) | +60 (u_ch2) | +452 (u_ch0) | +29 (u_ch2) |
+| `ring_in_*` | 4 / 6 | +9,056 (u_ch0) | +186 (u_ch2) | +9,416 (u_ch1) | +96 (u_ch2) |
+| `ring_out_*` | 4 / 6 | +5,264 (u_ch3) | +186 (u_ch1) | +5,418 (u_ch3) | +96 (u_ch1) |
+| `scan_in` | 0.6 / 0.4 (bit 4: 6 / 4) | +74 (u_ch3) | +51 (u_ch1) | +242 (u_ch3) | +24 (u_ch1) |
+| `scan_out` | 0.6 / 0.4 (bit 4: 6 / 4) | +7 (u_ch3) | +128 (u_ch2) | +119 (u_ch3) | +61 (u_ch2) |
+| `rst_n`, `ring_rst_n` | bounded by one period | +86 (u_ch3) | not timed | +405 (u_ch3) | not timed |
+
+`scan_en` and `test_mode` are held by case analysis in each mode. Flat
+totals: setup -1 ps at SS (the spine's holdoff loop), hold -8 ps at FF
+(TNS -268 ps, `rec_data` of `u_ch1` and `u_ch2`), the same in `shift`.
+The register clock means of the five levels lie within 9 ps of each other
+at SS (484 to 493 ps); at FF the far partitions run 18 to 21 ps after the
+spine.
 
 ## RTL freeze
 
