@@ -69,9 +69,11 @@ the partition. Signals use M1 to M7 at the top and M1 to M6 inside a partition.
 Clocks
 ------
 
-- ``clk`` reaches every register of both levels within about 35 ps at SS. At the top a trunk in the corridor feeds
-  each partition's ``clk`` pin, and delay buffers at the start of the spine's tree and of the near branches bring the
-  spine's registers and each partition's registers to one mean (see the runs record of the top).
+- The top presents an insertion delay of 491 ps at SS (mean over its registers, 279 ps at FF) from its ``clk``
+  port. At the top a trunk in the corridor feeds each partition's ``clk`` pin, and delay buffers at the start of the
+  spine's tree and of the near branches bring the spine's registers and each partition's registers to one mean.
+  In flat timing the level means lie between 484 and 493 ps at SS and every register between 471 and 539 ps; at FF
+  the far partitions run up to 21 ps after the spine.
 - The partition's mean register latency from its ``clk`` pin is 259.2 ps at SS, 190.9 ps at TT and 151.6 ps at FF
   (sign-off of the partition, with a ``BUFx4`` driving the pin).
 - ``ring_clk`` is asynchronous to ``clk``. Every crossing goes through a synchronizer or a held handshake.
@@ -87,5 +89,7 @@ all four placements, is in ``signoff/trig_channel.toml`` and derived in the plan
 Supplies
 --------
 
-One supply pair, ``VDD`` and ``VSS``, at 0.7 V. The static drop limit of 3% is shared as 1% inside a partition and
-2% at the top, with the register files taken at 1.2 mW (128x64) and 0.8 mW (64x64). The partition drops 0.53%.
+One supply pair, ``VDD`` and ``VSS``, at 0.7 V, on the M9 straps of the top. The static drop limit of 3% is shared
+as 1% inside a partition and 2% at the top, with the register files taken at 1.2 mW (128x64) and 0.8 mW (64x64).
+The partition drops 0.53%. The top drops 2.12% on VDD and 8.43% on VSS, both over its share (see the pending list),
+at 119.9 mW for the whole trigger on the bench's workload at TT.

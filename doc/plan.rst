@@ -310,7 +310,7 @@ Top floorplan
 - Height, south to north: 3.24 um (twelve rows) for the sample wires, their input buffers and the hold buffers on
   them, the partitions (39.96 um), and a corridor along the north edge. The partitions stand at 3.792 um, on the M4
   track grid, which leaves 10.79 um of corridor above them in a die 54.54 um tall. The margin was 2.16 um until
-  the router could not clear the sample nets' jogs under the partitions there.
+  a detailed route with it and 2,054 hold buffers on the sample inputs failed to converge.
 - Channels between ``u_ch0`` and ``u_ch1``, and between ``u_ch2`` and ``u_ch3``, are 8.63 um wide. They take the 115
   east pins of the far partition up into the corridor and hold only routing and repeaters.
 - Soft placement blockages cover the channels, the corridor above the partitions and the margin below them, so global

@@ -17,8 +17,14 @@ the tolerance, so the two sides chased each other: 15 spine buffers and 6 on eac
     LEVELS clk u_ch0 registers 642.3 ps
     LEVELS clk balanced in 25 rounds
 
-``balance_levels`` now delays the spine until it reaches the latest partition, then each early branch while the gap
-exceeds half of the last step, and never goes back::
+A second version stopped each side once the gap fell below half of the last step. The first spine buffer drives the
+whole spine tree and made a step of about 78 ps, so the spine stopped 39 ps early against the far partitions::
+
+    LEVELS clk spine registers 474.4 ps
+    LEVELS clk u_ch0 registers 513.6 ps
+
+``balance_levels`` now delays the spine until it is within the 10 ps tolerance of the latest partition, then each
+early branch while the gap exceeds half of the last step, and never goes back::
 
     LEVELS clk spine registers 497.1 ps
     LEVELS clk u_ch2 registers 503.3 ps
@@ -36,7 +42,7 @@ overshot by more than the estimate of its step; at 100 MHz this is left as it is
 Margin under the partitions
 ---------------------------
 
-The first detailed route of this pass did not converge::
+The detailed route of the second version did not converge::
 
     [INFO DRT-0199]   Number of violations = 27640.     (iteration 0; the first pass had 15,729)
     Short                0  10621    599   2222 ...
@@ -44,10 +50,13 @@ The first detailed route of this pass did not converge::
 
 Most were M2 shorts. Hold repair at global route had put 2,054 buffers in the 2.16 um margin under the partitions
 (eight rows), all on the sample inputs, against 1,167 in a trial on the earlier partition views, beside the 772
-fixed input buffers. By cell area the margin is only about 19% full, so we take the cause to be the horizontal
-tracks: every sample net runs from its port up through its buffers to the partition pin above, 193 nets under each
-partition, and their jogs share the margin's M2 and M3 tracks. The margin is now 3.24 um (twelve rows, die height
-54.54 um), and the router's first iteration left 10,259 violations.
+fixed input buffers. By cell area the margin is only about 19% full, but every sample net runs from its port up
+through its buffers to the partition pin above, 193 nets under each partition, and their jogs share the margin's
+M2 and M3 tracks. With the partitions clocked 39 ps late, each sample input also needed more hold delay.
+
+The next run had both the balance fix and a margin of 3.24 um (twelve rows, die height 54.54 um). It put 1,905
+hold buffers in the margin, and the router's first iteration left 10,259 violations. These two runs do not tell the
+share of each change.
 
 The partition's FF latency relative to its SS latency is larger than the spine's, since the trunk and the spine's
 delay chain scale differently between corners, and the balance is made at SS only. So at FF the partitions' flops
@@ -210,3 +219,7 @@ At SS the level means lie within 9 ps of each other, and every register within 1
 common mean of 490 ps; the late ones are a few gated groups inside the partitions. At FF the far partitions run
 18 to 21 ps after the spine. The boundary table before the rebudget is ``build/own/flat_timing/boundary.txt``;
 its summary is in the README.
+
+After these stages ran, the comment on ``south_margin`` in the top's settings was corrected (it said three rows,
+not twelve). The stage hashes cover the settings file, so ``make`` would build the top again from the floorplan;
+the values are the same.

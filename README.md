@@ -20,9 +20,9 @@ sign-off run passes 24 checks; it fails `slack` (by 0.9 ps and 7.4 ps),
 `ir` (8.43% on one rail under the partitions), `mutants` (25 of 30, on a
 loaded machine) and `crossings` (two reset entries for the partitions' pins,
 added since and passing in a `--only crossings` run), and `electrical`
-(signal slew on the far partitions' outputs) stands open. Flat timing across both levels misses hold by 8 ps at
-FF on the near partitions' record outputs. Every miss is in `signoff/pending`
-with its figure and cause.
+(signal slew on the far partitions' outputs) stands open. Flat timing across
+both levels misses hold by 8 ps at FF on the near partitions' record outputs.
+Every miss is in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
