@@ -64,6 +64,12 @@ top could start on the final views at once. The final, abstract, view and GDS st
 ``eco`` stage was then run again as a stage, on four threads (``channel-eco: done in 1661 s``), and wrote a
 database byte for byte equal to the kept one.
 
+Later edits to flow scripts that every stage hashes (the top's level balance, the final stage's reports) made
+``make`` rebuild the partition from its floorplan. It did so with the committed scripts: routing in 1,422 s, the
+ECO in 1,754 s, again to the same database, and the final stage, the abstract, the three timing views and the GDS
+came out byte for byte as before, the SPEF's date line aside. The sign-off run above is therefore on exactly what
+``make`` builds.
+
 The top sets ``electrical_margin`` (15% on capacitance and slew at global route), so that its long corridor nets
 are repaired before routing rather than by this ECO.
 

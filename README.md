@@ -17,8 +17,8 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 sign-off run (`SIGNOFF PASS`). The top `trig_top` is placed, clocked, routed
 without violations and streamed to GDS with all four partitions, and its full
 sign-off run passes 24 checks; it fails `slack` (by 0.9 ps and 7.4 ps),
-`ir` (8.43% on one rail under the partitions), `mutants` (25 of 30, on a
-loaded machine) and `crossings` (two reset entries for the partitions' pins,
+`ir` (8.43% on one rail under the partitions), `mutants` (25 of 30) and
+`crossings` (two reset entries for the partitions' pins,
 added since and passing in a `--only crossings` run), and `electrical`
 (signal slew on the far partitions' outputs) stands open. Flat timing across
 both levels misses hold by 8 ps at FF on the near partitions' record outputs.
@@ -50,7 +50,7 @@ their typical-only views, so those figures are estimates.
 | Clock skew, insertion (SS) | about 25 ps of the common mean | flat: all registers 471 to 539 ps around 490 ps, level means 484 to 493 ps; partition skew 33.3 ps and latency 259.2 ps alone; top skew 38.6 ps | flat timing, sign-off |
 | Signal slew, capacitance | Liberty limits | partition clean; top 45 pins over 320 ps at SS (far partitions' outputs) | sign-off |
 | Power (TT, workload) | | top 119.9 mW, of which each partition 27.6 mW (19.7 mW its SRAMs) | sign-off |
-| Mutants | 85% of 30, 85% of 20 | partition 26 of 30, 17 of 20; top 26 of 30 idle, 25 of 30 under load, 17 of 20 | sign-off, CI |
+| Mutants | 85% of 30, 85% of 20 | partition 26 of 30, 17 of 20; top 25 of 30 (miss, one equivalent survivor not set aside in time), 17 of 20 | sign-off, CI |
 | Coverage | 90% lines and branches | top bench 98.5% lines, 95.5% branches; partition 99.3%, 98.8% | sign-off |
 | DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | sign-off |
 
@@ -104,9 +104,10 @@ The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` on the top, the
 partition flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan-chain check, in about 8 minutes on 15 cores. The
-mutant check runs first and alone: one equivalent mutant is set aside only when
-its proof finishes within the check's limit of about a minute, which it did not
-on a loaded machine (25 of 30 there, against 26 of 30 and a bar of 85%).
+mutant check runs first and alone. On the top it gives 25 of 30 against a bar
+of 85%, and stands in `signoff/pending`: one survivor changes no output and is
+set aside only when the check's analysis of it finishes within its CPU limit,
+which it did in earlier runs and did not in any run of this session.
 
 - `make` builds both levels through placement; `make signoff` rebuilds every
   level to GDS, with the partition's abstract and timing views, and runs the
