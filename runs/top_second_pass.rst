@@ -152,7 +152,9 @@ Sign-off
    * - electrical
      - 45 pins over the 320 ps slew limit at SS, 14 at TT and 7 at FF, worst 456.7 ps (pending)
    * - mutants
-     - 25 of 30 (83.3%, bar 85%) and 17 of 20; the equivalent mutant's proof did not finish under load
+     - 25 of 30 (83.3%, bar 85%) and 17 of 20. Survivor #31 changes no output, but neither the equivalence
+       proof nor the set-aside analysis finished within its CPU limit, here nor in four further runs of the check
+       alone on an idle machine (one with ``patience = 8``, which does not raise that limit); now pending
    * - crossings
      - ``rst_n`` and ``ring_rst_n`` into the partitions' pins had no entry; with two ``other`` entries a
        ``--only crossings`` run passes
