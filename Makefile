@@ -122,9 +122,9 @@ $(CHANNEL)/6_final.gds: $(CHANNEL)/6_final.odb FORCE
 # The top is built on the routed partition's abstract and timing views.
 TOP_NAME := top
 TOP_ENV := LEVEL=trig_top BUILD_DIR=$(TOP) DESIGN_JSON=design.json SIGNOFF_MODE=flow
-TOP_SETUP := $(COMMON) flow/settings/trig_top.tcl constraints/trig_top.sdc
+TOP_SETUP := $(COMMON) flow/openroad/top_levels.tcl flow/settings/trig_top.tcl constraints/trig_top.sdc
 CHANNEL_VIEWS := $(CHANNEL)/trig_channel.lef $(CHANNEL)/trig_channel_SS.lib $(CHANNEL)/trig_channel_FF.lib \
-  $(CHANNEL)/trig_channel_clock_SS.txt
+  $(CHANNEL)/trig_channel_clock_SS.txt $(CHANNEL)/trig_channel_clock_FF.txt
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -150,15 +150,17 @@ $(eval $(call openroad_stage,TOP,timing,3_3_timing.odb,3_2_repair.odb,timing_pla
 $(eval $(call openroad_stage,TOP,legalize,3_4_legal.odb,3_3_timing.odb,legalize,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,detail,3_place.odb,3_4_legal.odb,detail_place,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,report,3_place.json,3_place.odb,report_placed,$(CHANNEL_VIEWS)))
-$(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS)))
+# Both corners are loaded, since the levels are balanced on the mean of their arrivals at SS and FF.
+$(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL_VIEWS) $(TOP)/5_1_route.guide))
-# No ECO at the top in this pass. Its slew misses are the far partitions' boundary nets, which placement drew out
-# to the unblocked strips at the die's west and east ends; a buffer beside the driver does not mend that, and the
-# list stage still reports them.
-$(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl))
-$(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl $(TOP)/5_3_eco_nets.txt,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS) FINAL_FROM=5_2_route))
+# ECO on the routed database: buffers beside drivers near their limits, as in the partition, then setup and hold repair
+# on the extracted wires at both corners. Pinned to four threads, so that its result repeats whatever THREADS is.
+$(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
+$(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
+$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=4))
+$(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds FORCE
 	$(TOP_ENV) $(STAGE) top-gds --inputs $(TOP)/6_final.def $(CHANNEL)/6_final.gds flow/klayout/stream.py \
@@ -185,9 +187,9 @@ runs/%_routed.png: $(BUILD)/%/6_final.odb FORCE
 	  xvfb-run -a $(OPENROAD) -gui flow/openroad/picture.tcl
 
 # SIGN-OFF
-# Every level from its sources to GDS, the partition's views, then the sign-off command on each level and the
+# Every level from its sources to GDS, the hand-off views, then the sign-off command on each level and the
 # project's own checks. A failing level does not stop the others from being judged.
-signoff: channel-final channel-views top-final
+signoff: channel-final channel-views top-final views
 	status=0; \
 	signoff run signoff/trig_channel.toml --out build/signoff/trig_channel -j 8 || status=1; \
 	signoff run signoff/trig_top.toml --out build/signoff/trig_top -j 8 || status=1; \
@@ -216,3 +218,4 @@ clean-flow:
 
 FORCE:
 include scripts/own_checks.mk
+include flow/views.mk

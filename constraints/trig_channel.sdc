@@ -47,7 +47,8 @@ set ring_clock [at_mean_arrival ring_clk]
 
 # SAMPLE INPUTS
 set_input_delay {*}$core_clock -max [expr {0.45 * $clk_period}] [get_ports {smp_valid smp_data*}]
-set_input_delay {*}$core_clock -min 0 [get_ports {smp_valid smp_data*}]
+# Hold margin for the level offset at FF, from the flat arrivals
+set_input_delay {*}$core_clock -min -10 [get_ports {smp_valid smp_data*}]
 
 # SPINE INTERFACE
 set spine_inputs [get_ports {timebase_align rec_credit}]
@@ -55,7 +56,8 @@ set_input_delay {*}$core_clock -max [expr {0.6 * $clk_period}] $spine_inputs
 set_input_delay {*}$core_clock -min 0 $spine_inputs
 
 set_output_delay {*}$core_clock -max [expr {0.6 * $clk_period}] [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$core_clock -min 0 [get_ports {rec_valid rec_data*}]
+# Hold margin for the spine's input registers, which are clocked late in its tree
+set_output_delay {*}$core_clock -min -15 [get_ports {rec_valid rec_data*}]
 
 # RING
 set_input_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports ring_in_*]

@@ -7,7 +7,8 @@ odb = "build/flow/trig_channel/6_final.odb"
 gds = "build/flow/trig_channel/6_final.gds"
 
 # PORT BUDGETS
-# One budget for all four placements, derived in the plan's partition budget table.
+# One budget for all four placements, derived in the plan's partition budget table and rebudgeted once from the
+# flat arrivals.
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
@@ -16,8 +17,13 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["smp_*"]
-modes = ["func", "shift"]
-input_pct = [0.0, 45.0]
+modes = ["func"]
+input_pct = [-1.0, 45.0]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_pct = [-0.1, 45.0]
 
 [[timing.port]]
 name = ["timebase_align", "rec_credit"]
@@ -26,8 +32,13 @@ input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["rec_valid", "rec_data*"]
-modes = ["func", "shift"]
-output_pct = [0.0, 60.0]
+modes = ["func"]
+output_pct = [-1.5, 60.0]
+
+[[timing.port]]
+name = ["rec_valid", "rec_data*"]
+modes = ["shift"]
+output_pct = [-0.15, 60.0]
 
 [[timing.port]]
 name = ["ring_in*", "ring_out*"]

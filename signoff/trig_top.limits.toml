@@ -63,3 +63,7 @@ min = 64.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 39442.0

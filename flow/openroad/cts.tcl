@@ -135,6 +135,7 @@ balance_gated_branches clk
 # Each partition's flops arrive at its clk pin arrival plus the mean latency that the partition measured on its own
 # routed tree. The trunk and the delay buffers bring those within balance_tolerance of the spine's registers.
 if {[dict size $partition_pins]} {
+  source flow/openroad/top_levels.tcl
   set partitions [lsort -unique [lmap iterm [concat {*}[dict values $partition_pins]] {$iterm getInst}]]
   dict for {clock iterms} $partition_pins {
     set branches [build_trunk $clock $iterms]

@@ -15,7 +15,8 @@ foreach name [split [string trim [read $file]] "\n"] {
   }
 }
 close $file
-if {![llength $nets]} {
+set repair [info exists eco_setup_margin]
+if {![llength $nets] && !$repair} {
   puts "ECO no net within the margin"
   write_db $build_dir/5_3_eco.odb
   exit
@@ -25,7 +26,8 @@ if {![llength $nets]} {
 proc net_state {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]
   }
   return [lsort $pins]
 }
@@ -37,14 +39,9 @@ foreach net [$block getNets] {
 }
 set cells_before [llength [$block getInsts]]
 
-# FIXED CELLS
-# Cells that are there stay where they are, so that their wires remain valid.
-set locked {}
+set masters {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # GUIDES
@@ -72,6 +69,32 @@ foreach net $nets {
     -buffer_name eco_buffer_$index -net_name eco_net_$index
   puts "ECO buffer eco_buffer_$index after [$driver getName] on [$net getName]"
   incr index
+}
+
+# TIMING REPAIR
+# On the routed wires as extracted by the list stage. A level that sets eco_setup_margin repairs setup there, and
+# hold after it at both corners, since the last repair before routing ran on global-route estimates.
+if {$repair} {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_eco_nets.spef
+  }
+  source constraints/$level.sdc
+  report_corners eco_before
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  report_corners eco_after
+}
+
+# FIXED CELLS
+# Cells that are there and kept their size stay where they are, so that their wires remain valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && \
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 
 # PLACEMENT OF NEW CELLS

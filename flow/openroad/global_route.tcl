@@ -23,7 +23,7 @@ if {[info exists electrical_margin]} {
   set margins [list -cap_margin $electrical_margin -slew_margin $electrical_margin]
 }
 repair_design {*}$margins
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

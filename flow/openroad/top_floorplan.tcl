@@ -85,8 +85,10 @@ puts [format "SPINE %.3f to %.3f um, channels %.3f and %.3f um" $spine_left $spi
   [expr {$x1 - $x0 - $partition_width}] [expr {$x3 - $x2 - $partition_width}]]
 
 # CHANNELS AND CORRIDOR
-# Soft blockages keep the spine's logic out of the channels, the corridor over the partitions and the sample wires'
-# margin, which are for routing and repeaters. The placer's repair buffers may still stand there.
+# Soft blockages keep the spine's logic out of the channels, the corridor over the partitions, the sample wires'
+# margin and the strips at the die's west and east ends, which are for routing and repeaters. The placer's repair
+# buffers may still stand there. Left open, the end strips drew the far partitions' first output buffers 150 um
+# away from the spine.
 set core_top [expr {$die_height - $core_margin}]
 set partition_top [expr {$partition_y + $partition_height}]
 set margins [list \
@@ -95,7 +97,9 @@ set margins [list \
   [list $core_margin $partition_top $spine_left $core_top] \
   [list $spine_right $partition_top [expr {$die_width - $core_margin}] $core_top] \
   [list $core_margin $core_margin $spine_left $partition_y] \
-  [list $spine_right $core_margin [expr {$die_width - $core_margin}] $partition_y]]
+  [list $spine_right $core_margin [expr {$die_width - $core_margin}] $partition_y] \
+  [list $core_margin $partition_y $x0 $partition_top] \
+  [list [expr {$x3 + $partition_width}] $partition_y [expr {$die_width - $core_margin}] $partition_top]]
 foreach box $margins {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
   $blockage setSoft

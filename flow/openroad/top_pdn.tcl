@@ -27,8 +27,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
+# A smaller halo on the south side lets the M5 straps reach the top rail of the sample wires' margin. With the full
+# halo they stopped one rail short, which was then fed only from the ends of the margin.
 define_pdn_grid -name partitions -macro -cells trig_channel -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $strap_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -22,9 +22,10 @@ set scan_column 2.0                ;# serpentine column width, um
 set pin_layer M9
 set m5_pitch 5.4
 set m6_pitch 5.4
-set m7_pitch 5.4
-set m8_pitch 10.8
-set m9_pitch 21.6
+set m7_pitch 2.7                   ;# each partition's 39 mA enters at its M6 pins, derived in the plan
+set m8_pitch 7.2
+set m9_pitch 10.8
+set strap_halo 0.27                ;# under the partitions, so that the M5 straps reach the last rail there
 
 # PLACEMENT
 set fixed_port_buffers ch*_smp_*      ;# input buffers fixed below their ports
@@ -36,16 +37,18 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_extra_args {}
 set trunk_buffer BUFx12_ASAP7_75t_L
-set trunk_spacing 60.0             ;# repeater distance along the corridor, um
+set trunk_spacing 40.0             ;# repeater distance along the corridor, um
 set corridor_offset 3.0            ;# trunk height above the partitions, um
 set delay_buffer BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0         ;# ps, against the 25 ps target
+set balance_corners {SS FF}         ;# levels balanced on the mean of the two corners' arrivals
 set gate_tolerance 8.0               ;# ps, gated registers' mean against the free registers'
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
 set electrical_margin 15            ;# percent on capacitance and slew at global route, for the extracted wires
+set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 
 # ROUTING
 set layer_adjustment 0.25
