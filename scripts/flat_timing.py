@@ -245,9 +245,19 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output folder of both levels")
     parser.add_argument("--out", default="build/own/flat_timing")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--table-only", action="store_true",
+                        help="write boundary_table.rst from the boundary.csv of an earlier run and time nothing")
     args = parser.parse_args()
 
     out_dir = ROOT / args.out
+    if args.table_only:
+        try:
+            target = write_table(out_dir)
+        except (OSError, ValueError) as error:
+            print(f"BOUNDARY TABLE FAIL: {error}")
+            return 1
+        print(f"BOUNDARY TABLE WRITTEN {target}")
+        return 0
     out_dir.mkdir(parents=True, exist_ok=True)
     failures = []
     print(f"FLAT TIMING {'placed, estimated parasitics' if args.placed else 'routed, extracted parasitics'}")
@@ -389,6 +399,11 @@ def main():
     (out_dir / "boundary.txt").write_text(text)
     print(text)
     print(f"boundary table: {out_dir / 'boundary.csv'}, {out_dir / 'boundary.txt'}")
+    # The reStructuredText table is a view of the CSV and does not decide the result
+    try:
+        print(f"budget table: {write_table(out_dir)}")
+    except ValueError as error:
+        print(f"note: no budget table, {error}")
     return finish(failures)
 
 
@@ -428,6 +443,203 @@ def boundary_text(rows, summary, arrivals, placed):
             line += f" {setup + ' / ' + hold:>17}"
         lines.append(line)
     return "\n".join(lines) + "\n"
+
+
+# BUDGET TABLE
+def compress(indices):
+    indices = sorted(indices)
+    ranges = []
+    start = previous = indices[0]
+    for index in indices[1:] + [None]:
+        if index is not None and index == previous + 1:
+            previous = index
+            continue
+        ranges.append(f"{previous}:{start}" if previous != start else f"{start}")
+        if index is not None:
+            start = previous = index
+    return ",".join(reversed(ranges))
+
+
+def group_of(row):
+    name = bus(row["port"])
+    if name in ("smp_data", "smp_valid"):
+        return (0, "smp")
+    if name == "timebase_align":
+        return (1, name)
+    if name == "rec_credit":
+        return (2, name)
+    if name in ("rec_valid", "rec_data"):
+        return (3, "rec_out")
+    if name.startswith("ring_in_"):
+        return (4, "ring_in")
+    if name.startswith("ring_out_"):
+        return (5, "ring_out")
+    if name in ("scan_in", "scan_out"):
+        # Chains on clk get a row for each direction and the ring chain one row for both
+        if row["clock"] == "clk":
+            return (6, name)
+        return (7, f"scan_{row['clock']}")
+    if name in ("scan_en", "test_mode"):
+        return (8, "test")
+    if name in ("rst_n", "ring_rst_n"):
+        return (10, name)
+    return (9, name)
+
+
+def group_label(key, members, split):
+    if key[1] in ("ring_in", "ring_out"):
+        return f"``{key[1]}_*``"
+    bits = {}
+    for port in members:
+        found = re.match(r"(.*)\[(\d+)\]$", port)
+        if found:
+            bits.setdefault(found.group(1), []).append(int(found.group(2)))
+        else:
+            bits.setdefault(port, [])
+    names = []
+    for name, indices in bits.items():
+        if indices and name in split:
+            names.append(f"``{name}[{compress(indices)}]``")
+        else:
+            names.append(f"``{name}``")
+    return ", ".join(names)
+
+
+def picoseconds(value):
+    if value == "inf":
+        return "not timed"
+    if value in ("unloaded", ""):
+        return value or "missing"
+    number = round(float(value) * 1000)
+    text = f"{number:+,d}"
+    return f"**{text}**" if number < 0 else text
+
+
+def budget_cells(members):
+    shares = []
+    delays = []
+    for row in members:
+        if row["outside_ns"].startswith("bound"):
+            bounds = row["outside_ns"].split()[1].split("+")
+            shares.append("bound")
+            delays.append(" and ".join(f"{float(bound) * 1000:,.0f}" for bound in bounds))
+        else:
+            differs = " (SDC differs)" if row.get("sdc_matches_share") == "no" else ""
+            shares.append(f"{float(row['share_pct']):g}%{differs}")
+            delays.append(f"{float(row['outside_ns']) * 1000:,.0f} / {float(row['inside_ns']) * 1000:,.0f}")
+    return [" or ".join(dict.fromkeys(shares)), " or ".join(dict.fromkeys(delays))]
+
+
+def grid(header, spans, rows):
+    # The leading columns span both header rows and each later title spans two columns
+    lead = len(header) - len(spans)
+    columns = lead + 2 * len(spans)
+    widths = [0] * columns
+    for row in [header[:lead] + [""] * (2 * len(spans))] + rows:
+        for index, cell in enumerate(row):
+            widths[index] = max(widths[index], len(cell))
+    for index, (title, (first, second)) in enumerate(zip(header[lead:], spans)):
+        left, right = lead + 2 * index, lead + 2 * index + 1
+        widths[left] = max(widths[left], len(first))
+        widths[right] = max(widths[right], len(second))
+        spare = len(title) - (widths[left] + widths[right] + 3)
+        if spare > 0:
+            widths[right] += spare
+
+    def rule(character, start=0):
+        line = "+" + "+".join(character * (width + 2) for width in widths) + "+"
+        if start:
+            cut = sum(width + 3 for width in widths[:start])
+            line = "|" + "|".join(" " * (width + 2) for width in widths[:start]) + line[cut:]
+        return line
+
+    def line(cells, cell_widths):
+        return "| " + " | ".join(cell.ljust(width) for cell, width in zip(cells, cell_widths)) + " |"
+
+    group_widths = widths[:lead] + [widths[lead + 2 * index] + widths[lead + 2 * index + 1] + 3
+                                    for index in range(len(spans))]
+    lines = [rule("-"), line(header, group_widths), rule("-", lead)]
+    lines.append(line([""] * lead + [cell for pair in spans for cell in pair], widths))
+    lines.append(rule("="))
+    for row in rows:
+        lines.append(line(row, widths))
+        lines.append(rule("-"))
+    return lines
+
+
+def read_boundary(path):
+    needed = ["mode", "corner", "port", "direction", "clock", "period_ns", "share_pct", "outside_ns", "inside_ns"]
+    needed += [f"{instance}_{kind}_ns" for instance in INSTANCES for kind in ("setup", "hold")]
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        absent = [field for field in needed if field not in (reader.fieldnames or [])]
+        if absent:
+            raise ValueError(f"{path} has no column {', '.join(absent)}")
+        rows = list(reader)
+    for mode in MODES:
+        for corner in CORNERS:
+            if not any(row["mode"] == mode and row["corner"] == corner for row in rows):
+                raise ValueError(f"{path} has no rows for {mode} {corner}")
+    corners = {}
+    for row in rows:
+        corners.setdefault((row["mode"], row["port"]), set()).add(row["corner"])
+    for (mode, port), found in corners.items():
+        if found != set(CORNERS):
+            raise ValueError(f"{path} has {port} in {mode} at {', '.join(sorted(found))} only")
+    for row in rows:
+        for field in needed[9:]:
+            value = row[field]
+            if value not in ("inf", "unloaded") and not re.fullmatch(r"-?\d+(\.\d+)?", value):
+                raise ValueError(f"{path} has '{value}' as {field} of {row['mode']} {row['corner']} {row['port']}")
+    return rows
+
+
+def boundary_table(rows, source):
+    lines = [f".. Generated by scripts/flat_timing.py from {source}.", ""]
+    header = ["Ports", "Clock", "Share", "Outside / inside (ps)"] + [f"``{instance}``" for instance in INSTANCES]
+    spans = [("SS setup", "FF hold")] * len(INSTANCES)
+    for mode in MODES:
+        ports = {}
+        for row in rows:
+            if row["mode"] == mode:
+                ports.setdefault(row["port"], {})[row["corner"]] = row
+        groups = {}
+        for port, corners in ports.items():
+            groups.setdefault(group_of(corners[CORNERS[0]]), []).append(port)
+        owners = {}
+        for key, members in groups.items():
+            for port in members:
+                owners.setdefault(bus(port), set()).add(key)
+        split = {name for name, keys in owners.items() if len(keys) > 1}
+        table = []
+        for key in sorted(groups):
+            members = groups[key]
+            first = [ports[port][CORNERS[0]] for port in members]
+            clocks = dict.fromkeys(clock for row in first for clock in row["clock"].split("+"))
+            cells = [group_label(key, members, split), ", ".join(clocks)] + budget_cells(first)
+            for instance in INSTANCES:
+                setup = worst([ports[port]["SS"][f"{instance}_setup_ns"] for port in members])
+                hold = worst([ports[port]["FF"][f"{instance}_hold_ns"] for port in members])
+                cells += [picoseconds(setup), picoseconds(hold)]
+            table.append(cells)
+        periods = {}
+        for row in rows:
+            if row["mode"] == mode and "+" not in row["clock"]:
+                periods[row["clock"]] = row["period_ns"]
+        clocks = ", ".join(f"``{clock}`` {float(period):g} ns" for clock, period in sorted(periods.items()))
+        lines.append(f"Mode ``{mode}`` ({clocks}). Worst slack over the bits of each group, in ps.")
+        lines.append("")
+        lines += grid(header, spans, table)
+        lines.append("")
+    return "\n".join(lines)
+
+
+def write_table(out_dir):
+    source = out_dir / "boundary.csv"
+    rows = read_boundary(source)
+    target = out_dir / "boundary_table.rst"
+    target.write_text(boundary_table(rows, source.name))
+    return target
 
 
 def finish(failures):

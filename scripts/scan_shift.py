@@ -274,7 +274,7 @@ def cell_models(netlists, physical, out_dir):
 
 
 # BENCH
-def bench(level, design, chains, out_dir):
+def bench(level, design, chains, hold, capture, out_dir):
     module = design.top
     inputs = [port for port in module["ports"] if module["directions"][port] == "input"]
     outputs = [port for port in module["ports"] if module["directions"][port] == "output"]
@@ -284,6 +284,8 @@ def bench(level, design, chains, out_dir):
     lines = ["module scan_shift_tb;", "", "  timeunit 1ns;", "  timeprecision 1ps;", ""]
     lines.append(f"  localparam int CYCLES = {cycles};")
     lines.append(f"  localparam int CHAINS = {len(chains)};")
+    lines.append(f"  localparam int HOLD = {hold};")
+    lines.append(f"  localparam int CAPTURE = {capture};")
     lines.append("")
     lines.append("  logic shift_clk = 1'b0;")
     for port in inputs:
@@ -305,66 +307,115 @@ def bench(level, design, chains, out_dir):
     lines.append("  // Both clocks shift at 100 MHz, as in the shift mode.")
     lines.append("  always #5 shift_clk = ~shift_clk;")
     lines.append("")
-    lines.append("  int chain_in [CHAINS];")
-    lines.append("  int chain_out [CHAINS];")
-    lines.append("  int chain_length [CHAINS];")
-    lines.append("  bit chain_invert [CHAINS];")
-    lines.append("  bit pattern [CHAINS][CYCLES + 1];")
-    lines.append("  int errors [CHAINS];")
-    lines.append("  int early [CHAINS];")
-    lines.append("  int cycle = 0;")
-    lines.append("  int chain;")
-    lines.append("  int seed;")
-    lines.append("")
-    lines.append("  initial begin")
+    lines += """  int chain_in [CHAINS];
+  int chain_out [CHAINS];
+  int chain_length [CHAINS];
+  bit chain_invert [CHAINS];
+  bit pattern [CHAINS][2][CYCLES + 1];
+  int errors [CHAINS][2];
+  int early [CHAINS];
+  int load = 0;
+  int cycle = 0;
+  bit done = 1'b0;
+  int chain;
+  int seed;
+
+  initial begin
+""".splitlines()
     for index, (bit_in, bit_out, length, invert) in enumerate(chains):
         lines.append(f"    chain_in[{index}] = {bit_in}; chain_out[{index}] = {bit_out}; "
                      f"chain_length[{index}] = {length}; chain_invert[{index}] = {invert};")
-    lines.append("    for (chain = 0; chain < CHAINS; chain++) begin")
-    lines.append("      seed = 32'h1234_5678 + chain;")
-    lines.append("      for (int step = 0; step <= CYCLES; step++) begin")
-    lines.append("        seed = seed * 1103515245 + 12345;")
-    lines.append("        pattern[chain][step] = seed[16];")
-    lines.append("      end")
-    lines.append("      scan_in[chain_in[chain]] = pattern[chain][1];")
-    lines.append("    end")
-    lines.append("  end")
-    lines.append("")
-    lines.append("  // Bit c of a pattern is applied before edge c and reaches scan_out after edge c + length - 1.")
-    lines.append("  always @(negedge shift_clk) begin")
-    lines.append("    for (chain = 0; chain < CHAINS; chain++) begin")
-    lines.append("      if (cycle >= chain_length[chain] && cycle <= CYCLES) begin")
-    lines.append("        if (scan_out[chain_out[chain]] !== (pattern[chain][cycle - chain_length[chain] + 1] ^ chain_invert[chain])) begin")
-    lines.append("          errors[chain]++;")
-    lines.append("        end")
-    lines.append("      end else if (cycle == chain_length[chain] - 1 && !$isunknown(scan_out[chain_out[chain]])) begin")
-    lines.append("        early[chain]++;")
-    lines.append("      end")
-    lines.append("    end")
-    lines.append("    if (cycle < CYCLES) begin")
-    lines.append("      for (chain = 0; chain < CHAINS; chain++) begin")
-    lines.append("        scan_in[chain_in[chain]] = pattern[chain][cycle + 1];")
-    lines.append("      end")
-    lines.append("    end")
-    lines.append("  end")
-    lines.append("")
-    lines.append("  always @(posedge shift_clk) begin")
-    lines.append("    cycle <= cycle + 1;")
-    lines.append("  end")
-    lines.append("")
-    lines.append("  initial begin")
-    lines.append("    wait (cycle == CYCLES + 1);")
-    lines.append("    @(negedge shift_clk);")
-    lines.append("    for (chain = 0; chain < CHAINS; chain++) begin")
-    lines.append(f'      $display("SHIFT {level} scan_in[%0d] to scan_out[%0d]: %0d flops, %0d bits compared, %0d wrong, %0s",')
-    lines.append("               chain_in[chain], chain_out[chain], chain_length[chain], CYCLES - chain_length[chain] + 1,")
-    lines.append('               errors[chain], early[chain] ? "known before the pattern arrived" : "unknown until the pattern arrived");')
-    lines.append("    end")
-    lines.append('    $display("SHIFT DONE");')
-    lines.append("    $finish;")
-    lines.append("  end")
-    lines.append("")
-    lines.append("endmodule")
+    lines += f"""    for (chain = 0; chain < CHAINS; chain++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        seed = (pass ? 32'h8765_4321 : 32'h1234_5678) + chain;
+        for (int step = 0; step <= CYCLES; step++) begin
+          seed = seed * 1103515245 + 12345;
+          pattern[chain][pass][step] = seed[16];
+        end
+      end
+      scan_in[chain_in[chain]] = pattern[chain][0][1];
+    end
+  end
+
+  // SCAN SEQUENCE
+  // A first load fills every chain from an unknown state, scan_en is then low for CAPTURE cycles, and a second load
+  // shifts out what was captured and compares its own pattern. Bit c of a pattern is applied before shift edge c and
+  // reaches scan_out after edge c + length - 1.
+  always @(negedge shift_clk) begin
+    if (scan_en) begin
+      for (chain = 0; chain < CHAINS; chain++) begin
+        if (cycle >= chain_length[chain] && cycle <= CYCLES) begin
+          if (scan_out[chain_out[chain]] !== (pattern[chain][load][cycle - chain_length[chain] + 1] ^ chain_invert[chain])) begin
+            errors[chain][load]++;
+          end
+        end else if (load == 0 && cycle == chain_length[chain] - 1 && !$isunknown(scan_out[chain_out[chain]])) begin
+          early[chain]++;
+        end
+      end
+      if (cycle < CYCLES) begin
+        for (chain = 0; chain < CHAINS; chain++) begin
+          scan_in[chain_in[chain]] = pattern[chain][load][cycle + 1];
+        end
+      end else if (load == 0) begin
+        scan_en = 1'b0;
+        cycle = 0;
+      end else begin
+        done = 1'b1;
+      end
+    end else if (cycle == CAPTURE) begin
+      load = 1;
+      cycle = 0;
+      for (chain = 0; chain < CHAINS; chain++) begin
+        scan_in[chain_in[chain]] = pattern[chain][1][1];
+      end
+      scan_en = 1'b1;
+    end
+  end
+
+  always @(posedge shift_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // SCAN ENABLE HOLD
+  // The flow's constraints give scan_en a multicycle of HOLD clk cycles, so every value it takes must last that long.
+  int since_change = 0;
+  int edges = 0;
+  int changes = 0;
+  int shortest = 0;
+
+  always @(posedge shift_clk) begin
+    since_change <= since_change + 1;
+    edges <= edges + 1;
+  end
+
+  always @(scan_en) begin
+    if ($time > 0) begin
+      changes++;
+      if (changes == 1 || since_change < shortest) begin
+        shortest = since_change;
+      end
+      if (since_change < HOLD) begin
+        $display("SCAN_EN HOLD VIOLATION after clk edge %0d: scan_en went to %b after %0d clk cycles, fewer than its multicycle of %0d",
+                 edges, scan_en, since_change, HOLD);
+      end
+      since_change = 0;
+    end
+  end
+
+  initial begin
+    wait (done);
+    for (chain = 0; chain < CHAINS; chain++) begin
+      $display("SHIFT {level} scan_in[%0d] to scan_out[%0d]: %0d flops, %0d bits compared, %0d wrong, %0s, after capture %0d wrong",
+               chain_in[chain], chain_out[chain], chain_length[chain], CYCLES - chain_length[chain] + 1,
+               errors[chain][0], early[chain] ? "known before the pattern arrived" : "unknown until the pattern arrived",
+               errors[chain][1]);
+    end
+    $display("SCAN_EN %0d changes, shortest hold %0d clk cycles, multicycle %0d", changes, shortest, HOLD);
+    $display("SHIFT DONE");
+    $finish;
+  end
+
+endmodule""".splitlines()
     path = out_dir / f"{level}_tb.sv"
     path.write_text("\n".join(lines) + "\n")
     return path
@@ -411,9 +462,10 @@ def check(level, netlists, out_dir):
     return chains, problems, design
 
 
-def simulate(level, netlists, design, chains, out_dir):
+def simulate(level, netlists, design, chains, capture, out_dir):
+    hold = scan_enable_multicycle(level)
     models = cell_models(netlists, design.physical, out_dir)
-    tb = bench(level, design, chains, out_dir)
+    tb = bench(level, design, chains, hold, hold if capture is None else capture, out_dir)
     image = out_dir / f"{level}.vvp"
     macros = sorted((ROOT / "tb/macros").glob("*.sv"))
     command = ["iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_tb", str(tb), str(models)]
@@ -437,12 +489,32 @@ def simulate(level, netlists, design, chains, out_dir):
         if line.startswith("SHIFT ") and line != "SHIFT DONE":
             print(line)
             reported += 1
-            wrong = int(re.search(r"(\d+) wrong", line).group(1))
+            wrong = sum(int(count) for count in re.findall(r"(\d+) wrong", line))
             if wrong or "known before" in line:
                 problems.append(line[len("SHIFT "):])
+        elif line.startswith("SCAN_EN HOLD VIOLATION"):
+            problems.append(line)
+        elif line.startswith("SCAN_EN "):
+            print(line)
+            changes = int(re.search(r"(\d+) changes", line).group(1))
+            # The sequence lowers scan_en after the first load and raises it for the second
+            if changes < 2:
+                problems.append(f"scan_en changed {changes} times, so its hold was judged on fewer than two edges")
     if result.returncode != 0 or "SHIFT DONE" not in lines or reported != len(chains):
         problems.append(f"simulation did not finish with every chain reported, see {run_log}")
+    if not any(line.startswith("SCAN_EN ") and "changes" in line for line in lines):
+        problems.append(f"no scan_en hold summary, see {run_log}")
     return problems
+
+
+def scan_enable_multicycle(level):
+    path = ROOT / f"constraints/{level}.sdc"
+    if not path.is_file():
+        raise NetlistError(f"missing {path}")
+    found = re.search(r"set_multicycle_path\s+(\d+)\s+-setup\s+-from\s+\[get_ports scan_en\]", path.read_text())
+    if found is None:
+        raise NetlistError(f"{path.name} sets no setup multicycle from scan_en")
+    return int(found.group(1))
 
 
 def placed_views(out_root):
@@ -478,7 +550,11 @@ def main():
     parser.add_argument("--netlist", nargs="+", help="netlists to read instead, the partition's first")
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--out", default="build/own/scan_shift")
+    parser.add_argument("--bad-scan-en-hold", type=int, metavar="CYCLES",
+                        help="hold scan_en low for this many clk cycles at capture instead of its multicycle")
     args = parser.parse_args()
+    if args.bad_scan_en_hold is not None and args.bad_scan_en_hold < 1:
+        parser.error("--bad-scan-en-hold needs at least one cycle")
 
     out_root = ROOT / args.out
     levels = LEVELS if args.level == "both" else [args.level]
@@ -500,7 +576,7 @@ def main():
         try:
             chains, problems, design = check(level, netlists, out_dir)
             if chains:
-                problems += simulate(level, netlists, design, chains, out_dir)
+                problems += simulate(level, netlists, design, chains, args.bad_scan_en_hold, out_dir)
             else:
                 problems.append("no chain to simulate")
         except NetlistError as error:
