@@ -50,37 +50,27 @@
     }
   ],
   "bench": {
-    "top": "trig_tb",
+    "top": "channel_tb",
     "files": [
-      "rtl/spine_regs.sv",
-      "rtl/spine_input.sv",
-      "rtl/spine_merge.sv",
-      "rtl/spine_history.sv",
-      "rtl/spine_timebase.sv",
-      "rtl/spine_qualify.sv",
-      "rtl/spine_event.sv",
-      "rtl/trig_spine.sv",
-      "rtl/trig_top.sv",
       "tb/ring_master.sv",
-      "tb/trig_tb.sv"
+      "tb/channel_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_ch0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=holdoff",
-      "+test=bank_boundary",
-      "+test=band_load",
+      "+test=record_queue +plan",
+      "+test=credit_return +plan",
+      "+test=bank_boundary +channel=1",
+      "+test=band_load +channel=2",
       "+test=lane_lock",
       "+test=core_reset",
-      "+test=glitch_triangle",
+      "+test=glitch_triangle +channel=1",
       "+test=window_change",
-      "+test=timebase",
-      "+test=qualify",
+      "+test=timebase +channel=2",
+      "+test=qualify +channel=1",
       "+test=resets"
     ]
   },

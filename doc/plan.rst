@@ -143,6 +143,23 @@ credit flop, channel credit register) is shorter than the 8 credits a channel
 holds after reset, so a channel can send a record every cycle and its queue
 stays in bypass.
 
+The top bench's run ``test=workload``, in which all four channels send a record
+every cycle for 3,000 cycles, gave these largest occupancies. We measured them
+with ``tb/occupancy_probe.sv`` bound into the RTL of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Size
+     - Largest occupancy
+   * - spine record buffer, each channel
+     - 8 entries
+     - 1, the head register
+   * - channel record queue
+     - 64 entries
+     - 2, the two bypass registers, with no read from the store
+
 Fixed latency
 -------------
 
@@ -383,6 +400,42 @@ same figures serve ``func`` and ``shift``.
 Outputs are loaded with 10 fF, the wire to the first repeater at the top, and inputs are driven by
 ``BUFx4_ASAP7_75t_L``.
 
+Rebudget from the flat arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass was timed flat across both levels (``runs/boundary_before_rebudget.rst``). Every setup budget
+held with at least 7 ps in every instance, and the shares above stay. Two hold budgets did not hold at FF in the near
+instances, because the budget's zero minimum delay left the skew at the port registers to the other side:
+
+- ``rec_data`` reached the spine's input registers 8 ps short of hold in ``u_ch1`` and 2 ps short in ``u_ch2``. The
+  spine's input registers are clocked about 25 ps after the spine's mean at FF, and the partition's port registers
+  about 17 ps before its own.
+- ``smp_data`` kept 1 ps in ``u_ch2`` and 5 ps in ``u_ch1``, and the far instances held only with 1,680 hold buffers
+  at the top, because their registers were clocked 18 to 21 ps after the spine at FF.
+
+The budget after the rebudget is the same for all four placements, mirrored or not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Before
+     - After
+     - Reason
+   * - ``rec_valid``, ``rec_data``
+     - minimum output delay 0
+     - minimum output delay -15 ps (-1.5% in ``func``)
+     - The partition holds its records 15 ps past the mean clock edge, the flat shortfall of 8 ps plus 5 ps for
+       hold that reads worse flat than in the block alone, rounded up.
+   * - ``smp_valid``, ``smp_data``
+     - minimum input delay 0
+     - minimum input delay -10 ps (-1% in ``func``)
+     - The partition takes samples that change 10 ps before the mean clock edge, which covers the offset left between
+       the levels at FF once the trunk is balanced on both corners (see the clock plan).
+
+The minimum delays are fixed in picoseconds, so in ``shift`` they are -0.15% and -0.1% of the 10 ns period. The
+other ports keep their budgets.
+
 Power grid
 ----------
 
@@ -391,12 +444,23 @@ Power grid
   each net, joined to the macro's M4 supply rails below and the M6 straps above. Each register file draws about a
   third of the partition's power, and the core pitch left one strap of each net over the queue. M6 straps
   (0.288 um, 5.4 um pitch) run along the long side, seven of each net, and are the partition's supply pins.
-- Top: the spine, channel and corridor rows get the same rails and M5 and M6 straps, cut around the partitions. M7
-  straps (0.544 um, 5.4 um pitch) run over the whole die and drop onto the partitions' M6 pins. M8 (1.6 um, 10.8 um
-  pitch) and M9 (1.6 um, 21.6 um pitch) form the mesh, and the M9 straps are the supply pins.
+- Top: the spine, channel and corridor rows get the same rails and M5 and M6 straps, cut around the partitions. On
+  the south side the cut is 0.27 um from the partition, so that the straps reach the top rail of the margin below it.
+  M7 straps (0.544 um, 2.7 um pitch) run over the whole die and drop onto the partitions' M6 pins. M8 (1.6 um,
+  7.2 um pitch) and M9 (1.6 um, 10.8 um pitch) form the mesh, and the M9 straps are the supply pins. M8 and M9 carry
+  no signals, so their pitch costs no routing.
 - Cuts above M6 are pitched by hand (0.078 um from M6 to M7, 0.114 um from M8 to M9), because pdngen's default
   arrays there break the cut spacing rules. M8 and M9 get a resistance in the flow so that drop analysis can run.
 - The static drop limit of 3% is shared as 1% inside a partition and 2% at the top.
+
+The top's pitches follow from the partitions' current. Each partition draws 39 mA (27.6 mW at 0.7 V), and the drop
+analysis takes it in at the middle of each of its seven M6 pins of a net, 5.6 mA a pin. From there the current runs
+along the pin to the nearest M7 straps, up to M8 and along M8 to the M9 straps. The M6 pin (0.288 um wide,
+1.3 ohm/um) alone drops about 2.8 mA x 1.3 ohm/um x p/2 with M7 straps at pitch p, which is 10 mV (1.4%) at
+p = 5.4 um and 5 mV (0.7%) at 2.7 um. M8 at 10.8 um and M9 at 21.6 um add a similar share, since the M8 straps
+(0.25 ohm/um) carry the current up to 11 um to an M9 strap. We halved all three pitches. Redrawn on the routed top
+of the first pass and analyzed as sign-off does (``runs/top_power_grid.rst``), the drop went from 2.12% (VDD) and
+8.43% (VSS) to 1.67% and 1.60%.
 
 Clock plan
 ----------
@@ -410,6 +474,11 @@ Clock plan
 - The tree builder gives each clock gate a small tree of its own, and those registers arrived up to 45 ps ahead of
   the free register tree. Delay buffers ahead of each gate's clock pin bring every gate's registers within 8 ps of the
   free registers' mean.
+- The far partitions' trunks are mostly wire, which shrinks less from SS to FF than the delay cells that balance the
+  near partitions and the spine. Balanced at SS alone, the far partitions were clocked 18 to 21 ps after the spine
+  at FF. The trunk now has a repeater every 40 um rather than 60, which shortens the wire between them, and the
+  levels are balanced on the mean of their SS and FF arrivals, so the offset that remains is split between the two
+  corners.
 - ``ring_clk`` enters beside ``clk`` and runs the same way at 100 MHz. Its pin on each partition is at the north end
   of the east edge.
 - The flops of every level should arrive within about 25 ps of their common mean. Port budgets count from that mean,

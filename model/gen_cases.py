@@ -4,9 +4,9 @@ import sys
 
 import numpy
 
-from casework import RELEASE, Case, CaseError
-from trig_model import (ABOVE, BELOW, FALLING, LANES, RISING, SPINE, STATUS_IN_RESET, STATUS_NO_REGISTER, ModelError,
-                        interpolate, update_lane)
+from casework import GENERATED, RELEASE, Case, CaseError, write_lines
+from trig_model import (ABOVE, BELOW, FALLING, LANES, RISING, SPINE, STATUS_DONE, STATUS_IN_RESET, STATUS_NO_REGISTER,
+                        ModelError, channel_records, interpolate, update_lane)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -1103,8 +1103,260 @@ def resets():
     return case
 
 
+# CHANNEL CASES
+# Run by the channel testbench alone, on channel 0. credits.hex is the testbench's credit plan: from each
+# listed edge on, whether it withholds rec_credit and how many edges after a record it returns the
+# credit. dropped.hex lists the words whose records the queue drops when full or loses in a core reset.
+# No record word comes within QUIET edges before a hold starts or ends or a core reset, so the drops follow
+# from the 8 credits and the 64 entries alone, whatever the pipeline's timing. A pause is a hold inside a
+# burst too short to fill the queue, and drops nothing.
+QUEUE_DEPTH = 64
+CREDITS = 8
+SPINE_CREDIT_DELAY = 4        # the spine's rec_credit reaches the channel 4 edges after the record
+QUIET = 80
+READ_SPAN = 400
+
+
+class ChannelCase(Case):
+    def __init__(self, name, edges, channel=0):
+        super().__init__(name, edges)
+        self.channel = channel
+        self.plan = [(0, 0, SPINE_CREDIT_DELAY)]
+        self.pauses = []
+        self.dropped = []
+        self.overflow_changes = []
+
+    def credits(self, edge, hold, delay=SPINE_CREDIT_DELAY):
+        self.plan.append((edge, int(hold), delay))
+
+    def pause(self, start, stop):
+        self.pauses.append((start, stop))
+
+    def delay_between(self, start, stop):
+        in_force = [delay for edge, _, delay in self.plan if edge <= start][-1:]
+        return max(in_force + [delay for edge, _, delay in self.plan if start < edge < stop])
+
+    def build(self):
+        self.plan.sort()
+        checks, self.checks = self.checks, []
+        result = super().build()
+        self.plan_queue(result)
+        self.mark_status_reads()
+        self.checks = checks
+        for check in checks:
+            check(self, result)
+        return result
+
+    def plan_queue(self, result):
+        records = [edge for edge, _ in channel_records(result, self.channel)]
+        stimulus = self.stimulus
+        resets = [edge for edge in range(3, self.end) if stimulus.in_reset(edge) and not stimulus.in_reset(edge - 1)]
+        events = [(edge, 0, "plan", hold) for edge, hold, _ in self.plan[1:]]
+        events += [(edge, 0, "reset", None) for edge in resets] + [(edge, 1, "record", None) for edge in records]
+        events.sort(key=lambda event: event[:2])
+        hold = False
+        spent = 0
+        kept = []
+        overflow = False
+        settled = 0
+        released = None
+        burst = []
+
+        def close(burst):
+            if not burst:
+                return 0
+            loop = self.delay_between(burst[0], burst[-1] + 1) + 2
+            paused = sum(stop - start for start, stop in self.pauses if burst[0] - QUIET < stop and start <= burst[-1])
+            require(len(burst) <= CREDITS + QUEUE_DEPTH or (loop <= CREDITS + 1 and not paused),
+                    f"{self.name}: the burst at {burst[0]} can overflow the queue")
+            backlog = max(0, len(burst) * loop // CREDITS - (burst[-1] - burst[0]))
+            return burst[-1] + paused + backlog + loop + QUIET
+
+        for start, stop in self.pauses:
+            inside = [record for record in records if start - QUIET <= record < stop + QUIET]
+            require(inside and not [edge for edge, _, _ in self.plan if start - QUIET <= edge <= stop + QUIET],
+                    f"{self.name}: pause at {start} outside a burst or near a hold")
+        for edge, _, kind, value in events:
+            near = [record for record in records if edge - QUIET <= record < edge]
+            if kind == "reset" or (kind == "plan" and value != hold):
+                require(not near, f"{self.name}: record words at {near} too near the {kind} at {edge}")
+            if kind == "plan" and value and not hold:
+                settled = max(settled, close(burst))
+                burst = []
+                require(edge >= settled, f"{self.name}: hold at {edge} before the queue has drained ({settled})")
+                hold, spent, kept = True, 0, []
+            elif kind == "plan" and not value and hold:
+                hold, released = False, edge
+                loop = self.delay_between(edge, edge + 1) + 2
+                settled = edge + len(kept) * max(loop, CREDITS) // CREDITS + loop + QUIET
+                kept = []
+            elif kind == "reset":
+                settled = max(settled, close(burst))
+                burst = []
+                require(hold or edge >= settled, f"{self.name}: core reset at {edge} before the queue has drained")
+                self.dropped += kept
+                kept, spent, settled = [], 0, edge
+                if overflow:
+                    self.overflow_changes.append((edge, 0))
+                    overflow = False
+            elif kind == "record" and hold:
+                if spent < CREDITS:
+                    spent += 1
+                elif len(kept) < QUEUE_DEPTH:
+                    kept.append(edge)
+                else:
+                    self.dropped.append(edge)
+                    if not overflow:
+                        self.overflow_changes.append((edge, 1))
+                        overflow = True
+            elif kind == "record":
+                if burst and edge - burst[-1] >= QUIET:
+                    settled = max(settled, close(burst))
+                    burst = []
+                # Records held until a release drain one a cycle when the credit loop is at most 8 cycles,
+                # and a burst that follows the release at once never catches them up
+                if not burst and edge < settled:
+                    require(released is not None and self.delay_between(released, edge + QUIET) < CREDITS,
+                            f"{self.name}: burst at {edge} before the queue has drained ({settled})")
+                burst.append(edge)
+        close(burst)
+        require(not hold or not kept, f"{self.name}: records still held at the end")
+        self.dropped.sort()
+
+    # STATUS reads of the channel carry queue_overflow, sticky until a core reset
+    def mark_status_reads(self):
+        for frame in self.frames:
+            if frame.write or frame.node != node(self.channel) or frame.address != STATUS:
+                continue
+            if frame.expect_status != STATUS_DONE:
+                continue
+            near = [edge for edge, _ in self.overflow_changes
+                    if frame.issue - QUIET <= edge <= frame.issue + READ_SPAN + QUIET]
+            require(not near, f"{self.name}: STATUS read at {frame.issue} too near a queue_overflow change at {near}")
+            state = [value for edge, value in self.overflow_changes if edge < frame.issue]
+            if state and state[-1]:
+                frame.expect_data |= 0x0004 & frame.mask
+
+    def store(self, root):
+        super().store(root)
+        plan = list(self.plan)
+        for start, stop in self.pauses:
+            delay = self.delay_between(start, start + 1)
+            plan += [(start, 1, delay), (stop, 0, delay)]
+        lines = [f"{edge:08x}{hold:02x}{delay:02x}" for edge, hold, delay in sorted(plan)]
+        folder = pathlib.Path(root) / self.name
+        write_lines(folder / "credits.hex", [GENERATED] + lines)
+        write_lines(folder / "dropped.hex", [GENERATED] + [f"{edge:08x}" for edge in self.dropped])
+
+
+# Words that start and end below the band, with one to three pulses above it: one record each
+def pulse_words(generator, count):
+    words = []
+    for _ in range(count):
+        pulses = int(generator.choice([1, 1, 2, 2, 3]))
+        bounds = sorted(generator.choice(range(1, LANES), 2 * pulses, replace=False).tolist())
+        word = [0] * LANES
+        for start, stop in zip([0] + bounds[1::2], bounds[0::2] + [LANES]):
+            word[start:stop] = [int(generator.integers(100, 1900))] * (stop - start)
+        for start, stop in zip(bounds[0::2], bounds[1::2]):
+            word[start:stop] = [int(generator.integers(2200, 3900))] * (stop - start)
+        words.append(word)
+    return words
+
+
+def record_queue():
+    case = ChannelCase("record_queue", 4600)
+    channel = case.channel
+    generator = numpy.random.default_rng(21)
+    case.write(300, node(channel), MIN_COUNT, 0xFFFF)
+    case.hold(channel, RELEASE, case.stimulus.edges, LOW)
+    case.words(channel, 500, pulse_words(generator, 100))
+    # 8 records leave on the credits held, 64 fill the queue, the next 6 are dropped
+    case.credits(700, hold=True)
+    case.words(channel, 800, pulse_words(generator, CREDITS + QUEUE_DEPTH))
+    case.read(1000, node(channel), STATUS)
+    case.words(channel, 1600, pulse_words(generator, 6))
+    case.read(1800, node(channel), STATUS)
+    # Records follow the release while the queue drains, so pushes and pops meet
+    case.credits(2300, hold=False)
+    case.words(channel, 2320, pulse_words(generator, 200))
+    case.read(2700, node(channel), STATUS)
+    # Full again, then a core reset empties the queue and clears the flag
+    case.credits(3100, hold=True)
+    case.words(channel, 3200, pulse_words(generator, CREDITS + QUEUE_DEPTH))
+    case.words(channel, 3300, pulse_words(generator, 3))
+    case.core_reset(3500, 100)
+    case.credits(3550, hold=False)
+    case.words(channel, 3800, pulse_words(generator, 100))
+    case.read(4250, node(channel), STATUS)
+
+    def check(case, result):
+        records = [edge for edge, _ in channel_records(result, channel)]
+        require(len(records) == 100 + 72 + 6 + 200 + 72 + 3 + 100, f"record_queue: {len(records)} records")
+        require(len(case.dropped) == 6 + QUEUE_DEPTH + 3, f"record_queue: {len(case.dropped)} records dropped or lost")
+        require([value for _, value in case.overflow_changes] == [1, 0], "record_queue: overflow changes")
+    case.checks.append(check)
+    return case
+
+
+# Two levels that the histogram sees as two narrow modes, so an odd FLOOR sets the band's half width.
+# Every word starts at the other level from the last word's end, so each gives a record.
+def level_words(generator, count, level):
+    words = []
+    for _ in range(count):
+        word = []
+        while len(word) < LANES:
+            level = HIGH if level == LOW else LOW
+            word += [level] * int(generator.integers(1, 7))
+        words.append(word[:LANES])
+        level = word[LANES - 1]
+    return words, level
+
+
+def credit_return():
+    case = ChannelCase("credit_return", 12000)
+    channel = case.channel
+    generator = numpy.random.default_rng(22)
+    floor = 0x25
+    case.write(300, node(channel), WINDOW_LO, 0x400)
+    case.write(650, node(channel), WINDOW_HI, 0x00)
+    case.write(1000, node(channel), FLOOR, floor)
+    edge = 1200
+    level = LOW
+    case.hold(channel, RELEASE, edge, level)
+    for delay in (1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 14, 20, 33):
+        case.credits(edge, hold=False, delay=delay)
+        start = edge + 2 * QUIET
+        case.hold(channel, edge, start, level)
+        words, level = level_words(generator, 60, level)
+        stop = case.words(channel, start, words)
+        if 2 <= delay <= 8:
+            case.pause(start + 20, start + 40)
+        # The queue is empty and all 8 credits are back: 8 records leave, the ninth waits for a credit
+        quiet = stop + 60 * (delay + 2) // CREDITS + delay + 2 + 2 * QUIET
+        case.credits(quiet, hold=True, delay=delay)
+        case.hold(channel, stop, quiet + QUIET, level)
+        words, level = level_words(generator, 9, level)
+        probe = case.words(channel, quiet + QUIET, words)
+        edge = probe + QUIET
+        case.hold(channel, probe, edge, level)
+    case.credits(edge, hold=False)
+    case.hold(channel, edge, case.stimulus.edges, level)
+    for issue, address in [(edge + 300, UPPER), (edge + 650, LOWER), (edge + 1000, TOP), (edge + 1350, BASE)]:
+        case.read(issue, node(channel), address)
+    case.trim(edge + 1800)
+
+    def check(case, result):
+        log = result.channels[channel]
+        loads = [band for load_edge, _, _, band in log.band_loads if load_edge < edge + 300 - READ_SPAN]
+        require(loads[-1] == (2000 + floor, 2000 - floor), f"credit_return: band {loads[-1]}")
+        require(not case.dropped, "credit_return: records dropped")
+    case.checks.append(check)
+    return case
+
+
 CASES = [workload, latency, holdoff, bank_boundary, band_load, lane_lock, core_reset, glitch_triangle,
-         window_change, timebase, qualify, resets]
+         window_change, timebase, qualify, resets, record_queue, credit_return]
 
 
 def main(names):

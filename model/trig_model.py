@@ -495,3 +495,7 @@ def simulate(stimulus, frames, end, options=None, probe_edges=()):
             probes[(edge, node, address)] = target.read(address)
     result.records = sorted(record for log in result.channels for record in log.records)
     return result
+
+
+def channel_records(result, index):
+    return [(edge, record) for edge, channel, record in result.records if channel == index]
