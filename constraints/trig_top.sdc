@@ -34,7 +34,11 @@ if {$mode eq "flow"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The views for the chip are written without a clock driver, since write_timing_model would add its delay to every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk ring_clk}]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -139,3 +143,11 @@ set_timing_derate -late 1.05 -net_delay
 # The channels' register files have a typical view only, so they carry 10% at every corner in flat timing.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
+
+# The partition's timing model has one table an arc, which holds its late arrival. Its early arrival is about 5%
+# less (rec_data at FF: 188 ps early, 198 ps late, without derates), so the model takes a further 5% early. Flat
+# timing links the partition's netlist instead, and there the model is absent.
+set partition_models [get_lib_cells -quiet */trig_channel]
+if {[llength $partition_models]} {
+  set_timing_derate -early 0.90 -cell_delay $partition_models
+}

@@ -43,7 +43,7 @@ $(VIEWS)/trig_top/trig_top.lef: $(TOP)/6_final.odb $(CHANNEL)/trig_channel.lef $
 
 # One session a corner, with the partitions' views of that corner.
 $(VIEWS)/trig_top/trig_top_%.lib: $(TOP)/6_final.odb $(CHANNEL)/trig_channel.lef $(CHANNEL)/trig_channel_%.lib FORCE
-	$(TOP_ENV) CORNERS=$* $(STAGE) views-trig_top_$*.lib $(FORBID) \
+	$(TOP_ENV) CORNERS=$* TIMING_VIEWS=1 $(STAGE) views-trig_top_$*.lib $(FORBID) \
 	  --inputs $< $(TOP)/6_final.spef flow/openroad/top_timing_model.tcl $(TOP_SETUP) $(CHANNEL)/trig_channel.lef \
 	  $(CHANNEL)/trig_channel_$*.lib \
 	  --outputs $@ $(VIEWS)/trig_top/trig_top_clock_$*.txt --log $(VIEWS)/logs/trig_top_$*.lib.log -- \

@@ -16,10 +16,8 @@ report_clock_latencies $build_dir/${level}_clock_$corner.txt
 # TIMING MODEL
 # One corner is loaded in this session, so the view keeps its own corner's clock-to-output. The clocks are propagated
 # through the partition's own tree, so every arc counts from the clk pin.
-# The model is written at nominal delay, and the top applies its own 5% to each arc. The model has one table an arc,
-# which took the late derate, so the top's early derate left its hold arcs 5% slow, 9.6 ps on rec_data at FF.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+# The outputs are unloaded here, since the top adds its own load to each arc. Written with the constraints' 10 fF,
+# the model counted that load twice, and the top read rec_data's hold at FF 10 ps better than flat timing.
+set_load 0 [all_outputs]
+read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
