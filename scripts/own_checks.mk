@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: own-checks reset-xcheck flat-timing flat-timing-placed scan-shift scan-shift-placed
+.PHONY: own-checks reset-xcheck flat-timing flat-timing-placed view-check scan-shift scan-shift-placed
 
 # OWN CHECKS
 # Every check runs even when an earlier one fails, so one miss does not hide the others.
@@ -8,6 +8,7 @@ own-checks:
 	status=0; \
 	$(PYTHON) scripts/reset_xcheck.py || status=1; \
 	$(PYTHON) scripts/flat_timing.py || status=1; \
+	$(PYTHON) scripts/view_check.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \
 	exit $$status
 
@@ -21,6 +22,10 @@ flat-timing:
 # Placed databases with estimated parasitics and ideal clocks, while no routed database exists
 flat-timing-placed:
 	$(PYTHON) scripts/flat_timing.py --placed
+
+# The top on the partition's views against flat timing's boundary table, and the model against the partition alone
+view-check:
+	$(PYTHON) scripts/view_check.py
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py
