@@ -5,6 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
+Rows C1 to C7 are faults that the sign-off and flat timing of the first full
+pass showed, and that the closure run was built to cover.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +197,38 @@ their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
      - None: the minimum ``rst_n`` length of 8 ``ring_clk`` periods rules it
        out, and the interface note states it.
      - ``test=resets`` applies every reset at its minimum length
+   * - C1
+     - The top signed off on the partition's timing view read +1.6 ps of hold at FF on ``rec_data`` of ``u_ch1``, where flat timing on the same netlists read -8 ps.
+     - high
+     - The model counted the constraints' 10 fF output load on top of the top's own load, and its one table an arc holds the late arrival, about 5% above the early one. The views are written with the outputs unloaded, and the top derates the model's arcs to 0.90 early.
+     - ``scripts/view_check.py`` on the views against flat timing (``runs/closure.rst``)
+   * - C2
+     - Balanced at SS only, the far partitions were clocked 18 to 21 ps after the spine at FF, because their trunks are mostly wire, and the sample inputs took 1,683 hold buffers at the top.
+     - medium
+     - The levels are balanced on the mean of their SS and FF arrivals, with a trunk repeater every 40 um.
+     - top ``cts`` and ``cts-repair`` logs: 8 hold buffers on sample inputs in the placement trial (``runs/closure.rst``)
+   * - C3
+     - The rail at the top of the margin under the partitions had no via to the M5 straps, which the partitions' halo cut one rail short, and VSS dropped 8.43%.
+     - high
+     - The partitions' grid halo is 0.27 um on the south side, so the straps reach that rail.
+     - ``runs/top_power_grid.rst``; sign-off ``ir`` of the closure run
+   * - C4
+     - Each partition's 39 mA enters at the middle of its M6 pins, and with M7 at 5.4 um and M9 at 21.6 um the top dropped 2.12% on VDD against its 2% share.
+     - medium
+     - M7 at 2.7 um, M8 at 7.2 um and M9 at 10.8 um, derived in the plan.
+     - ``runs/top_power_grid.rst``; sign-off ``ir`` of the closure run
+   * - C5
+     - The open strips at the die's west and east ends drew the far partitions' first output buffers 150 um away from the spine, and 45 pins broke the 320 ps slew limit.
+     - medium
+     - Soft blockages over the end strips, as over the channels.
+     - sign-off ``electrical`` of the closure run
+   * - C6
+     - With a zero minimum delay in the port budget, ``rec_data`` missed hold by 8 ps at FF in flat timing in the near instances, and ``smp_data`` kept 1 ps.
+     - high
+     - Rebudget from the flat arrivals: ``rec_*`` minimum output delay -15 ps, ``smp_*`` minimum input delay -10 ps.
+     - ``runs/boundary_before_rebudget.rst`` and the table after the rebudget in ``runs/closure.rst``
+   * - C7
+     - The record queue, its overflow flag and the credit rules were never driven, since the queue stays in bypass in every top-level run.
+     - medium
+     - A partition bench on the channel's own ports fills the queue to 64, overflows it, drains it in order and returns a credit in the cycle one is spent.
+     - partition sign-off bench ``record_queue`` and ``credit_return``; mutants 28 of 30
