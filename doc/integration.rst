@@ -4,49 +4,61 @@ Edelény-TRIG integration notes
 Edelény-TRIG is delivered as one hardened top level, ``trig_top``, which holds four placements of one hardened
 partition, ``trig_channel``. These notes give what the acquisition ASIC's top level needs to place, supply, clock
 and time it. Ports, formats and behaviour are in the Edelény-TRIG interface note, and floorplan and clocking in the
-Edelény-TRIG plan.
+Edelény-TRIG plan. Figures name the run that made them; ``runs/closure.rst`` is the closure run.
 
 Views
 -----
 
-``make signoff`` builds every view from the checkout. Paths are under ``build/flow``.
+``make views`` (also run by ``make signoff``) writes every view from the routed databases into
+``build/views/LEVEL``. None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``trig_top``
-     - ``trig_channel``
-   * - GDS (register files as black boxes)
-     - ``trig_top/6_final.gds``
-     - ``trig_channel/6_final.gds``
-   * - Abstract
-     - not written
-     - ``trig_channel/trig_channel.lef``
-   * - Timing model, SS / TT / FF
-     - not written
-     - ``trig_channel/trig_channel_{SS,TT,FF}.lib``
+     - Files
+     - Written by
+   * - GDS, register files as black boxes
+     - ``LEVEL.gds``
+     - the flow's stream stage
+   * - Abstract with pins, obstructions by layer and supply pins
+     - ``LEVEL.lef``
+     - ``abstract.tcl`` (partition), ``top_abstract.tcl`` (top)
+   * - Timing model at SS, TT and FF
+     - ``LEVEL_{SS,TT,FF}.lib``, with the mean register latency in ``LEVEL_clock_{SS,TT,FF}.txt``
+     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner
    * - Netlist
-     - ``trig_top/6_final.v``
-     - ``trig_channel/6_final.v``
+     - ``LEVEL.v``
+     - the flow's final stage
    * - Parasitics
-     - ``trig_top/6_final.spef``
-     - ``trig_channel/6_final.spef``
-   * - Constraints
-     - ``constraints/trig_top.sdc``
-     - ``constraints/trig_channel.sdc``
+     - ``LEVEL.spef``
+     - the flow's final stage. The ASAP7 extraction rules hold one model, so one SPEF serves all three corners.
+   * - Constraints by mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``view_sdc.tcl``: the level's constraints as the timer reads them, each port delay resolved to the
+       register nearest the mean clock arrival. The reasons for the exceptions are in ``constraints/LEVEL.sdc``.
+   * - Pin order
+     - ``pin_order_LEVEL.csv``, also committed as ``doc/pin_order_LEVEL.csv``
+     - ``scripts/pin_order.py`` (``make pin-order``)
 
-The SDC files read the mode from ``SIGNOFF_MODE`` (``func`` or ``shift``) and source the sign-off command's
-``sdc.tcl`` for the mean clock arrival that the port budgets count from. The register files
-(``fakeregfile_128x64``, ``fakeregfile_64x64``) have typical-only Liberty, so every figure that rests on them is an
-estimate.
+The register files (``fakeregfile_128x64``, ``fakeregfile_64x64``) have typical-only Liberty and carry a 10%
+derate at every corner. Every figure that rests on them, inside the partition, is an estimate.
 
-Each timing model is written in a session with its own corner loaded and without a driving cell on the clock
-ports. Its register arcs include the partition's own clock tree, and the mean register latency from the ``clk`` pin
-is written beside it (``trig_channel_clock_{SS,TT,FF}.txt``).
+Each timing model is written with its outputs unloaded and without a driving cell on the clock ports, since the
+level that reads it adds both. Its arcs include the level's own clock tree. The model holds one table an arc, which
+is its late arrival, and its early arrival is about 5% less, so the level that reads it should derate its arcs to
+0.90 early, as ``constraints/trig_top.sdc`` does for the partition. Its setup and hold arcs at the inputs carry no
+on-chip variation of the level's own clock path. ``scripts/view_check.py`` compares the top on the partition's views
+with flat timing, and the remaining difference is given under Budgets below.
 
 Outline and pins
 ----------------
+
+The strip lies between the ADC capture block to the south and the acquisition memory writer to the north. The south
+edge of ``trig_top`` faces the ADC capture block and carries every ``chN_smp_*`` pin, each straight below the
+partition pin that it feeds. The north edge faces the acquisition memory writer and carries, on the spine, the
+trigger events, ``timebase_sync``, the ring and scan ports, the test controls, the resets and both clocks. The east
+and west edges have no pins.
 
 .. list-table::
    :header-rows: 1
@@ -60,36 +72,61 @@ Outline and pins
        records, ring, scan, resets, ``timebase_align`` and ``ring_clk`` on M4 on the east edge
    * - ``trig_top``
      - 723.168 x 54.54
-     - every ``chN_smp_*`` on M5 on the south edge, straight below its partition pin; events, ``timebase_sync``,
-       ring, scan, test controls, resets and both clocks on M5 on the spine's north edge
+     - every ``chN_smp_*`` on M5 on the south edge; events, ``timebase_sync``, ring, scan, test controls, resets and
+       both clocks on M5 on the spine's north edge
 
-``u_ch2`` and ``u_ch3`` are ``MY`` copies of the partition. Supply pins are M9 straps at the top and M6 straps at
-the partition. Signals use M1 to M7 at the top and M1 to M6 inside a partition.
+Inside ``trig_top``, from west to east: ``u_ch0`` and ``u_ch1`` (R0), the spine, ``u_ch2`` and ``u_ch3`` (MY), so in
+the mirrored copies the spine side is the west edge and offsets along the north and south edges run from the east
+end. The channels between ``u_ch0`` and ``u_ch1`` and between ``u_ch2`` and ``u_ch3`` are 8.63 um wide, and a corridor
+10.79 um tall runs along the north edge above the partitions. Both, the 3.24 um margin under the partitions and the
+strips at the die's ends hold only routing and repeaters. Each level's pin order, with edge, layer and offset, is
+in ``doc/pin_order_trig_top.csv`` and ``doc/pin_order_trig_channel.csv``.
 
-Clocks
-------
-
-- The top presents an insertion delay of 491 ps at SS (mean over its registers, 279 ps at FF) from its ``clk``
-  port. At the top a trunk in the corridor feeds each partition's ``clk`` pin, and delay buffers at the start of the
-  spine's tree and of the near branches bring the spine's registers and each partition's registers to one mean.
-  In flat timing the level means lie between 484 and 493 ps at SS and every register between 471 and 539 ps; at FF
-  the far partitions run up to 21 ps after the spine.
-- The partition's mean register latency from its ``clk`` pin is 259.2 ps at SS, 190.9 ps at TT and 151.6 ps at FF
-  (sign-off of the partition, with a ``BUFx4`` driving the pin).
-- ``ring_clk`` is asynchronous to ``clk``. Every crossing goes through a synchronizer or a held handshake.
-
-Budgets
--------
-
-Port budgets count from the mean clock arrival at the port's registers, so the insertion delay does not come out of
-them. The top's ports carry the specification's delays: samples 400 ps in, ``timebase_sync`` 500 ps in, trigger
-events 450 ps out, ring ports 4 ns, and the rest 40% of their clock's period. The partition's budget, which holds in
-all four placements, is in ``signoff/trig_channel.toml`` and derived in the plan.
+Layers: a partition uses M1 to M6 and the top M1 to M7 for signals. M8 and M9 carry only the supplies. M7 is
+vertical in ASAP7, so no signal crosses a partition from west to east except through the corridor.
 
 Supplies
 --------
 
-One supply pair, ``VDD`` and ``VSS``, at 0.7 V, on the M9 straps of the top. The static drop limit of 3% is shared
-as 1% inside a partition and 2% at the top, with the register files taken at 1.2 mW (128x64) and 0.8 mW (64x64).
-The partition drops 0.53%. The top drops 2.12% on VDD and 8.43% on VSS, both over its share (see the pending list),
-at 119.9 mW for the whole trigger on the bench's workload at TT.
+One supply pair, ``VDD`` and ``VSS``, at 0.7 V. The top's supply pins are the M9 straps (1.6 um wide, 10.8 um
+pitch), over an M8 mesh at 7.2 um and M7 straps at 2.7 um that drop onto each partition's M6 supply pins (0.288 um,
+5.4 um pitch). The chip's grid must reach every M9 strap of both nets. The static drop limit of 3% is shared as 1%
+inside a partition and 2% at the top, with the register files taken at 1.2 mW (128x64) and 0.8 mW (64x64). The
+measured drops of the closure run are in ``runs/closure.rst`` and the README.
+
+Clocks
+------
+
+- ``clk`` and ``ring_clk`` enter at the middle of the spine's north edge. A trunk in the corridor with a repeater
+  every 40 um feeds each partition's clock pins, and delay buffers at the start of the spine's tree and of the
+  nearer branches bring the spine's registers and each partition's registers to one mean, balanced on the mean of
+  their SS and FF arrivals.
+- The insertion delay that the top presents, the partition's own latency and the skew at each corner are in the
+  closure run's record. Port budgets count from the mean clock arrival, so the insertion delay does not come out of
+  them.
+- ``ring_clk`` is asynchronous to ``clk``. Every crossing goes through a synchronizer or a held handshake.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins, and each level synchronizes them. ``rst_n`` must stay low
+for at least 8 ``ring_clk`` periods (80 ns) and 16 ``clk`` cycles. ``ring_rst_n`` must stay low for at least 4
+``ring_clk`` periods (40 ns). In ``test_mode`` the synchronizers are bypassed.
+
+Scan
+----
+
+23 chains: in each partition four on ``clk`` (``scan_in[3:0]`` to ``scan_out[3:0]``) and one on ``ring_clk`` (bit 4),
+and in the spine two on ``clk`` (bits 20 and 21) and one on ``ring_clk`` (bit 22). Partition ``u_chN`` uses bits
+5N to 5N+4 of the top's ``scan_in`` and ``scan_out``. ``scan_en`` and ``test_mode`` are high in shift, at 100 MHz on
+both clocks. ``scan_en`` must hold each value for at least ten ``clk`` cycles, which the constraints' multicycle on
+it assumes and the scan shift simulation asserts. The chain lengths are in the closure run's record.
+
+Budgets
+-------
+
+The top's ports carry the specification's delays: samples 400 ps in, ``timebase_sync`` 500 ps in, trigger events
+450 ps out, ring ports 4 ns, and the rest 40% of their clock's period. The partition's budget holds in all four
+placements. It is in ``signoff/trig_channel.toml`` and ``constraints/trig_channel.sdc`` and derived in the plan,
+with the rebudget from the flat arrivals. The boundary tables before and after the rebudget are in
+``runs/boundary_before_rebudget.rst`` and ``runs/closure.rst``.
