@@ -1,20 +1,20 @@
 name,figure,value
-trig_channel,bench_cycles,6410
-trig_channel,bench_latency_cycles,20
-trig_channel,bench_samples_per_cycle,64
-trig_channel,cell_area_um2,2610.53
+trig_channel,bench_cycles,5594
+trig_channel,bench_latency_cycles,14
+trig_channel,bench_samples_per_cycle,16
+trig_channel,cell_area_um2,2629.05
 trig_channel,core_area_um2,5570.43
 trig_channel,die_area_um2,5975.06
 trig_channel,excepted_endpoints,2022
 trig_channel,exceptions,11
-trig_channel,hold_slack_ns,0.000699
+trig_channel,hold_slack_ns,0.000529
 trig_channel,max_delays_ns,11
 trig_channel,period_ns,1
-trig_channel,power_mw,27.6174
-trig_channel,setup_slack_ns,0.163458
+trig_channel,power_mw,28.5694
+trig_channel,setup_slack_ns,0.165658
 trig_channel,synth_cells,13838
 trig_channel,timed_endpoints,13502
-trig_channel,wire_length_um,82506.8
+trig_channel,wire_length_um,83051.9
 trig_top,bench_cycles,6410
 trig_top,bench_latency_cycles,20
 trig_top,bench_samples_per_cycle,64
