@@ -6,6 +6,7 @@ source flow/openroad/timing.tcl
 # NETS TO BUFFER
 # Listed from the extracted wires in a session of its own, since extraction drops the router's patches.
 set eco_buffer BUFx4_ASAP7_75t_L
+set eco_port_buffer BUFx12_ASAP7_75t_L
 set block [ord::get_db_block]
 set file [open $build_dir/5_3_eco_nets.txt]
 set nets {}
@@ -53,21 +54,39 @@ set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
 global_route -start_incremental
 set units [$block getDbUnitsPerMicron]
 set index 0
+# A cell's buffer goes at its origin. A block's goes at its pin, since the block's origin can lie 150 um from it,
+# and an input port's at the port, with a stronger cell, since the port has only the constraints' driver.
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 foreach net $nets {
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      set driver $iterm
     }
   }
-  if {$driver eq "NULL"} {
-    continue
+  set buffer $eco_buffer
+  if {$driver ne "NULL"} {
+    set name [[$driver getInst] getName]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      lassign [pin_centre [$driver getBBox]] x y
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+    }
+  } else {
+    set port [lindex [$net getBTerms] 0]
+    if {$port eq "" || [$port getIoType] ne "INPUT"} {
+      continue
+    }
+    set name [$port getName]
+    lassign [pin_centre [[lindex [$port getBPins] 0] getBBox]] x y
+    set buffer $eco_port_buffer
   }
-  lassign [$driver getLocation] x y
-  insert_buffer -net [$net getName] -buffer_cell $eco_buffer \
+  insert_buffer -net [$net getName] -buffer_cell $buffer \
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name eco_buffer_$index -net_name eco_net_$index
-  puts "ECO buffer eco_buffer_$index after [$driver getName] on [$net getName]"
+  puts "ECO buffer eco_buffer_$index ($buffer) after $name on [$net getName]"
   incr index
 }
 
