@@ -117,6 +117,23 @@ foreach inst [$block getInsts] {
 }
 
 # PLACEMENT OF NEW CELLS
+# With timing repair, dozens of cells go in among routed ones. They keep a site clear on each side, so that they
+# cover no pin of a routed neighbour.
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend placed $inst
+  }
+}
+if {$repair && [llength $placed]} {
+  set cells {}
+  foreach inst $placed {
+    lappend cells {*}[get_cells -quiet [$inst getName]]
+  }
+  set_placement_padding -instances $cells -left 1 -right 1
+  puts "ECO [llength $cells] of [llength $placed] placed cells padded"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -138,6 +155,49 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
   incr changed
+}
+
+# NEIGHBOURS
+# The detailed router stopped with a routed neighbour's pin left without an access point (DRT-1231) beside the
+# repair's cells. The signal nets of every cell in the same or the next rows within 1 um of a placed cell are routed
+# again with the changed nets.
+if {$repair} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reach [expr {$units * 1}]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set neighbours {}
+  foreach inst $placed {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      foreach other [dict get $rows $y] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            dict set neighbours [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict values $neighbours] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
 }
 puts "ECO [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets to route again"
 
