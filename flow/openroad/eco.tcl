@@ -142,6 +142,7 @@ check_placement -verbose
 
 # WIRES OF CHANGED NETS
 set changed 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -154,14 +155,23 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  dict set rerouted $name $net
   incr changed
 }
 
 # NEIGHBOURS
-# The detailed router stopped with a routed neighbour's pin left without an access point (DRT-1231) beside the
-# repair's cells. The signal nets of every cell in the same or the next rows within 1 um of a placed cell are routed
-# again with the changed nets.
+# The detailed router stopped twice with a pin of a changed net left without an access point (DRT-1231), its
+# neighbours' routed wires all round it. The signal nets of every cell in the same or the next rows within 1 um of
+# a placed cell or of a cell on a changed net are routed again with the changed nets.
 if {$repair} {
+  foreach net [dict values $rerouted] {
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend placed [$iterm getInst]
+      }
+    }
+  }
+  set placed [lsort -unique $placed]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set reach [expr {$units * 1}]
   set rows {}
@@ -203,7 +213,53 @@ puts "ECO [expr {[llength [$block getInsts]] - $cells_before}] cells added, $cha
 
 # ROUTING
 global_route -end_incremental
-detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin left without an access point (DRT-1231) stops the router. Its net and its cell's neighbours are then
+# routed again from scratch, up to three times.
+proc neighbour_nets {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set reach [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach || \
+        [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $attempt == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "cannot find the cell of $pin"
+    }
+    foreach net [neighbour_nets $inst] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO attempt $attempt: $pin without an access point, its neighbours' nets routed again"
+  }
+}
 check_antennas -report_file $build_dir/5_3_antenna.rpt
 
 write_db $build_dir/5_3_eco.odb
