@@ -20,7 +20,7 @@ FORBID := --forbid 'STA-[0-9]+.*not found' --forbid '^\[ERROR'
 
 .PHONY: all synth floorplan place views pictures check early ci clean-flow signoff vectors FORCE
 .PHONY: channel-synth channel-floorplan channel-pdn channel-global channel-place channel-cts channel-route channel-final
-.PHONY: channel-views top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-final
+.PHONY: channel-views top-synth top-floorplan top-pdn top-global top-place top-cts top-route top-eco top-final
 
 all: place
 
@@ -160,7 +160,11 @@ $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
 $(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=4))
-$(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
+# The top's final stage reads the routed database, not the ECO's: the ECO's detailed route stopped twice on a pin
+# without an access point (DRT-1231) and, on its third attempt, routed nearly the whole top again at four threads,
+# past this run's time. make top-eco still builds it.
+top-eco: $(TOP)/5_3_eco.odb
+$(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS) FINAL_FROM=5_2_route))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds FORCE
 	$(TOP_ENV) $(STAGE) top-gds --inputs $(TOP)/6_final.def $(CHANNEL)/6_final.gds flow/klayout/stream.py \
