@@ -91,8 +91,9 @@ Supplies
 One supply pair, ``VDD`` and ``VSS``, at 0.7 V. The top's supply pins are the M9 straps (1.6 um wide, 10.8 um
 pitch), over an M8 mesh at 7.2 um and M7 straps at 2.7 um that drop onto each partition's M6 supply pins (0.288 um,
 5.4 um pitch). The chip's grid must reach every M9 strap of both nets. The static drop limit of 3% is shared as 1%
-inside a partition and 2% at the top, with the register files taken at 1.2 mW (128x64) and 0.8 mW (64x64). The
-measured drops of the closure run are in ``runs/closure.rst`` and the README.
+inside a partition and 2% at the top, with the register files taken at 1.2 mW (128x64) and 0.8 mW (64x64). In the
+closure run the partition drops 0.53% and the top 1.33% (VDD) and 1.29% (VSS), at 123.1 mW for the whole trigger
+on the bench's workload at TT.
 
 Clocks
 ------
@@ -101,9 +102,33 @@ Clocks
   every 40 um feeds each partition's clock pins, and delay buffers at the start of the spine's tree and of the
   nearer branches bring the spine's registers and each partition's registers to one mean, balanced on the mean of
   their SS and FF arrivals.
-- The insertion delay that the top presents, the partition's own latency and the skew at each corner are in the
-  closure run's record. Port budgets count from the mean clock arrival, so the insertion delay does not come out of
-  them.
+- Port budgets count from the mean clock arrival, so the insertion delay does not come out of them. Closure run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock, level
+       - SS
+       - TT
+       - FF
+     * - ``clk``, ``trig_top`` from its port, with the sign-off's ``BUFx4`` driver
+       - 556.0 ps, skew 32.0 ps
+       - 406.6 ps
+       - 319.7 ps
+     * - ``clk``, ``trig_top`` from its port, no driver (``trig_top_clock_*.txt``)
+       - 518.6 ps
+       - 384.4 ps
+       - 305.5 ps
+     * - ``clk``, ``trig_channel`` from its pin, with the sign-off's driver
+       - 259.7 ps, skew 33.7 ps
+       - 191.3 ps
+       - 151.9 ps
+     * - ``ring_clk``, ``trig_top`` from its port, no driver
+       - 315.1 ps
+       - 237.3 ps
+       - 190.5 ps
+
+  In flat timing the level means lie within 10 ps at FF (320 to 330 ps) and from 532 to 556 ps at SS.
 - ``ring_clk`` is asynchronous to ``clk``. Every crossing goes through a synchronizer or a held handshake.
 
 Resets
@@ -120,7 +145,8 @@ Scan
 and in the spine two on ``clk`` (bits 20 and 21) and one on ``ring_clk`` (bit 22). Partition ``u_chN`` uses bits
 5N to 5N+4 of the top's ``scan_in`` and ``scan_out``. ``scan_en`` and ``test_mode`` are high in shift, at 100 MHz on
 both clocks. ``scan_en`` must hold each value for at least ten ``clk`` cycles, which the constraints' multicycle on
-it assumes and the scan shift simulation asserts. The chain lengths are in the closure run's record.
+it assumes and the scan shift simulation asserts. Chain lengths: 768, 767, 767 and 767 flops on ``clk`` and 58 on
+``ring_clk`` in each partition, and 1,985, 1,985 and 58 in the spine, 16,536 scan flops in all.
 
 Budgets
 -------
@@ -130,3 +156,10 @@ The top's ports carry the specification's delays: samples 400 ps in, ``timebase_
 placements. It is in ``signoff/trig_channel.toml`` and ``constraints/trig_channel.sdc`` and derived in the plan,
 with the rebudget from the flat arrivals. The boundary tables before and after the rebudget are in
 ``runs/boundary_before_rebudget.rst`` and ``runs/closure.rst``.
+
+The top timed on the partition's views agrees with flat timing within 2.9 ps on the partition's outputs, on the
+pessimistic side. At its inputs the views are optimistic, by up to 12.4 ps for hold at FF on ``smp_*`` and up to
+75 ps for setup at SS on ``ring_in_*``, because the model's check arcs carry no on-chip variation of the
+partition's own clock path, and by the partition's clock latency on the reset bounds. The chip's timing should use
+the partition's netlist and SPEF for the boundary paths, or keep that margin (``scripts/view_check.py``, closure
+run).

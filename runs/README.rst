@@ -135,6 +135,34 @@ taps, from sign-off where it ran.
      - not applicable
      - not applicable
 
+   * - ``closure``
+     - ``trig_channel``
+     - sign-off, release
+     - +165.7
+     - 0
+     - +0.5
+     - 0
+     - 0 beyond the stock markers
+     - 2,629 (62.0%)
+   * - ``closure``
+     - ``trig_top``
+     - sign-off, ECO not finished
+     - +6.1
+     - 0
+     - +2.0
+     - 0
+     - 0 beyond the stock markers
+     - 3,551 (71.3%)
+   * - ``closure``, flat timing
+     - both
+     - flat, routed
+     - +6
+     - 0
+     - 0 (FF)
+     - 0
+     - not applicable
+     - not applicable
+
 Records
 -------
 
@@ -147,6 +175,10 @@ Records
 - ``channel_clock_power.rst``: the partition's register-file straps and clock buffers, and the gated-branch balance.
 - ``channel_eco.rst``: the routed-database ECO and the partition's passing sign-off.
 - ``top_second_pass.rst``: the top on the passing partition, its level balance, margin and routing, and sign-off.
-- ``signoff.csv``: the partition's figures, written by ``signoff run --record``.
+- ``boundary_before_rebudget.rst``: the flat boundary table of the first full pass, before the rebudget.
+- ``top_power_grid.rst``: the top's grid redrawn on the first pass's routed layout, and its drop.
+- ``closure.rst``: the closure run from an empty build folder, its fixes, both levels' sign-off, flat timing, the
+  boundary table after the rebudget and the views against flat timing.
+- ``signoff.csv``: the figures of both levels, written by ``signoff run --record``.
 
 Pictures: ``trig_channel_routed.png``, ``trig_top_routed.png``, and the placed ones of the first pass.

@@ -13,76 +13,81 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: not signed off.** The partition `trig_channel` passes its full
-sign-off run (`SIGNOFF PASS`). The top `trig_top` is placed, clocked, routed
-without violations and streamed to GDS with all four partitions, and its full
-sign-off run passes 24 checks; it fails `slack` (by 0.9 ps and 7.4 ps),
-`ir` (8.43% on one rail under the partitions), `mutants` (25 of 30) and
-`crossings` (two reset entries for the partitions' pins,
-added since and passing in a `--only crossings` run), and `electrical`
-(signal slew on the far partitions' outputs) stands open. Flat timing across
-both levels misses hold by 8 ps at FF on the near partitions' record outputs.
-Every miss is in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The partition `trig_channel` signs off
+(`SIGNOFF PASS`, and `--release` passes). The top `trig_top` is routed without
+violations and streamed to GDS with all four partitions, and its sign-off passes
+every check but two, which stand open in `signoff/pending`: signal slew on 15
+pins at SS (the loads of `test_mode` and some far-partition record repeaters),
+and mutants at 25 of 30 against 85%. Flat timing across both levels passes in
+both modes at both corners with all four instances, and the boundary table
+after the rebudget has no negative port. The figures are from the closure run
+(`runs/closure.rst`), built from an empty build folder by `make signoff` at
+commit `1943fba` with the later commits named there. From the last commit,
+`make signoff` runs the same stages; the partition's ECO stage runs once more,
+because its script changed for block and port drivers, which the partition's
+ECO does not meet.
 
 ## Targets and results
 
-Partition figures are from its sign-off run (`SIGNOFF PASS`,
-`runs/channel_eco.rst`, `runs/signoff.csv`); top figures from the top's
-sign-off run (`runs/top_second_pass.rst`); flat figures from
-`scripts/flat_timing.py` on both levels' sign-off netlists and parasitics. All
-timing is with extracted parasitics and 5% OCV. Paths through the SRAMs rest on
-their typical-only views, so those figures are estimates.
+Run names refer to records in `runs/`. All timing is with extracted
+parasitics and 5% OCV. Paths through the SRAMs rest on their typical-only
+views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +163.5 ps; top -7.4 ps (one scan output port) and -0.9 ps (one spine path), 2 of 18,196 endpoints; flat -1 ps | sign-off, flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.7 ps; top +1.6 ps; flat -8 ps (TNS -268 ps) on near partitions' `rec_data` | sign-off, flat timing |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,801.8 ps setup, +0.7 ps hold; top +5,226 ps, +1.6 ps; flat +5,264 ps, -8 ps | sign-off, flat timing |
-| Throughput | 64 samples a cycle over four channels | 64 | bench `test=workload` |
-| Latency, pin to `trg_valid` | at most 24 cycles | 20 | bench `test=latency` |
-| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 61.7% routed | partition sign-off |
-| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | top sign-off |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +6.1 ps (holdoff loop), outputs +228.7 ps; flat +6 ps | `closure` sign-off, flat timing |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +2.0 ps; flat 0 ps (to 1 ps) | `closure` |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,530 ps, +2.0 ps; flat +5,468 ps, 0 ps | `closure` |
+| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `closure` sign-off bench |
+| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `closure` sign-off bench |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `closure` |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `closure` |
 | Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 0.0% | `runs/placement_trial.rst` |
-| Cells | about 97,000 and 12 SRAMs | 97,812 placed (25,964 in the top, 17,962 in each partition), 12 SRAMs | sign-off of both levels |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top VDD 2.12%, VSS 8.43% (misses) | sign-off |
-| Clock slew at TT | 60 ps | partition 31.6 ps, top 35.6 ps | sign-off |
-| Clock skew, insertion (SS) | about 25 ps of the common mean | flat: all registers 471 to 539 ps around 490 ps, level means 484 to 493 ps; partition skew 33.3 ps and latency 259.2 ps alone; top skew 38.6 ps | flat timing, sign-off |
-| Signal slew, capacitance | Liberty limits | partition clean; top 45 pins over 320 ps at SS (far partitions' outputs) | sign-off |
-| Power (TT, workload) | | top 119.9 mW, of which each partition 27.6 mW (19.7 mW its SRAMs) | sign-off |
-| Mutants | 85% of 30, 85% of 20 | partition 26 of 30, 17 of 20; top 25 of 30 (miss, one equivalent survivor not set aside in time), 17 of 20 | sign-off, CI |
-| Coverage | 90% lines and branches | top bench 98.5% lines, 95.5% branches; partition 99.3%, 98.8% | sign-off |
-| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | sign-off |
+| SLVT share | at most 25% of cells | 0.0% | `placement_trial` |
+| Cells | about 97,000 and 12 SRAMs | 97,567 placed (24,703 in the top, 18,216 in each partition), 12 SRAMs | `closure` |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% VDD, 1.29% VSS | `closure` |
+| Clock slew at TT | 60 ps | partition 30.8 ps, top 23.0 ps | `closure` |
+| Clock skew, insertion | about 25 ps of the common mean | top 556.0 ps at SS, 319.7 ps at FF, skew 32.0 ps; level means at FF within 10 ps (320 to 330 ps), at SS 532 to 556 ps | `closure`, flat timing |
+| Signal slew, capacitance | Liberty limits | partition clean; top 15 pins over 320 ps at SS, worst 446 ps (open) | `closure` |
+| Power (TT, workload) | | top 123.1 mW, of which the partitions 114.3 mW | `closure` |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `closure` |
+| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `closure` |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `closure` |
+
+The partition's figures come from `make signoff`'s partition stages and
+`signoff run signoff/trig_channel.toml` on them; the top's from the same run
+(`runs/closure.rst`, `runs/signoff.csv`).
+
+## Open items
+
+Every row of `signoff/pending`:
+
+| Key | Figure | Cause |
+|---|---|---|
+| `trig_top:electrical:slew/*` | 15 pins over 320 ps at SS, 5 at TT, worst 446 ps | `test_mode` is constant in every mode, so the flow's port buffering and repair leave its 700 um net unbuffered, and some far-partition record repeaters sit far from the partition pin; the routed ECO that buffers both at their pins stopped on DRT-1231 and did not finish |
+| `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | #31 changes no output and the check's analysis of it does not finish within its CPU limit on this host; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
+| `view_check` | the views are optimistic at the partition's inputs against flat timing (`smp_*` hold +12.4 ps at FF) | the timing model's check arcs carry no on-chip variation of the partition's own clock path; flat timing, which judges every boundary path, passes |
+
+Not done: the release run of the top (its sign-off does not pass), and a
+routed ECO on the top that finishes.
 
 ## Flat timing and the boundary table
 
-`scripts/flat_timing.py` links the top's and the partition's sign-off
-netlists with all four instances and reads each level's extracted
-parasitics (`runs/top_second_pass.rst`). Worst flat slack of each partition
-port in `func` over the four instances, in ps, before the rebudget; the
-budget is the partition constraints' delay outside the partition and the
-rest of the period inside:
+`scripts/flat_timing.py` links both levels' sign-off netlists with all four
+instances and each level's extracted parasitics. Before the rebudget
+(`runs/boundary_before_rebudget.rst`) `rec_data` missed hold by 8 ps at FF in
+`u_ch1`; after it (`runs/closure.rst`) the worst port slacks over the four
+instances in `func` are:
 
-| Port | Outside / inside (ns) | SS setup | SS hold | FF setup | FF hold |
-|---|---|---|---|---|---|
-| `smp_data` | 0.450 / 0.550 | +250 (u_ch3) | +27 (u_ch2) | +416 (u_ch3) | +1 (u_ch2) |
-| `smp_valid` | 0.450 / 0.550 | +259 (u_ch0) | +30 (u_ch2) | +419 (u_ch0) | +1 (u_ch2) |
-| `timebase_align` | 0.600 / 0.400 | +456 (u_ch3) | +221 (u_ch1) | +672 (u_ch3) | +102 (u_ch1) |
-| `rec_credit` | 0.600 / 0.400 | +470 (u_ch0) | +115 (u_ch1) | +699 (u_ch0) | +41 (u_ch1) |
-| `rec_data` | 0.600 / 0.400 | +268 (u_ch3) | +4 (u_ch1) | +453 (u_ch3) | **-8 (u_ch1)** |
-| `rec_valid` | 0.600 / 0.400 | +223 (u_ch0) | +60 (u_ch2) | +452 (u_ch0) | +29 (u_ch2) |
-| `ring_in_*` | 4 / 6 | +9,056 (u_ch0) | +186 (u_ch2) | +9,416 (u_ch1) | +96 (u_ch2) |
-| `ring_out_*` | 4 / 6 | +5,264 (u_ch3) | +186 (u_ch1) | +5,418 (u_ch3) | +96 (u_ch1) |
-| `scan_in` | 0.6 / 0.4 (bit 4: 6 / 4) | +74 (u_ch3) | +51 (u_ch1) | +242 (u_ch3) | +24 (u_ch1) |
-| `scan_out` | 0.6 / 0.4 (bit 4: 6 / 4) | +7 (u_ch3) | +128 (u_ch2) | +119 (u_ch3) | +61 (u_ch2) |
-| `rst_n`, `ring_rst_n` | bounded by one period | +86 (u_ch3) | not timed | +405 (u_ch3) | not timed |
-
-`scan_en` and `test_mode` are held by case analysis in each mode. Flat
-totals: setup -1 ps at SS (the spine's holdoff loop), hold -8 ps at FF
-(TNS -268 ps, `rec_data` of `u_ch1` and `u_ch2`), the same in `shift`.
-The register clock means of the five levels lie within 9 ps of each other
-at SS (484 to 493 ps); at FF the far partitions run 18 to 21 ps after the
-spine.
+| Port | Budget outside / inside | SS setup | FF hold |
+|---|---|---|---|
+| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +274 (u_ch0) | +7 (u_ch1) |
+| `timebase_align` | 600 / 400 ps | +326 (u_ch3) | +113 (u_ch1) |
+| `rec_credit` | 600 / 400 ps | +500 (u_ch3) | +41 (u_ch1) |
+| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +479 (u_ch3) | +10 (u_ch1, u_ch2) |
+| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,653 (u_ch3) | +111 (u_ch3) |
+| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +68 (u_ch3) | +11 (u_ch1) |
+| `rst_n`, `ring_rst_n` | one period | +31 (u_ch3) | not timed |
 
 ## RTL freeze
 
@@ -105,16 +110,17 @@ checks `lock`, `design`, `bench`, `coverage` and `mutants` on the top, the
 partition flow through global placement, `signoff run --early` on both levels
 and the floorplan and scan-chain check, in about 8 minutes on 15 cores. The
 mutant check runs first and alone. On the top it gives 25 of 30 against a bar
-of 85%, and stands in `signoff/pending`: one survivor changes no output and is
-set aside only when the check's analysis of it finishes within its CPU limit,
-which it did in earlier runs and did not in any run of this session.
+of 85%, and stands in `signoff/pending`.
 
 - `make` builds both levels through placement; `make signoff` rebuilds every
-  level to GDS, with the partition's abstract and timing views, and runs the
-  sign-off command on the partition, then the top, then the project's own
-  checks (`make own-checks`: four-state reset simulation, flat timing across
-  the levels, scan shift through every chain); `make vectors` regenerates the
-  bench vectors from the reference model.
+  level to GDS and the hand-off views (`make views`, into `build/views`), and
+  runs the sign-off command on the partition, then the top, then the
+  project's own checks (`make own-checks`: four-state reset simulation, flat
+  timing across the levels, the top on the partition's views against flat
+  timing, scan shift through every chain with the `scan_en` hold asserted);
+  `make pin-order` renews `doc/pin_order_*.csv`; `make vectors` regenerates
+  the bench vectors from the reference model. The whole run takes about three
+  hours on 15 cores.
 - `build/` holds every result and is not part of the repository.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
@@ -132,7 +138,7 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tb/` | top-level self-checking testbench and the SRAM models |
+| `tb/` | self-checking testbenches of the top and the partition, and the SRAM models |
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
