@@ -186,7 +186,9 @@ Own checks
   to 1 ps), in both modes. At FF the level means lie within 10 ps (spine 320, partitions 321 to 330 ps); at SS the
   far partition ``u_ch3`` runs 24 ps ahead of the spine (532 against 556 ps), the price of balancing on both corners.
 - ``scripts/reset_xcheck.py``: PASS at both levels.
-- ``scripts/scan_shift.py``: see the README (run with the new scan enable assertion).
+- ``scripts/scan_shift.py``: PASS at both levels on the sign-off netlists, every chain loaded, captured and
+  loaded again with 0 wrong bits (23 chains and 16,536 scan flops at the top), ``scan_en`` held 10 cycles at each
+  of its two changes, as its multicycle assumes.
 - ``scripts/view_check.py``: FAIL. The top on the views now reads ``rec_data`` hold at FF 2.6 to 2.9 ps worse than
   flat timing (19.5 ps better in the first pass). The views stay optimistic at the inputs and on the reset bounds,
   as the table below shows, because the model's setup and hold arcs carry no on-chip variation of the partition's

@@ -71,6 +71,27 @@ Every row of `signoff/pending`:
 Not done: the release run of the top (its sign-off does not pass), and a
 routed ECO on the top that finishes.
 
+## Hand-off views
+
+`make views` writes them into `build/views/LEVEL` (none is committed); the
+integration notes describe each. From the closure run, whose top is not signed
+off, the views come from the routed top database (`build/flow/trig_top/6_final.odb`,
+final stage read from `5_2_route`) and the partition that signs off:
+
+| View | `trig_channel` | `trig_top` |
+|---|---|---|
+| GDS | 26.7 MB | 88.0 MB |
+| LEF abstract | 49 kB | 154 kB |
+| Liberty SS, TT, FF | 223 kB each | 585 kB each |
+| Netlist | 4.9 MB | 17.5 MB |
+| SPEF (one extraction corner in ASAP7) | 26.4 MB | 53.2 MB |
+| SDC `func`, `shift` | 143 kB, 140 kB | 463 kB, 460 kB |
+| Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
+
+The partition's release run (`signoff run signoff/trig_channel.toml
+--release`) ends `SIGNOFF PASS trig_channel: 29 passed`. The top's cannot pass
+while its two open items stand.
+
 ## Flat timing and the boundary table
 
 `scripts/flat_timing.py` links both levels' sign-off netlists with all four
