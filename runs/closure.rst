@@ -139,7 +139,13 @@ Top sign-off (``signoff run signoff/trig_top.toml``, ``-j 10``)::
 
 ``ir`` and ``slack`` failed only because their pending rows now had nothing under them, and ``record`` because
 the figures moved with the new database (power 119.9 to 123.1 mW, wire 253,641 to 202,398 um). The rows were
-removed, and the run was repeated with ``--record`` (below).
+removed, and the run was repeated with ``--record``::
+
+    SIGNOFF FAIL trig_top (not signed off): 27 passed; failed: mutants; open: electrical
+
+This time the mutant check set survivor #31 aside by rule and passed at 26 of 30, so its pending row had nothing
+under it. The first run and the CI run of the same commit gave 25 of 30 with #31 neither set aside nor proved, so
+the row stays, with a reason that starts with ``tool:``.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +180,7 @@ removed, and the run was repeated with ``--record`` (below).
      - 123.1 mW (114.3 mW in the partitions)
    * - Mutants
      - 25 of 30, 17 of 20
-     - 25 of 30, 17 of 20
+     - 25 of 30 (26 of 30 in the recorded run), 17 of 20
    * - DRC, LVS, router
      - clean beyond the stock markers
      - 0 beyond 182,213 stock markers, LVS pass, 0 router violations

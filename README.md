@@ -16,9 +16,11 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 **Status: not signed off.** The partition `trig_channel` signs off
 (`SIGNOFF PASS`, and `--release` passes). The top `trig_top` is routed without
 violations and streamed to GDS with all four partitions, and its sign-off passes
-every check but two, which stand open in `signoff/pending`: signal slew on 15
-pins at SS (the loads of `test_mode` and some far-partition record repeaters),
-and mutants at 25 of 30 against 85%. Flat timing across both levels passes in
+every check but two, which stand in `signoff/pending`: signal slew on 15 pins
+at SS (the loads of `test_mode` and some far-partition record repeaters), and
+mutants at 25 of 30 against 85%, which the check reached in one of the two
+sign-off runs (26 of 30) because it set aside one equivalent survivor there and
+not in the other. Flat timing across both levels passes in
 both modes at both corners with all four instances, and the boundary table
 after the rebudget has no negative port. The figures are from the closure run
 (`runs/closure.rst`), built from an empty build folder by `make signoff` at
@@ -50,7 +52,7 @@ views, so those figures are estimates.
 | Clock skew, insertion | about 25 ps of the common mean | top 556.0 ps at SS, 319.7 ps at FF, skew 32.0 ps; level means at FF within 10 ps (320 to 330 ps), at SS 532 to 556 ps | `closure`, flat timing |
 | Signal slew, capacitance | Liberty limits | partition clean; top 15 pins over 320 ps at SS, worst 446 ps (open) | `closure` |
 | Power (TT, workload) | | top 123.1 mW, of which the partitions 114.3 mW | `closure` |
-| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `closure` |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open) or 26 of 30 (recorded run), 17 of 20 | `closure` |
 | Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `closure` |
 | DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `closure` |
 
@@ -65,7 +67,7 @@ Every row of `signoff/pending`:
 | Key | Figure | Cause |
 |---|---|---|
 | `trig_top:electrical:slew/*` | 15 pins over 320 ps at SS, 5 at TT, worst 446 ps | `test_mode` is constant in every mode, so the flow's port buffering and repair leave its 700 um net unbuffered, and some far-partition record repeaters sit far from the partition pin; the routed ECO that buffers both at their pins stopped on DRT-1231 and did not finish |
-| `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | #31 changes no output and the check's analysis of it does not finish within its CPU limit on this host; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
+| `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% in the first sign-off and in CI, 26 of 30 in the recorded sign-off | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
 | `view_check` | the views are optimistic at the partition's inputs against flat timing (`smp_*` hold +12.4 ps at FF) | the timing model's check arcs carry no on-chip variation of the partition's own clock path; flat timing, which judges every boundary path, passes |
 
 Not done: the release run of the top (its sign-off does not pass), and a
