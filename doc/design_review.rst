@@ -206,7 +206,7 @@ pass showed, and that the closure run was built to cover.
      - Balanced at SS only, the far partitions were clocked 18 to 21 ps after the spine at FF, because their trunks are mostly wire, and the sample inputs took 1,683 hold buffers at the top.
      - medium
      - The levels are balanced on the mean of their SS and FF arrivals, with a trunk repeater every 40 um.
-     - top ``cts`` and ``cts-repair`` logs: 8 hold buffers on sample inputs in the placement trial (``runs/closure.rst``)
+     - hold buffers on the sample inputs at the top: 1,683 before, 332 in the closure run; flat timing at FF, level means within 10 ps (``runs/closure.rst``)
    * - C3
      - The rail at the top of the margin under the partitions had no via to the M5 straps, which the partitions' halo cut one rail short, and VSS dropped 8.43%.
      - high

@@ -460,7 +460,7 @@ along the pin to the nearest M7 straps, up to M8 and along M8 to the M9 straps. 
 p = 5.4 um and 5 mV (0.7%) at 2.7 um. M8 at 10.8 um and M9 at 21.6 um add a similar share, since the M8 straps
 (0.25 ohm/um) carry the current up to 11 um to an M9 strap. We halved all three pitches. Redrawn on the routed top
 of the first pass and analyzed as sign-off does (``runs/top_power_grid.rst``), the drop went from 2.12% (VDD) and
-8.43% (VSS) to 1.67% and 1.60%.
+8.43% (VSS) to 1.67% and 1.60%. The closure run's own layout drops 1.33% and 1.29% at sign-off.
 
 Clock plan
 ----------
