@@ -316,4 +316,6 @@ What was not run
 
 - The top's ECO stage did not finish, so the slew fixes at the partition pins and on ``test_mode`` were not
   routed, and the routed-database setup repair left the final database at +6.1 ps rather than +12.2 ps.
-- The release run of the top was not made, because its sign-off does not pass.
+- The top's release run (``--release``, ``-j 12``) ended ``SIGNOFF FAIL trig_top (not signed off): 27 passed;
+  failed: mutants, electrical, record``. The open items fail at a release by rule. ``record`` failed because
+  that run read the record of the first pass, before this run's figures were written into ``runs/signoff.csv``.

@@ -91,8 +91,11 @@ final stage read from `5_2_route`) and the partition that signs off:
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
 The partition's release run (`signoff run signoff/trig_channel.toml
---release`) ends `SIGNOFF PASS trig_channel: 29 passed`. The top's cannot pass
-while its two open items stand.
+--release`) ends `SIGNOFF PASS trig_channel: 29 passed`. The top's ends
+`SIGNOFF FAIL trig_top (not signed off): 27 passed; failed: mutants,
+electrical, record`: the two open items fail at a release, and `record` failed
+because that run read the record from before the closure run's figures were
+written.
 
 ## Flat timing and the boundary table
 
