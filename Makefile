@@ -45,7 +45,8 @@ define openroad_stage
 $$($(1))/$(3): $$($(1))/$(4) $(6) FORCE
 	$$($(1)_ENV) $(8) $$(STAGE) $$($(1)_NAME)-$(2) $$(FORBID) \
 	  --inputs $$< $(6) flow/openroad/$(5).tcl $$($(1)_SETUP) \
-	  --outputs $$@ $(7) --log $$($(1))/logs/$(basename $(3)).log -- $$(OPENROAD) flow/openroad/$(5).tcl
+	  --outputs $$@ $(7) --log $$($(1))/logs/$(basename $(3))$(if $(filter %.json,$(3)),_report).log -- \
+	  $$(OPENROAD) flow/openroad/$(5).tcl
 endef
 
 COMMON := flow/openroad/platform.tcl flow/openroad/load.tcl flow/openroad/checks.tcl flow/openroad/timing.tcl \
@@ -145,7 +146,7 @@ $(eval $(call openroad_stage,TOP,scan,2_1_scan.odb,2_floorplan.odb,scan_swap,$(C
 $(eval $(call openroad_stage,TOP,pdn,2_pdn.odb,2_1_scan.odb,top_pdn,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,global,3_1_global.odb,2_pdn.odb,global_place,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,stitch,3_1_stitch.odb,3_1_global.odb,scan_stitch,$(CHANNEL_VIEWS)))
-$(eval $(call openroad_stage,TOP,repair,3_2_repair.odb,3_1_stitch.odb,repair_design,$(CHANNEL_VIEWS)))
+$(eval $(call openroad_stage,TOP,repair,3_2_repair.odb,3_1_stitch.odb,repair_design,$(CHANNEL_VIEWS) flow/openroad/top_buffers.tcl))
 $(eval $(call openroad_stage,TOP,timing,3_3_timing.odb,3_2_repair.odb,timing_place,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,legalize,3_4_legal.odb,3_3_timing.odb,legalize,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,detail,3_place.odb,3_4_legal.odb,detail_place,$(CHANNEL_VIEWS)))
@@ -192,13 +193,26 @@ runs/%_routed.png: $(BUILD)/%/6_final.odb FORCE
 
 # SIGN-OFF
 # Every level from its sources to GDS, the hand-off views, then the sign-off command on each level and the
-# project's own checks. A failing level does not stop the others from being judged.
-signoff: channel-final channel-views top-final views
+# project's own checks. A failing level does not stop the others from being judged: each level's run writes its
+# exit status, and the last step fails if either did. With make -j 2 the partition's sign-off runs while the top is
+# built.
+.PHONY: signoff-channel signoff-top
+signoff: signoff-channel signoff-top
 	status=0; \
-	signoff run signoff/trig_channel.toml --out build/signoff/trig_channel -j 8 || status=1; \
-	signoff run signoff/trig_top.toml --out build/signoff/trig_top -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	for level in trig_channel trig_top; do \
+	  code=$$(cat build/signoff/$$level.status); echo "signoff run $$level: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
 	exit $$status
+
+signoff-channel: channel-final channel-views
+	mkdir -p build/signoff; rm -f build/signoff/trig_channel.status
+	signoff run signoff/trig_channel.toml --out build/signoff/trig_channel -j 6; echo $$? > build/signoff/trig_channel.status
+
+signoff-top: top-final views
+	mkdir -p build/signoff; rm -f build/signoff/trig_top.status
+	signoff run signoff/trig_top.toml --out build/signoff/trig_top -j 8; echo $$? > build/signoff/trig_top.status
 
 # CHECKS
 check: $(CHANNEL)/3_place.odb $(TOP)/3_place.odb

@@ -9,12 +9,16 @@ check_constraints $build_dir/3_2_check_setup.rpt
 # PORT BUFFERS
 buffer_ports
 
+set fixed {}
+if {$level eq "trig_top"} {
+  source flow/openroad/top_buffers.tcl
+}
+
 # Where a port lies straight below the pin that it feeds, its input buffer is fixed in the first row above the port.
 # Placed freely, those buffers left the soft-blocked margin below the partitions and ran their wires across them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_y [[$block getCoreArea] yMin]
-set fixed {}
 foreach bterm [$block getBTerms] {
   if {![string match $fixed_port_buffers [$bterm getName]]} {
     continue
@@ -33,7 +37,7 @@ if {[llength $fixed]} {
   foreach buffer $fixed {
     $buffer setPlacementStatus FIRM
   }
-  puts "PORT BUFFERS [llength $fixed] fixed below their partition pins"
+  puts "FIXED BUFFERS [llength $fixed] legalised and fixed"
 }
 
 # REPAIR
