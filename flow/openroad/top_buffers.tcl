@@ -101,9 +101,10 @@ foreach name $constant_inputs {
   set port_buffer [only_load [$bterm getNet]]
   lappend fixed $port_buffer
   incr constant_buffers
-  # Each inner partition's pin gets a buffer beside it, in the spine, which drives that pin and the buffer of the
-  # outer partition on its side; each outer partition's pin gets a buffer beside it, in the channel. With the
-  # outer pins on the port's buffer, 200 um away, the estimate at placement read 551 ps at the far end.
+  # Each inner partition's pin gets a strong buffer beside it, in the spine, which drives that pin and the buffer of
+  # the outer partition on its side; each outer partition's pin gets a buffer beside it, in the channel. With the
+  # outer pins on the port's buffer, 200 um away, the estimate at placement read 551 ps at the far end; with a
+  # BUFx4 beside the inner pin, global route read 398 ps there, and repair leaves a constant net as it is.
   set trunk [[$port_buffer findITerm Y] getNet]
   set inner {}
   set outer {}
@@ -135,7 +136,7 @@ foreach name $constant_inputs {
       lappend pins {*}[dict get $sides $iterm]
     }
     insert_buffer -load_pins [lmap pin $pins {get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]}] \
-      -buffer_cell $channel_pin_buffer -location [channel_point $iterm] \
+      -buffer_cell $constant_port_buffer -location [channel_point $iterm] \
       -buffer_name constant_buffer_$constant_buffers -net_name constant_net_$constant_buffers
     lappend fixed [driver_of [$iterm getNet]]
     incr constant_buffers
