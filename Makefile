@@ -90,6 +90,8 @@ $(eval $(call openroad_stage,CHANNEL,report,3_place.json,3_place.odb,report_plac
 $(eval $(call openroad_stage,CHANNEL,cts,4_1_cts.odb,3_place.odb,cts))
 $(eval $(call openroad_stage,CHANNEL,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,,,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,grt,5_1_grt.odb,4_2_repair.odb,global_route,,$(CHANNEL)/5_1_route.guide,$(REPAIR_CORNERS)))
+# Files that a stage writes beside its checkpoint are made by that stage's rule, also under make -j.
+$(CHANNEL)/5_1_route.guide: $(CHANNEL)/5_1_grt.odb ;
 $(eval $(call openroad_stage,CHANNEL,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL)/5_1_route.guide))
 # ECO on the routed database: a buffer beside each driver within 5% of a capacitance or slew limit on the extracted
 # wires. Its detailed route is pinned to four threads, so that its result repeats whatever THREADS the flow runs at.
@@ -155,6 +157,7 @@ $(eval $(call openroad_stage,TOP,report,3_place.json,3_place.odb,report_placed,$
 $(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,$(REPAIR_CORNERS)))
+$(TOP)/5_1_route.guide: $(TOP)/5_1_grt.odb ;
 $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL_VIEWS) $(TOP)/5_1_route.guide))
 # ECO on the routed database: buffers beside drivers near their limits, as in the partition, then setup and hold repair
 # on the extracted wires at both corners. Pinned to four threads, so that its result repeats whatever THREADS is.
