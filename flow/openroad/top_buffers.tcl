@@ -2,18 +2,22 @@
 # Sourced by the top's repair stage after buffer_ports. Appends every buffer it places to the list 'fixed', which the
 # stage legalises and then fixes.
 #
-# The outer partitions (u_ch0, u_ch3) face a channel, and their wires to the spine cross the inner partition on M7,
-# about 160 um. Placed by repair alone, the first repeater stood at the spine's end of that wire, so the partition's
-# own output cell drove all of it: in the closure run's routed top, six record data pins read 358 to 430 ps of slew
-# at SS (limit 320). Each output of an outer partition now gets a buffer in the channel, beside its pin, and the
+# The outer partitions (u_ch0, u_ch3) face a channel, and their wires to the spine run about 160 um past the inner
+# partition. Placed by repair alone, the first repeater stood at the spine's end of that wire, so the partition's own
+# output cell drove all of it: in the closure run's routed top, six record data pins read 358 to 430 ps of slew at
+# SS (limit 320). Each output of an outer partition now gets a strong buffer in the channel, beside its pin, and the
 # partition drives only that buffer.
 #
 # buffer_ports leaves out an input under case analysis, and the repair stage does not buffer it either: test_mode,
 # held in every mode, reached 438 ps at its port and 446 ps at its loads over its 700 um. It gets a strong buffer at
-# its port and a buffer beside each partition's pin.
+# its port, a buffer beside each partition's pin, and repeaters along the corridor to the outer partitions, since
+# global route ran one 160 um branch on M2 (356 ps at its end behind a BUFx12).
 
 set channel_pin_partitions {u_ch0 u_ch3}   ;# outer partitions, whose pins face a channel
-set channel_pin_buffer BUFx4_ASAP7_75t_L
+set channel_pin_buffer BUFx12_ASAP7_75t_L
+set repeater_buffer BUFx4_ASAP7_75t_L
+set repeater_spacing 40.0                 ;# um, along the corridor
+set repeater_offset 6.0                   ;# um above the partitions, clear of the clock trunk at 3 um
 set constant_inputs {test_mode}           ;# held in every mode
 set constant_port_buffer BUFx12_ASAP7_75t_L
 
@@ -101,10 +105,8 @@ foreach name $constant_inputs {
   set port_buffer [only_load [$bterm getNet]]
   lappend fixed $port_buffer
   incr constant_buffers
-  # Each inner partition's pin gets a strong buffer beside it, in the spine, which drives that pin and the buffer of
-  # the outer partition on its side; each outer partition's pin gets a buffer beside it, in the channel. With the
-  # outer pins on the port's buffer, 200 um away, the estimate at placement read 551 ps at the far end; with a
-  # BUFx4 beside the inner pin, global route read 398 ps there, and repair leaves a constant net as it is.
+  # Each inner partition's pin gets a buffer beside it, in the spine, which drives that pin and a chain of repeaters
+  # along the corridor to the buffer beside the outer partition's pin, in the channel.
   set trunk [[$port_buffer findITerm Y] getNet]
   set inner {}
   set outer {}
@@ -145,8 +147,24 @@ foreach name $constant_inputs {
     insert_buffer -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
       -buffer_cell $channel_pin_buffer -location [channel_point $iterm] \
       -buffer_name constant_buffer_$constant_buffers -net_name constant_net_$constant_buffers
-    lappend fixed [driver_of [$iterm getNet]]
+    set head [driver_of [$iterm getNet]]
+    lappend fixed $head
     incr constant_buffers
+    # Repeaters from the channel up into the corridor and along it to the inner buffer, each inserted ahead of the
+    # last one placed, from the far end back.
+    set source [driver_of [[$head findITerm A] getNet]]
+    set x0 [expr {double([[$head getBBox] xMin]) / $dbu}]
+    set x1 [expr {double([[$source getBBox] xMin]) / $dbu}]
+    set y [expr {double([[[$iterm getInst] getBBox] yMax]) / $dbu + $repeater_offset}]
+    set steps [expr {int(ceil(abs($x1 - $x0) / $repeater_spacing))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+      insert_buffer -load_pins [get_pins [$head getName]/A] -buffer_cell $repeater_buffer -location [list $x $y] \
+        -buffer_name constant_buffer_$constant_buffers -net_name constant_net_$constant_buffers
+      set head [driver_of [[$head findITerm A] getNet]]
+      lappend fixed $head
+      incr constant_buffers
+    }
   }
 }
 puts "CONSTANT INPUT BUFFERS $constant_buffers on $constant_inputs"
