@@ -6,7 +6,8 @@ through it. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
 Rows C1 to C7 are faults that the sign-off and flat timing of the first full
-pass showed, and that the closure run was built to cover.
+pass showed, and that the closure run was built to cover. Rows C8 and C9 are
+faults that the closure run showed, covered by the final run.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +207,7 @@ pass showed, and that the closure run was built to cover.
      - Balanced at SS only, the far partitions were clocked 18 to 21 ps after the spine at FF, because their trunks are mostly wire, and the sample inputs took 1,683 hold buffers at the top.
      - medium
      - The levels are balanced on the mean of their SS and FF arrivals, with a trunk repeater every 40 um.
-     - hold buffers on the sample inputs at the top: 1,683 before, 332 in the closure run; flat timing at FF, level means within 10 ps (``runs/closure.rst``)
+     - hold buffers on the sample inputs at the top: 1,683 before, 332 in the closure run; flat timing at FF, level means within 10 ps (``runs/closure.rst``). In the final run 631, with the outer partitions 15 ps after the spine at FF, where global route ran 79 um of the ``clk`` port net on M2 (``runs/final.rst``)
    * - C3
      - The rail at the top of the margin under the partitions had no via to the M5 straps, which the partitions' halo cut one rail short, and VSS dropped 8.43%.
      - high
@@ -232,3 +233,13 @@ pass showed, and that the closure run was built to cover.
      - medium
      - A partition bench on the channel's own ports fills the queue to 64, overflows it, drains it in order and returns a credit in the cycle one is spent.
      - partition sign-off bench ``record_queue`` and ``credit_return``; mutants 28 of 30
+   * - C8
+     - In the closure run's routed top, 15 pins broke the 320 ps slew limit at SS: the loads of ``test_mode``, held in every mode and so left unbuffered by port buffering and repair over 700 um, and six record pins of the outer partitions, whose first repeater stood at the spine's end of a 160 um wire driven by the partition's output cell.
+     - medium
+     - The repair stage fixes a BUFx12 beside each of the 87 outputs of ``u_ch0`` and ``u_ch3``, in the channel, and builds the ``test_mode`` tree: BUFx12 at the port and beside each inner partition's pin, BUFx4 repeaters every 40 um along the corridor, BUFx12 beside each outer partition's pin.
+     - sign-off ``electrical`` of the final run (``runs/final.rst``): 4 pins over at SS, worst 363 ps, on spine-to-channel nets of 105 to 170 um; still open in ``signoff/pending``
+   * - C9
+     - The top's routed ECO stage, which buffers the nets within 5% of a limit and repairs setup on the extracted wires, routes again every net of the cells beside each changed one (4,244 nets in the final run), and at four threads it did not finish within a run.
+     - medium
+     - None yet. The final database is the routed one, and the ECO stays as ``make top-eco``.
+     - ``runs/final.rst``; the slack and slew rows of ``signoff/pending``

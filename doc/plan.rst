@@ -342,6 +342,15 @@ Top floorplan
   spine's north edge, with ``clk`` and ``ring_clk`` near its middle.
 - Layers: signals use M1 to M7. The partitions block M1 to M6 and M7 is vertical in ASAP7, so signals cross a
   partition from west to east only through the corridor.
+- Buffers at the outer partitions: each of the 87 outputs of ``u_ch0`` and ``u_ch3`` gets a BUFx12 in the channel
+  beside its pin, placed and fixed at the repair stage, so that the partition's output cell drives only that buffer
+  and repair buffers the 160 to 200 um on to the spine. Placed by repair alone, the first repeater stood at the
+  spine's end, and six record pins broke the 320 ps slew limit at SS in the closure run.
+- ``test_mode`` is held in every mode, so port buffering and repair leave it alone. The repair stage builds its tree:
+  a BUFx12 at the port, a BUFx12 beside each inner partition's pin, BUFx4 repeaters every 40 um along the corridor,
+  6 um above the partitions and clear of the clock trunk, and a BUFx12 beside each outer partition's pin. Unbuffered,
+  it read 446 ps at its loads; with one buffer at each partition pin but no repeaters, global route ran a 160 um
+  branch on M2 and read 356 ps at its end.
 
 Partition port budget
 ---------------------

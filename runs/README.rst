@@ -162,6 +162,33 @@ taps, from sign-off where it ran.
      - 0
      - not applicable
      - not applicable
+   * - ``final``
+     - ``trig_channel``
+     - sign-off
+     - +165.7
+     - 0
+     - +0.5
+     - 0
+     - 0 beyond the stock markers
+     - 2,629 (62.0%)
+   * - ``final``
+     - ``trig_top``
+     - sign-off, ECO not finished
+     - -6.1
+     - -6.1
+     - +2.3
+     - 0
+     - 0 beyond the stock markers
+     - 3,669 (71.6%)
+   * - ``final``, flat timing
+     - both
+     - flat, routed
+     - -6
+     - -6
+     - 0 (FF)
+     - 0
+     - not applicable
+     - not applicable
 
 Records
 -------
@@ -179,6 +206,10 @@ Records
 - ``top_power_grid.rst``: the top's grid redrawn on the first pass's routed layout, and its drop.
 - ``closure.rst``: the closure run from an empty build folder, its fixes, both levels' sign-off, flat timing, the
   boundary table after the rebudget and the views against flat timing.
+- ``final.rst``: one ``make -j 2 signoff`` from a clean checkout, with the buffers at the outer partitions' pins
+  and the ``test_mode`` tree; both levels' sign-off, the own checks, the hold buffers, the boundary table and the
+  views against flat timing.
 - ``signoff.csv``: the figures of both levels, written by ``signoff run --record``.
 
-Pictures: ``trig_channel_routed.png``, ``trig_top_routed.png``, and the placed ones of the first pass.
+Pictures: ``trig_top_routed.png`` and ``trig_top_placed.png`` of the final run, ``trig_channel_routed.png`` of the
+closure run (the same database), and the partition's placed one of the first pass.
