@@ -1,8 +1,8 @@
 Final run: one ``make -j 2 signoff`` from a clean checkout
 ==========================================================
 
-``make -j 2 signoff THREADS=8`` from a fresh clone at commit ``344726a`` with an empty build folder, started
-at 11:42 and left to run to its end; nothing joined it while it ran. ``make -j 2`` runs the partition's sign-off
+``make -j 2 signoff THREADS=8`` from a fresh clone at commit ``344726a`` with an empty build folder, left to run
+to its end in 162 minutes; nothing joined it while it ran. ``make -j 2`` runs the partition's sign-off
 while the top is built. Before it, a trial top (``trial`` below) ran from the closure run's partition, which the
 final run rebuilt byte for byte (its global-route database has the same checksum), through placement, global route,
 detailed route at six threads and a sign-off of ``electrical``, ``slack`` and ``clocks``.
@@ -122,7 +122,12 @@ Own checks (``make own-checks``)
   modes. No boundary port is negative (table below).
 - ``scripts/view_check.py``: VIEW CHECK FAIL, the views optimistic at the inputs as in the closure run (table
   below).
-- ``scripts/scan_shift.py``: see the end of this record.
+- ``scripts/scan_shift.py``: SCAN SHIFT PASS at both levels, 5 chains in the partition and 23 in the top (16,536
+  scan flops, all in chains), with the ``scan_en`` hold asserted.
+
+The run ended after 162 minutes (``make`` exit 2, since the top's sign-off and two own checks failed). Then
+``signoff run signoff/trig_top.toml --record`` wrote the top's figures to ``runs/signoff.csv``: ``SIGNOFF FAIL
+trig_top (not signed off): 26 passed; failed: slack; open: mutants, electrical``.
 
 Boundary table after the rebudget
 ---------------------------------
