@@ -239,7 +239,7 @@ faults that the closure run showed, covered by the final run.
      - The repair stage fixes a BUFx12 beside each of the 87 outputs of ``u_ch0`` and ``u_ch3``, in the channel, and builds the ``test_mode`` tree: BUFx12 at the port and beside each inner partition's pin, BUFx4 repeaters every 40 um along the corridor, BUFx12 beside each outer partition's pin.
      - sign-off ``electrical`` of the final run (``runs/final.rst``): 4 pins over at SS, worst 363 ps, on spine-to-channel nets of 105 to 170 um; still open in ``signoff/pending``
    * - C9
-     - The top's routed ECO stage, which buffers the nets within 5% of a limit and repairs setup on the extracted wires, routes again every net of the cells beside each changed one (4,244 nets in the final run), and at four threads it did not finish within a run.
+     - The top's routed ECO stage, which buffers the nets within 5% of a limit and repairs setup on the extracted wires, routes again every net of the cells beside each changed one (4,244 nets in the final run), and its detailed route stopped on DRT-1231 at a scan flop's ``SE`` pin in the closure run and again in the final run, after 73 minutes at four threads.
      - medium
      - None yet. The final database is the routed one, and the ECO stays as ``make top-eco``.
      - ``runs/final.rst``; the slack and slew rows of ``signoff/pending``

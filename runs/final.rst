@@ -242,5 +242,9 @@ The routed ECO
 ``make top-eco`` on this run's routed database, at the four threads that the stage pins, started beside the
 sign-off: it listed the five nets over or within 5% of the slew limit, buffered them at their drivers, repaired
 setup on the extracted wires to +14.4 ps at SS (hold +11.7 ps SS, +5.0 ps FF, 84 cells added), and then routed
-again 4,244 nets, those of the changed cells and of every cell beside them. That route had not finished when
-this record was written (see the end).
+again 4,244 nets, those of the changed cells and of every cell beside them. Its detailed route went from 7,534
+violations after the first pass (24 minutes) to 1,089 after the second (25 minutes), and in the third it stopped
+on DRT-1231 (``u_spine.event_cycle[24]``'s scan enable pin without an access point). The stage's retry then routed
+again the nets of that flop's neighbours and started over; it was still routing when this record was written, 90
+minutes after the stage began. As in the closure run, the pin that lost its access point is a scan flop's ``SE``
+pin.

@@ -68,16 +68,17 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
-| `trig_top:electrical:slew/*` | 4 pins over 320 ps at SS, worst 363 ps; 1 at TT (337 ps) and FF (333 ps) | nets of 105 to 170 um between the spine and the outer partitions' channel pins, whose extracted slew came out above the global-route estimate that repair met within its 15% margin; the routed ECO that buffers them did not finish within the run |
-| `trig_top:slack:setup/func/SS` | -6.1 ps on 1 of 8,993 endpoints | 17 gates of the holdoff and event logic to `trg_event[2]`; repair at global route left +10.8 ps and the routed wires took 17 ps; the routed ECO repairs it to +14.4 ps but did not finish |
+| `trig_top:electrical:slew/*` | 4 pins over 320 ps at SS, worst 363 ps; 1 at TT (337 ps) and FF (333 ps) | nets of 105 to 170 um between the spine and the outer partitions' channel pins, whose extracted slew came out above the global-route estimate that repair met within its 15% margin; the routed ECO that buffers them stopped on DRT-1231 |
+| `trig_top:slack:setup/func/SS` | -6.1 ps on 1 of 8,993 endpoints | 17 gates of the holdoff and event logic to `trg_event[2]`; repair at global route left +10.8 ps and the routed wires took 17 ps; the routed ECO repairs it to +14.4 ps, but its route stopped on DRT-1231 |
 | `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
 | `view_check` | the views are optimistic at the partition's inputs against flat timing (`smp_*` +13.7 ps setup at SS, +7.1 ps hold at FF) | the timing model's check arcs carry no on-chip variation of the partition's own clock path; flat timing has every boundary port positive |
 | `flat_timing` | setup -6 ps in `func` at SS | the spine path of the slack row; every boundary port is positive |
 
 The routed ECO stage (`make top-eco`) routes again every net of the cells
-beside each one that it changes, 4,244 nets in the final run, and at its four
-threads it did not finish within the run, so the final database is the routed
-one. Not done: the release run of the top (its sign-off does not pass).
+beside each one that it changes, 4,244 nets in the final run; on the final
+run's database its detailed route stopped on DRT-1231 at a scan flop's `SE`
+pin after 73 minutes at four threads, as it did in the closure run, so the
+final database is the routed one. Not done: the release run of the top (its sign-off does not pass).
 
 ## Hand-off views
 
