@@ -247,4 +247,7 @@ violations after the first pass (24 minutes) to 1,089 after the second (25 minut
 on DRT-1231 (``u_spine.event_cycle[24]``'s scan enable pin without an access point). The stage's retry then routed
 again the nets of that flop's neighbours and started over; it was still routing when this record was written, 90
 minutes after the stage began. As in the closure run, the pin that lost its access point is a scan flop's ``SE``
-pin.
+pin. A probe session that replays the stage up to its legalisation finds no new or resized cell (the only ones it
+lets move) within 3 um and two rows of that flop, so the lost access point does not come from the ECO's placement;
+the flop stands at the north edge beside the clock port. Whether its ``SE`` net was among the nets routed again
+was not read.
