@@ -101,13 +101,24 @@ $(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_3_eco.odb,finish,flow/o
 $(eval $(call openroad_stage,CHANNEL,abstract,trig_channel.lef,6_final.odb,abstract))
 
 # One session a corner, so that each view has its own corner's clock-to-output.
-$(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/6_final.odb FORCE
+$(CHANNEL)/model_raw_%.lib: $(CHANNEL)/6_final.odb FORCE
 	$(CHANNEL_ENV) CORNERS=$* TIMING_VIEWS=1 $(STAGE) channel-model-$* $(FORBID) \
 	  --inputs $< $(CHANNEL)/6_final.spef flow/openroad/timing_model.tcl $(CHANNEL_SETUP) \
 	  --outputs $@ $(CHANNEL)/trig_channel_clock_$*.txt --log $(CHANNEL)/logs/6_model_$*.log -- \
 	  $(OPENROAD) flow/openroad/timing_model.tcl
 
-$(CHANNEL)/trig_channel_clock_%.txt: $(CHANNEL)/trig_channel_%.lib ;
+$(CHANNEL)/trig_channel_clock_%.txt: $(CHANNEL)/model_raw_%.lib ;
+
+# The check arcs of the model's inputs carry no on-chip variation and no input transition, so they are raised to
+# the routed netlist's own port timing at five transitions.
+CORNER_LIBS = $(foreach lib,$(LIBS),$(if $(findstring _$(1)_nldm_,$(lib)),$(lib))) \
+  $(foreach macro,$(REGISTER_FILES),$(KIT_LIB)/$(macro).lib)
+$(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/model_raw_%.lib $(LIBS) FORCE
+	$(STAGE) channel-calibrate-$* \
+	  --inputs $< $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef flow/model_calibrate.py flow/openroad/model_ports.tcl \
+	  $(call CORNER_LIBS,$*) --outputs $@ --log $(CHANNEL)/logs/6_calibrate_$*.log -- \
+	  $(PYTHON) flow/model_calibrate.py --raw $< --out $@ --netlist $(CHANNEL)/6_final.v --spef $(CHANNEL)/6_final.spef \
+	  --libs $(call CORNER_LIBS,$*) --work $(CHANNEL)/calibrate_$*
 
 # The register files have no layout, so they stay black boxes in the GDS.
 KIT_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)

@@ -159,62 +159,14 @@ foreach net [$block getNets] {
   incr changed
 }
 
-# NEIGHBOURS
-# The detailed router stopped twice with a pin of a changed net left without an access point (DRT-1231), its
-# neighbours' routed wires all round it. The signal nets of every cell in the same or the next rows within 1 um of
-# a placed cell or of a cell on a changed net are routed again with the changed nets.
-if {$repair} {
-  foreach net [dict values $rerouted] {
-    foreach iterm [$net getITerms] {
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        lappend placed [$iterm getInst]
-      }
-    }
-  }
-  set placed [lsort -unique $placed]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach [expr {$units * 1}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-  }
-  set neighbours {}
-  foreach inst $placed {
-    set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach other [dict get $rows $y] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            dict set neighbours [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  foreach net [dict values $neighbours] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
-  }
-}
 puts "ECO [expr {[llength [$block getInsts]] - $cells_before}] cells added, $changed nets to route again"
 
 # ROUTING
 global_route -end_incremental
-# A pin left without an access point (DRT-1231) stops the router. Its net and its cell's neighbours are then
-# routed again from scratch, up to three times.
+# A pin left without an access point (DRT-1231) stops the router, also on a net that was not changed. The nets of
+# that pin's cell and of every cell within 1 um of it are then routed again from scratch, up to three times.
+# Routing every net beside each changed cell from the start took 4,244 nets and stopped the same way after 73
+# minutes.
 proc neighbour_nets {inst} {
   set block [ord::get_db_block]
   set box [$inst getBBox]
@@ -235,14 +187,23 @@ proc neighbour_nets {inst} {
   }
   return [dict values $nets]
 }
+# Each attempt's router log goes to a file of its own, so that a stop that is routed round leaves no error line in
+# the stage's log. The last attempt's log is copied there.
 for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
+  set route_log $build_dir/logs/5_3_eco_route_$attempt.log
+  utl::redirectFileBegin $route_log
   set failed [catch {detailed_route -output_drc $build_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  set text [utl::teeStringEnd]
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {!$failed || ![llength $pins] || $attempt == 3} {
+    puts $text
+  }
   if {!$failed} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   if {![llength $pins] || $attempt == 3} {
     error $message
   }
@@ -257,7 +218,7 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "ECO attempt $attempt: $pin without an access point, its neighbours' nets routed again"
+    puts "ECO attempt $attempt stopped on DRT-1231: $pin without an access point, its neighbours' nets routed again"
   }
 }
 check_antennas -report_file $build_dir/5_3_antenna.rpt

@@ -20,4 +20,4 @@ report_clock_latencies $build_dir/${level}_clock_$corner.txt
 # the model counted that load twice, and the top read rec_data's hold at FF 10 ps better than flat timing.
 set_load 0 [all_outputs]
 read_spef $build_dir/6_final.spef
-write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/model_raw_$corner.lib

@@ -45,9 +45,11 @@ set balance_corners {SS FF}         ;# levels balanced on the mean of the two co
 set gate_tolerance 8.0               ;# ps, gated registers' mean against the free registers'
 
 # TIMING REPAIR
-set setup_margin 10
+# The corridor's long nets run at minimum pitch beside their neighbours, so their extracted capacitance per um came
+# out up to 45% above the platform's layer values, and their slew and delay with it.
+set setup_margin 30
 set hold_margin 5
-set electrical_margin 15            ;# percent on capacitance and slew at global route, for the extracted wires
+set electrical_margin 35            ;# percent on capacitance and slew at global route, for the extracted wires
 set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 
 # ROUTING

@@ -1,0 +1,132 @@
+set side $::env(MODEL_SIDE)
+set facts [open $::env(MODEL_FACTS) w]
+
+proc emit {args} {
+  puts $::facts [join $args \t]
+}
+
+suppress_msg 1212
+
+# LIBRARIES AND NETLIST
+# The model side is a wrapper that holds only the model, with its ports wired straight to the wrapper's.
+foreach lib $::env(MODEL_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(MODEL_NETLIST)
+link_design $::env(MODEL_TOP)
+
+# CLOCKS
+# No driver on the clocks, as when the model was written
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]
+set_false_path -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# PORTS
+# The partition constraints' output load, and every port at 0 ps from the edge of each clock
+set_load 10 [all_outputs]
+set data_inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports test_mode]]
+foreach clock {clk ring_clk} {
+  set_input_delay 0 -clock $clock -add_delay $data_inputs
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}
+
+# RESET BOUNDS
+# As in the partition constraints. The bound ignores clock latency, which a setup arc counted from the clk pin
+# subtracts, so these ports are compared on the bound itself.
+if {$::env(MODEL_BOUNDS)} {
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+}
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# DERATES
+# The partition constraints' on-chip variation. The model's check arcs take none at the top, so the difference
+# between the two sides carries it.
+if {$::env(MODEL_DERATE)} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
+}
+
+# PARASITICS
+# Read after the loads, so that set_load reaches the ports.
+if {$side eq "netlist"} {
+  set divider /
+  set file [open $::env(MODEL_SPEF)]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $file
+  sta::set_path_divider $divider
+  read_spef $::env(MODEL_SPEF)
+  sta::set_path_divider /
+}
+
+# PORT SLACK BY CLOCK
+proc as_number {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return inf
+  }
+  return [format %.2f $value]
+}
+
+proc port_slack {port clock kind} {
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $kind -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $kind -group_path_count 1]
+  }
+  if {![llength $paths]} {
+    return inf
+  }
+  return [as_number [sta::time_sta_ui [[lindex $paths 0] slack]]]
+}
+
+proc least {a b} {
+  if {$a eq "inf"} {
+    return $b
+  }
+  if {$b eq "inf" || $a < $b} {
+    return $a
+  }
+  return $b
+}
+
+# Each input transition in turn, since the model's check arcs are read by the transition at the pin, and the worst
+# of func and shift, since the model holds one arc for both
+set slack {}
+foreach test_value {0 1} {
+  set_case_analysis $test_value [get_ports test_mode]
+  foreach slew $::env(MODEL_SLEWS) {
+    set_input_transition $slew $data_inputs
+    foreach port [concat $data_inputs [all_outputs]] {
+      foreach clock {clk ring_clk} {
+        set key [list [get_full_name $port] [get_property $port direction] $clock $slew]
+        foreach kind {max min} {
+          set value [port_slack $port $clock $kind]
+          if {[dict exists $slack $key $kind]} {
+            set value [least [dict get $slack $key $kind] $value]
+          }
+          dict set slack $key $kind $value
+        }
+      }
+    }
+  }
+}
+
+emit time_unit ps
+dict for {key value} $slack {
+  emit port {*}$key [dict get $value max] [dict get $value min]
+}
+
+close $facts
+puts "MODEL PORTS DONE $side"
