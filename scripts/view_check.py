@@ -11,6 +11,10 @@ from pathlib import Path
 from flat_timing import (CORNERS, FLAVOURS, GROUPS, INSTANCES, KIT_LIB, MACROS, MODES, ROOT, SCRIPTS, bad_lines, bus,
                          fail, flavours_of, grid, group_label, group_of, read_boundary, run)
 
+sys.path.insert(0, str(ROOT / "flow"))
+from model_calibrate import SLEWS, port_timing, wrapper  # noqa: E402
+from model_calibrate import read_facts as read_port_facts  # noqa: E402
+
 # Setup is judged at the slow corner and hold at the fast one, as in sign-off and flat timing
 CHECK_CORNERS = {"setup": "SS", "hold": "FF"}
 MARGIN_PS = 2.0
@@ -93,20 +97,6 @@ def kit_liberty(corner, flavours):
     return libs + [KIT_LIB / f"{macro}.lib" for macro in MACROS]
 
 
-def wrapper(netlist, target):
-    text = Path(netlist).read_text()
-    if re.findall(r"^module\s+(\S+)", text, re.MULTILINE) != ["trig_channel"]:
-        raise ValueError(f"{netlist} does not hold the partition alone")
-    ports = re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", text, re.MULTILINE)
-    if not ports:
-        raise ValueError(f"{netlist} declares no ports")
-    lines = [f"module view_wrapper ({', '.join(name for _, _, name in ports)});"]
-    lines += [f"  {direction} {width or ''}{name};" for direction, width, name in ports]
-    lines.append(f"  trig_channel u_model ({', '.join(f'.{name}({name})' for _, _, name in ports)});")
-    lines.append("endmodule")
-    Path(target).write_text("\n".join(lines) + "\n")
-
-
 # COMPARISON
 def compare_top(facts, rows, mode, failures):
     flat = {}
@@ -149,14 +139,15 @@ def compare_top(facts, rows, mode, failures):
 
 def compare_model(model, netlist, corner, failures):
     compared = []
-    for port in sorted(set(model) ^ set(netlist)):
-        side = "the model" if port in model else "the netlist"
-        fail(failures, f"model check {corner}: {port} is timed in {side} only")
-    for port in sorted(set(model) & set(netlist), key=lambda name: (bus(name), len(name), name)):
+    for port, clock, slew in sorted(set(model) ^ set(netlist)):
+        side = "the model" if (port, clock, slew) in model else "the netlist"
+        fail(failures, f"model check {corner}: {port} to {clock} at {slew:g} ps is timed in {side} only")
+    for key in sorted(set(model) & set(netlist), key=lambda key: (bus(key[0]), len(key[0]), key)):
+        port, clock, slew = key
         for check in ("setup", "hold"):
-            ours, theirs = model[port][check], netlist[port][check]
+            ours, theirs = model[key][check], netlist[key][check]
             if ours is None and theirs is None:
-                difference = None
+                continue
             elif ours is None:
                 difference = float("inf")
             elif theirs is None:
@@ -164,8 +155,9 @@ def compare_model(model, netlist, corner, failures):
             else:
                 difference = ours - theirs
             compared.append({
-                "corner": corner, "check": check, "port": port, "direction": model[port]["direction"],
-                "model_ps": ours, "netlist_ps": theirs, "difference_ps": difference,
+                "corner": corner, "check": check, "port": port, "clock": clock, "slew_ps": slew,
+                "direction": model[key]["direction"], "model_ps": ours, "netlist_ps": theirs,
+                "difference_ps": difference,
             })
     return compared
 
@@ -251,6 +243,16 @@ def write_csv(path, entries, fields):
                                      "" if entry[field] is None else entry[field]) for field in fields})
 
 
+# The model's own port timing, in the context of its calibration
+def port_job(side, libs, netlist, top, spef, facts, log):
+    try:
+        port_timing(side, libs, netlist, top, spef, facts, log, SLEWS)
+    except RuntimeError as error:
+        print(error)
+        return 1
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output folder of both levels")
@@ -302,7 +304,7 @@ def main():
     print(f"top: {sessions[(args.modes[0], 'SS')]['odb']}")
     print(f"partition: {netlist}")
     try:
-        wrapper(netlist, out_dir / "view_wrapper.v")
+        wrapper(netlist, out_dir / "model_wrapper.v")
     except ValueError as error:
         fail(failures, str(error))
     if failures:
@@ -333,29 +335,19 @@ def main():
             for side in ("model", "netlist"):
                 name = f"{side}_{corner}"
                 libs = kit_liberty(corner, flavours) + ([models[corner]] if side == "model" else [])
-                env = dict(os.environ)
-                env.update({
-                    "VIEW_SIDE": side,
-                    "VIEW_CORNER": corner,
-                    "VIEW_LIBS": " ".join(str(lib) for lib in libs),
-                    "VIEW_NETLIST": str(out_dir / "view_wrapper.v" if side == "model" else netlist),
-                    "VIEW_TOP": "view_wrapper" if side == "model" else "trig_channel",
-                    "VIEW_SPEF": str(channel / f"parasitics/{corner}.spef"),
-                    "VIEW_FACTS": str(out_dir / f"{name}.tsv"),
-                })
-                command = ["sta", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "view_check_model.tcl")]
-                marker = f"MODEL TIMING DONE {side} {corner}"
-                jobs[name] = (pool.submit(run, command, out_dir / f"{name}.log", env), marker)
+                design = (out_dir / "model_wrapper.v", "model_wrapper") if side == "model" else (netlist, "trig_channel")
+                jobs[name] = (pool.submit(port_job, side, libs, *design, channel / f"parasitics/{corner}.spef",
+                                          out_dir / f"{name}.tsv", out_dir / f"{name}.log"), None)
 
     facts = {}
     for name, (job, marker) in jobs.items():
         code = job.result()
-        problems = bad_lines(out_dir / f"{name}.log", marker)
+        problems = bad_lines(out_dir / f"{name}.log", marker) if marker else []
         if code != 0 or problems:
-            fail(failures, f"{name}.log: exit {code}; " + "; ".join(problems[:5]))
+            fail(failures, f"{name}.log: exit {code}; " + "; ".join(str(problem) for problem in problems[:5]))
             continue
         try:
-            facts[name] = read_facts(out_dir / f"{name}.tsv", name)
+            facts[name] = read_facts(out_dir / f"{name}.tsv", name) if marker else read_port_facts(out_dir / f"{name}.tsv")
         except (OSError, ValueError) as error:
             fail(failures, str(error))
     if failures:
@@ -383,7 +375,7 @@ def main():
     for corner in CORNERS:
         arcs += compare_model(facts[f"model_{corner}"], facts[f"netlist_{corner}"], corner, failures)
     write_csv(out_dir / "model_netlist.csv", arcs,
-              ["corner", "check", "port", "direction", "model_ps", "netlist_ps", "difference_ps"])
+              ["corner", "check", "port", "clock", "slew_ps", "direction", "model_ps", "netlist_ps", "difference_ps"])
 
     # REPORT
     differences = [entry for entry in compared if entry["difference_ps"] is not None]
@@ -412,9 +404,11 @@ def main():
     lines.append("Model against the partition's own timing")
     lines.append("----------------------------------------")
     lines.append("")
-    lines.append("Port slack of the model alone minus that of the routed netlist with its parasitics, both nominal,")
-    lines.append("with every port at 0 ps from its clock, a BUFx4 driving each input and 10 fF on each output. Least")
-    lines.append("and most over the bits of each group, in ps. A positive difference means the model is optimistic.")
+    lines.append("Port slack of the model alone minus that of the routed netlist with its parasitics, both with the")
+    lines.append("partition's derates and reset bounds, every port at 0 ps from its clock, 10 fF on each output and")
+    lines.append(f"input transitions of {', '.join(f'{slew:g}' for slew in SLEWS)} ps, the worse of func and shift.")
+    lines.append("Least and most over the bits of each group and the transitions, in ps. A positive difference means")
+    lines.append("the model is optimistic.")
     lines.append("")
     lines += model_table(arcs)
     lines.append("")

@@ -24,13 +24,9 @@ set_false_path -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # PORTS
-# The partition constraints' output load, and every port at 0 ps from the edge of each clock
+# The partition constraints' output load. The ports are timed from and to each clock's edge in turn below.
 set_load 10 [all_outputs]
 set data_inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports test_mode]]
-foreach clock {clk ring_clk} {
-  set_input_delay 0 -clock $clock -add_delay $data_inputs
-  set_output_delay 0 -clock $clock -add_delay [all_outputs]
-}
 
 # RESET BOUNDS
 # As in the partition constraints. The bound ignores clock latency, which a setup arc counted from the clk pin
@@ -78,19 +74,6 @@ proc as_number {value} {
   return [format %.2f $value]
 }
 
-proc port_slack {port clock kind} {
-  set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    set paths [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $kind -group_path_count 1]
-  } else {
-    set paths [find_timing_paths -from [get_clocks $clock] -to $port -path_delay $kind -group_path_count 1]
-  }
-  if {![llength $paths]} {
-    return inf
-  }
-  return [as_number [sta::time_sta_ui [[lindex $paths 0] slack]]]
-}
-
 proc least {a b} {
   if {$a eq "inf"} {
     return $b
@@ -101,18 +84,25 @@ proc least {a b} {
   return $b
 }
 
-# Each input transition in turn, since the model's check arcs are read by the transition at the pin, and the worst
-# of func and shift, since the model holds one arc for both
+# Every port at 0 ps from one clock's edge at a time, so that a port's slack is that clock's. Each input transition
+# in turn, since the model's check arcs are read by the transition at the pin, and the worse of func and shift,
+# since the model holds one arc for both.
 set slack {}
-foreach test_value {0 1} {
-  set_case_analysis $test_value [get_ports test_mode]
-  foreach slew $::env(MODEL_SLEWS) {
-    set_input_transition $slew $data_inputs
-    foreach port [concat $data_inputs [all_outputs]] {
-      foreach clock {clk ring_clk} {
+foreach clock {clk ring_clk} {
+  foreach other {clk ring_clk} {
+    unset_input_delay -clock $other $data_inputs
+    unset_output_delay -clock $other [all_outputs]
+  }
+  set_input_delay 0 -clock $clock $data_inputs
+  set_output_delay 0 -clock $clock [all_outputs]
+  foreach test_value {0 1} {
+    set_case_analysis $test_value [get_ports test_mode]
+    foreach slew $::env(MODEL_SLEWS) {
+      set_input_transition $slew $data_inputs
+      foreach port [concat $data_inputs [all_outputs]] {
         set key [list [get_full_name $port] [get_property $port direction] $clock $slew]
-        foreach kind {max min} {
-          set value [port_slack $port $clock $kind]
+        foreach {kind property} {max slack_max min slack_min} {
+          set value [as_number [get_property $port $property]]
           if {[dict exists $slack $key $kind]} {
             set value [least [dict get $slack $key $kind] $value]
           }
