@@ -45,11 +45,11 @@ set balance_corners {SS FF}         ;# levels balanced on the mean of the two co
 set gate_tolerance 8.0               ;# ps, gated registers' mean against the free registers'
 
 # TIMING REPAIR
-# The corridor's long nets run at minimum pitch beside their neighbours, so their extracted capacitance per um came
-# out up to 45% above the platform's layer values, and their slew and delay with it.
+# The corridor's long nets run at minimum pitch beside their neighbours. Their extracted capacitance came out up to
+# 45% above the global-route estimate, and their slew up to 1.6 times it.
 set setup_margin 30
 set hold_margin 5
-set electrical_margin 35            ;# percent on capacitance and slew at global route, for the extracted wires
+set electrical_margin 50            ;# percent on capacitance and slew at global route, for the extracted wires
 set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 
 # ROUTING
