@@ -108,6 +108,7 @@ $(CHANNEL)/model_raw_%.lib: $(CHANNEL)/6_final.odb FORCE
 	  $(OPENROAD) flow/openroad/timing_model.tcl
 
 $(CHANNEL)/trig_channel_clock_%.txt: $(CHANNEL)/model_raw_%.lib ;
+.SECONDARY: $(foreach corner,SS TT FF,$(CHANNEL)/model_raw_$(corner).lib)
 
 # The check arcs of the model's inputs carry no on-chip variation and no input transition, so they are raised to
 # the routed netlist's own port timing at five transitions.
