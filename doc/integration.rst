@@ -26,7 +26,8 @@ Views
      - ``abstract.tcl`` (partition), ``top_abstract.tcl`` (top)
    * - Timing model at SS, TT and FF
      - ``LEVEL_{SS,TT,FF}.lib``, with the mean register latency in ``LEVEL_clock_{SS,TT,FF}.txt``
-     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner
+     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner. The partition's input check arcs are
+       then raised by ``flow/model_calibrate.py``.
    * - Netlist
      - ``LEVEL.v``
      - the flow's final stage
@@ -47,9 +48,21 @@ derate at every corner. Every figure that rests on them, inside the partition, i
 Each timing model is written with its outputs unloaded and without a driving cell on the clock ports, since the
 level that reads it adds both. Its arcs include the level's own clock tree. The model holds one table an arc, which
 is its late arrival, and its early arrival is about 5% less, so the level that reads it should derate its arcs to
-0.90 early, as ``constraints/trig_top.sdc`` does for the partition. Its setup and hold arcs at the inputs carry no
-on-chip variation of the level's own clock path. ``scripts/view_check.py`` compares the top on the partition's views
-with flat timing, and the remaining difference is given under Budgets below.
+0.90 early, as ``constraints/trig_top.sdc`` does for the partition.
+
+The partition's setup and hold arcs at its inputs come out of ``write_timing_model`` as single values, without the
+on-chip variation of the partition's own paths and without the transition at the pin. The input buffers behind
+the pins slow down by about 50 ps between a 5 ps and a 320 ps transition, and a long top-level net to an outer
+partition arrives near the slew limit. Each input check arc is therefore a table over the pin's transition (5, 40,
+80, 160 and 320 ps), raised at each point to the difference between the model alone and the routed netlist, both
+timed with the partition's derates, every port at 0 ps from its clock, the reset bounds of the partition
+constraints and ``test_mode`` at 0. An arc is never lowered, so the model is nowhere optimistic in that context. The
+model is written with ``test_mode`` at 0, as the flow's constraints hold it, and one arc cannot serve both modes:
+in ``shift`` the reset reaches every flop, and calibrated on those paths the ``rst_n`` arc failed the 1 ns bound
+of ``func`` by 367 ps at the top. The reset bounds ignore clock latency, which a setup arc counted from the ``clk`` pin subtracts, so
+the ``rst_n`` and ``ring_rst_n`` arcs also take the clock latency. The outputs keep ``write_timing_model``'s arcs.
+``scripts/view_check.py`` compares the top on the partition's views with flat timing, and the remaining difference
+is given under Budgets below.
 
 Outline and pins
 ----------------

@@ -406,7 +406,7 @@ def main():
     lines.append("")
     lines.append("Port slack of the model alone minus that of the routed netlist with its parasitics, both with the")
     lines.append("partition's derates and reset bounds, every port at 0 ps from its clock, 10 fF on each output and")
-    lines.append(f"input transitions of {', '.join(f'{slew:g}' for slew in SLEWS)} ps, the worse of func and shift.")
+    lines.append(f"input transitions of {', '.join(f'{slew:g}' for slew in SLEWS)} ps and ``test_mode`` at 0.")
     lines.append("Least and most over the bits of each group and the transitions, in ps. A positive difference means")
     lines.append("the model is optimistic.")
     lines.append("")

@@ -24,8 +24,10 @@ set_false_path -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # PORTS
-# The partition constraints' output load. The ports are timed from and to each clock's edge in turn below.
+# The partition constraints' output load, and test_mode held at 0, as in the flow constraints that the model is
+# written with. The ports are timed from and to each clock's edge in turn below.
 set_load 10 [all_outputs]
+set_case_analysis 0 [get_ports test_mode]
 set data_inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports test_mode]]
 
 # RESET BOUNDS
@@ -74,20 +76,9 @@ proc as_number {value} {
   return [format %.2f $value]
 }
 
-proc least {a b} {
-  if {$a eq "inf"} {
-    return $b
-  }
-  if {$b eq "inf" || $a < $b} {
-    return $a
-  }
-  return $b
-}
-
-# Every port at 0 ps from one clock's edge at a time, so that a port's slack is that clock's. Each input transition
-# in turn, since the model's check arcs are read by the transition at the pin, and the worse of func and shift,
-# since the model holds one arc for both.
-set slack {}
+# Every port at 0 ps from one clock's edge at a time, so that a port's slack is that clock's, and each input
+# transition in turn, since the model's check arcs are read by the transition at the pin
+emit time_unit ps
 foreach clock {clk ring_clk} {
   foreach other {clk ring_clk} {
     unset_input_delay -clock $other $data_inputs
@@ -95,27 +86,13 @@ foreach clock {clk ring_clk} {
   }
   set_input_delay 0 -clock $clock $data_inputs
   set_output_delay 0 -clock $clock [all_outputs]
-  foreach test_value {0 1} {
-    set_case_analysis $test_value [get_ports test_mode]
-    foreach slew $::env(MODEL_SLEWS) {
-      set_input_transition $slew $data_inputs
-      foreach port [concat $data_inputs [all_outputs]] {
-        set key [list [get_full_name $port] [get_property $port direction] $clock $slew]
-        foreach {kind property} {max slack_max min slack_min} {
-          set value [as_number [get_property $port $property]]
-          if {[dict exists $slack $key $kind]} {
-            set value [least [dict get $slack $key $kind] $value]
-          }
-          dict set slack $key $kind $value
-        }
-      }
+  foreach slew $::env(MODEL_SLEWS) {
+    set_input_transition $slew $data_inputs
+    foreach port [concat $data_inputs [all_outputs]] {
+      emit port [get_full_name $port] [get_property $port direction] $clock $slew \
+        [as_number [get_property $port slack_max]] [as_number [get_property $port slack_min]]
     }
   }
-}
-
-emit time_unit ps
-dict for {key value} $slack {
-  emit port {*}$key [dict get $value max] [dict get $value min]
 }
 
 close $facts
