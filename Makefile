@@ -172,10 +172,10 @@ $(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(C
 $(TOP)/5_1_route.guide: $(TOP)/5_1_grt.odb ;
 $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL_VIEWS) $(TOP)/5_1_route.guide))
 # ECO on the routed database: buffers beside drivers near their limits, as in the partition, then setup and hold repair
-# on the extracted wires at both corners. Pinned to four threads, so that its result repeats whatever THREADS is.
+# on the extracted wires at both corners. Pinned to eight threads, so that its result repeats whatever THREADS is.
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
-$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=4))
+$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=8))
 # The top's final stage reads the routed database, not the ECO's: the ECO routes again every net of the cells beside
 # each changed one (4,244 nets), and its detailed route stopped on a scan flop's SE pin without an access point
 # (DRT-1231) in the closure run and again in the final run. make top-eco still builds it.
