@@ -176,9 +176,8 @@ $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
 $(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=8))
-# The top's final stage reads the routed database, not the ECO's: the ECO routes again every net of the cells beside
-# each changed one (4,244 nets), and its detailed route stopped on a scan flop's SE pin without an access point
-# (DRT-1231) in the closure run and again in the final run. make top-eco still builds it.
+# The top's final stage reads the routed database, which met sign-off with the margins at global route. make top-eco
+# builds the ECO for a routed database that misses.
 top-eco: $(TOP)/5_3_eco.odb
 $(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS) FINAL_FROM=5_2_route))
 

@@ -7,7 +7,8 @@ reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
 Rows C1 to C7 are faults that the sign-off and flat timing of the first full
 pass showed, and that the closure run was built to cover. Rows C8 and C9 are
-faults that the closure run showed, covered by the final run.
+faults that the closure run showed, covered by the final run. Rows C10 and C11
+are faults that the final run showed (``runs/margins.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +238,19 @@ faults that the closure run showed, covered by the final run.
      - In the closure run's routed top, 15 pins broke the 320 ps slew limit at SS: the loads of ``test_mode``, held in every mode and so left unbuffered by port buffering and repair over 700 um, and six record pins of the outer partitions, whose first repeater stood at the spine's end of a 160 um wire driven by the partition's output cell.
      - medium
      - The repair stage fixes a BUFx12 beside each of the 87 outputs of ``u_ch0`` and ``u_ch3``, in the channel, and builds the ``test_mode`` tree: BUFx12 at the port and beside each inner partition's pin, BUFx4 repeaters every 40 um along the corridor, BUFx12 beside each outer partition's pin.
-     - sign-off ``electrical`` of the final run (``runs/final.rst``): 4 pins over at SS, worst 363 ps, on spine-to-channel nets of 105 to 170 um; still open in ``signoff/pending``
+     - sign-off ``electrical`` of the final run (``runs/final.rst``): 4 pins over at SS, worst 363 ps, on spine-to-channel nets of 105 to 190 um, which row C10 covers; none in the run of record (``runs/margins.rst``)
    * - C9
      - The top's routed ECO stage, which buffers the nets within 5% of a limit and repairs setup on the extracted wires, routes again every net of the cells beside each changed one (4,244 nets in the final run), and its detailed route stopped on DRT-1231 at a scan flop's ``SE`` pin in the closure run and again in the final run, after 73 minutes at four threads.
      - medium
-     - None yet. The final database is the routed one, and the ECO stays as ``make top-eco``.
-     - ``runs/final.rst``; the slack and slew rows of ``signoff/pending``
+     - The ECO routes again only the nets that it changes. A DRT-1231 stop routes again the nets of the pin's cell and of its neighbours, up to three times, and each attempt's router log stays in a file of its own, so that a stop routed round leaves no error in the stage's log.
+     - on the final run's database: 173 nets routed again, 0 violations after five passes, no DRT-1231, setup +21.0 ps and no slew over the limit at sign-off (``runs/margins.rst``)
+   * - C10
+     - The outer partitions' long nets from the spine (105 to 190 um, mostly on M6 in the corridor) extracted at 1.25 to 1.6 times the slew that global route estimated, and the event path lost 17 ps of setup between global route and sign-off, because the corridor's wires run at minimum pitch between neighbours (0.21 to 0.27 fF/um against the platform's 0.176 on M6).
+     - medium
+     - The top keeps a 30 ps setup margin and a 50% margin on capacitance and slew in its repair at global route.
+     - trial at 30 ps and 35%: setup +19.1 ps, 1 pin at 332 ps; run of record at 30 ps and 50%: sign-off setup +12.5 ps, no slew or capacitance over a limit, flat timing +12 ps (``runs/margins.rst``)
+   * - C11
+     - The partition model's setup and hold arcs at its inputs are single values without the on-chip variation of the partition's paths or the transition at the pin, so the top on the views read up to 75.6 ps more slack than flat timing at ``ring_in_*`` and 269.5 ps at ``rst_n``.
+     - medium
+     - ``flow/model_calibrate.py`` makes each input check arc a table over the pin's transition, raised to the routed netlist's derated port timing with ``test_mode`` at 0. The outputs keep their one table for the late and early arrival.
+     - ``scripts/view_check.py`` in the run of record: worst optimism in ``func`` +6.5 ps, at an output; in ``shift`` ``rst_n`` +525.8 ps against 8.5 ns of flat slack; still open in ``signoff/pending`` (``runs/margins.rst``)

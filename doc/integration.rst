@@ -170,9 +170,11 @@ placements. It is in ``signoff/trig_channel.toml`` and ``constraints/trig_channe
 with the rebudget from the flat arrivals. The boundary tables before and after the rebudget are in
 ``runs/boundary_before_rebudget.rst`` and ``runs/closure.rst``.
 
-The top timed on the partition's views agrees with flat timing within 2.9 ps on the partition's outputs, on the
-pessimistic side. At its inputs the views are optimistic, by up to 12.4 ps for hold at FF on ``smp_*`` and up to
-75 ps for setup at SS on ``ring_in_*``, because the model's check arcs carry no on-chip variation of the
-partition's own clock path, and by the partition's clock latency on the reset bounds. The chip's timing should use
-the partition's netlist and SPEF for the boundary paths, or keep that margin (``scripts/view_check.py``, closure
-run).
+The top timed on the partition's calibrated views agrees with flat timing within 6.5 ps in ``func``. The views
+are up to 6.5 ps optimistic at ``scan_out`` and 5.1 ps at ``rec_data`` for setup at SS, where the model's output
+arcs keep one table for the late and the early arrival and the clock pin's transition at the top is not modelled,
+5.7 ps at ``ring_in_*`` of ``u_ch3`` behind ``u_ch2``'s ``ring_out_*``, 3.2 ps at ``rst_n`` and 2.9 ps for hold at
+FF at ``rec_credit``. The sample inputs read 0.2 ps pessimistic in setup and 5.8 ps in hold. In ``shift`` the
+reset bounds read up to 526 ps optimistic, since the model is written for ``func``, where the reset reaches only
+the synchronizers, against 8.5 ns of flat slack. The chip's timing should use the partition's netlist and SPEF for
+the boundary paths, or keep that margin (``scripts/view_check.py``, ``runs/margins.rst``).

@@ -351,6 +351,11 @@ Top floorplan
   6 um above the partitions and clear of the clock trunk, and a BUFx12 beside each outer partition's pin. Unbuffered,
   it read 446 ps at its loads; with one buffer at each partition pin but no repeaters, global route ran a 160 um
   branch on M2 and read 356 ps at its end.
+- Repair at global route keeps 30 ps of setup margin and 50% on capacitance and slew at the top. The corridor's long
+  nets run at minimum pitch beside their neighbours and extract at 0.21 to 0.27 fF/um, where the platform's M6
+  value is 0.176, so their slew came out up to 1.6 times the estimate, and the event path lost 17 ps between global
+  route and sign-off. With 10 ps and 15% the final run missed by 6.1 ps and on 4 slew pins, with 30 ps and 35% a
+  trial kept one pin at 332 ps (``runs/margins.rst``).
 
 Partition port budget
 ---------------------

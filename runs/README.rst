@@ -189,6 +189,42 @@ taps, from sign-off where it ran.
      - 0
      - not applicable
      - not applicable
+   * - ``margins`` trial, 30 ps and 35%
+     - ``trig_top``
+     - sign-off ``electrical``, ``slack``
+     - +19.1
+     - 0
+     - +2.4
+     - 0
+     - 0 router violations
+     - not measured
+   * - ``margins``, ECO on the final run's database
+     - ``trig_top``
+     - sign-off ``electrical``, ``slack``
+     - +21.0
+     - 0
+     - +2.6
+     - 0
+     - 0 router violations
+     - not measured
+   * - ``margins``, run of record
+     - ``trig_top``
+     - sign-off, open only on mutants
+     - +12.5
+     - 0
+     - +2.2
+     - 0
+     - 0 beyond the stock markers
+     - 3,769 (71.9%)
+   * - ``margins``, flat timing
+     - both
+     - flat, routed
+     - +12
+     - 0
+     - 0 (FF)
+     - 0
+     - not applicable
+     - not applicable
 
 Records
 -------
@@ -209,7 +245,9 @@ Records
 - ``final.rst``: one ``make -j 2 signoff`` from a clean checkout, with the buffers at the outer partitions' pins
   and the ``test_mode`` tree; both levels' sign-off, the own checks, the hold buffers, the boundary table and the
   views against flat timing.
+- ``margins.rst``: the corridor nets' estimate against extraction, the top's margins at global route, the calibrated
+  partition model, the lighter routed ECO, and the run of record with both levels' sign-off and the own checks.
 - ``signoff.csv``: the figures of both levels, written by ``signoff run --record``.
 
-Pictures: ``trig_top_routed.png`` and ``trig_top_placed.png`` of the final run, ``trig_channel_routed.png`` of the
+Pictures: ``trig_top_routed.png`` and ``trig_top_placed.png`` of the run of record, ``trig_channel_routed.png`` of the
 closure run (the same database), and the partition's placed one of the first pass.

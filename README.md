@@ -13,21 +13,24 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: not signed off.** The partition `trig_channel` signs off
-(`SIGNOFF PASS`, 29 passed). The top `trig_top` is routed without violations
-and streamed to GDS with all four partitions, and its sign-off ends
-`SIGNOFF FAIL trig_top (not signed off): 26 passed; failed: slack, record;
-open: mutants, electrical`: setup misses by 6.1 ps at SS on one spine path,
-signal slew is over 320 ps on 4 pins at SS (worst 363 ps, against 15 pins and
-446 ps before the buffers at the outer partitions' pins), and mutants reach 25
-of 30 against 85% because the check does not set aside one survivor that
-changes no output. `record` failed only because the figures changed since the
-last recorded run; `signoff run signoff/trig_top.toml --record` then wrote
-this run's figures to `runs/signoff.csv` and ended the same way without it. Flat timing across both levels misses the same 6 ps and
-has no negative boundary port in either mode at SS or FF in any instance.
-The figures are from the final run (`runs/final.rst`): one `make -j 2
-signoff` from a clean checkout at commit `344726a` with an empty build
-folder. The commits after it change only documents and run records.
+**Status: not signed off; only the mutant row is open.** The partition `trig_channel`
+signs off (`SIGNOFF PASS`, 29 passed). The top `trig_top` passes every check
+but one: `signoff run signoff/trig_top.toml --record` ends `SIGNOFF OPEN
+trig_top (not signed off): 28 passed; open: mutants`, 25 of 30 against 85%,
+because the check does not set aside one survivor that changes no output
+(`signoff/pending`, a `tool:` row). In the `make signoff` run itself the top's
+sign-off ended `SIGNOFF FAIL` only on the two pending rows for setup and slew,
+which had nothing left under them and were then removed, and on the recorded
+figures. Flat timing across both
+levels passes in both modes at SS and FF, with every boundary port positive in
+all four instances. The project's view check still finds the partition's
+timing model up to 6.5 ps optimistic at some boundary paths in `func` and the
+reset bounds optimistic in `shift` (`signoff/pending`). The figures are from
+the run of record (`runs/margins.rst`): `make -j 2 signoff THREADS=8` at
+commit `caea77a`, on a build folder that held the partition's routed stages
+from earlier runs of the same scripts, which it reused unchanged, since each
+stage is keyed by the content of its inputs. It built the partition's timing
+models and the whole top, and ran both sign-offs and the own checks.
 
 ## Targets and results
 
@@ -37,30 +40,31 @@ views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top -6.1 ps on one spine path (open), outputs +213.1 ps; flat -6 ps | `final` sign-off, flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +2.3 ps; flat 0 ps | `final` |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,525.6 ps, +2.3 ps; flat +5,458 ps, 0 ps | `final` |
-| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `final` sign-off bench |
-| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `final` sign-off bench |
-| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `final` |
-| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `final` |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +12.5 ps; flat +12 ps | `margins` sign-off, flat timing |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +2.2 ps; flat 0 ps | `margins` |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,501.6 ps, +2.2 ps; flat +5,507 ps, 0 ps | `margins` |
+| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `margins` sign-off bench |
+| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `margins` sign-off bench |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `margins` |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `margins` |
 | Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
 | SLVT share | at most 25% of cells | 0.0% | `placement_trial` |
-| Cells | about 97,000 and 12 SRAMs | 98,397 placed (25,533 in the top, 18,216 in each partition), 12 SRAMs | `final` |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% VDD, 1.29% VSS | `final` |
-| Clock slew at TT | 60 ps | partition 30.8 ps, top 28.1 ps | `final` |
-| Clock skew, insertion | about 25 ps of the common mean | top 554.7 ps at SS, 319.0 ps at FF, skew 33.6 ps; level means at FF 319 to 334 ps (outer partitions 15 ps after the spine), at SS 547 to 560 ps | `final`, flat timing |
-| Signal slew, capacitance | Liberty limits | partition clean; top 4 pins over 320 ps at SS, worst 363 ps, 1 at TT and FF (open); capacitance clean | `final` |
-| Power (TT, workload) | | top 123.3 mW, of which the partitions 114.3 mW | `final` |
-| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `final` |
-| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `final` |
-| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `final` |
+| Cells | about 97,000 and 12 SRAMs | 99,098 placed (26,234 in the top, 18,216 in each partition), 12 SRAMs | `margins` |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `margins` |
+| Clock slew at TT | 60 ps | partition 30.8 ps, top 25.7 ps | `margins` |
+| Clock skew, insertion | about 25 ps of the common mean | top 547.9 ps at SS, 314.8 ps at FF, skew 31.5 ps; level means at FF 315 to 334 ps (outer partitions 14 and 19 ps after the spine), at SS 543 to 554 ps | `margins`, flat timing |
+| Signal slew, capacitance | Liberty limits | both levels clean | `margins` |
+| Power (TT, workload) | | top 123.3 mW, of which the partitions 114.3 mW | `margins` |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `margins` |
+| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `margins` |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `margins` |
 
-Every figure is from the final run at commit `344726a` (`runs/final.rst`):
-the partition's from its stages and `signoff run signoff/trig_channel.toml`,
-the top's from `signoff run signoff/trig_top.toml` and the project's own
-checks in the same `make -j 2 signoff`. The channels' width and the SLVT
-share come from the runs named.
+Every figure is from the run of record at commit `caea77a`
+(`runs/margins.rst`): the partition's from `signoff run
+signoff/trig_channel.toml`, whose database is the final run's
+(`runs/final.rst`), the top's from `signoff run signoff/trig_top.toml` and the
+project's own checks in the same `make -j 2 signoff`. The channels' width and
+the SLVT share come from the runs named.
 
 ## Open items
 
@@ -68,57 +72,52 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
-| `trig_top:electrical:slew/*` | 4 pins over 320 ps at SS, worst 363 ps; 1 at TT (337 ps) and FF (333 ps) | nets of 105 to 170 um between the spine and the outer partitions' channel pins, whose extracted slew came out above the global-route estimate that repair met within its 15% margin; the routed ECO that buffers them stopped on DRT-1231 |
-| `trig_top:slack:setup/func/SS` | -6.1 ps on 1 of 8,993 endpoints | 17 gates of the holdoff and event logic to `trg_event[2]`; repair at global route left +10.8 ps and the routed wires took 17 ps; the routed ECO repairs it to +14.4 ps, but its route stopped on DRT-1231 |
 | `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
-| `view_check` | the views are optimistic at the partition's inputs against flat timing (`smp_*` +13.7 ps setup at SS, +7.1 ps hold at FF) | the timing model's check arcs carry no on-chip variation of the partition's own clock path; flat timing has every boundary port positive |
-| `flat_timing` | setup -6 ps in `func` at SS | the spine path of the slack row; every boundary port is positive |
+| `view_check` | the top on the partition's views reads up to 6.5 ps more slack than flat timing at some boundary paths in `func` (`scan_out`, `ring_in_*`, `rec_data`, `rst_n`, `rec_credit` hold), and the reset bounds up to 525.8 ps more in `shift` | the model's input check arcs are calibrated with `test_mode` at 0, and its outputs keep one table for the late and early arrival; flat timing, which judges every boundary path, passes |
 
-The routed ECO stage (`make top-eco`) routes again every net of the cells
-beside each one that it changes, 4,244 nets in the final run; on the final
-run's database its detailed route stopped on DRT-1231 at a scan flop's `SE`
-pin after 73 minutes at four threads, as it did in the closure run, so the
-final database is the routed one. Not done: the release run of the top (its sign-off does not pass).
+The routed ECO (`make top-eco`) is not part of `make signoff`, since the
+routed top needed none: on the final run's database it buffered the five slew
+nets, repaired setup to +21.0 ps at sign-off and routed clean, and on the run
+of record it would only add hold buffers.
 
 ## Hand-off views
 
 `make views` writes them into `build/views/LEVEL` (none is committed); the
-integration notes describe each. From the final run, whose top is not signed
-off, the views come from the routed top database (`build/flow/trig_top/6_final.odb`,
-final stage read from `5_2_route`) and the partition that signs off:
+integration notes describe each. In the run of record they come from the
+routed top database (`build/flow/trig_top/6_final.odb`, final stage read from
+`5_2_route`) and the partition:
 
 | View | `trig_channel` | `trig_top` |
 |---|---|---|
-| GDS | 26.7 MB | 87.6 MB |
+| GDS | 26.7 MB | 87.9 MB |
 | LEF abstract | 49 kB | 154 kB |
-| Liberty SS, TT, FF | 223 kB each | 585 kB each |
-| Netlist | 4.9 MB | 17.4 MB |
-| SPEF (one extraction corner in ASAP7) | 26.4 MB | 52.5 MB |
-| SDC `func`, `shift` | 143 kB, 140 kB | 449 kB, 456 kB |
+| Liberty SS, TT, FF | 337 to 339 kB, input check arcs calibrated | 584 kB each |
+| Netlist | 4.9 MB | 17.3 MB |
+| SPEF (one extraction corner in ASAP7) | 26.4 MB | 53.0 MB |
+| SDC `func`, `shift` | 143 kB, 140 kB | 439 kB, 454 kB |
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
-The final run made no release run. The partition's release run on the closure
-run's database, which the final run rebuilt unchanged, ended `SIGNOFF PASS
-trig_channel: 29 passed`; the top cannot pass a release while its open items
-stand.
+The top's release run (`--release`) cannot pass while its mutant row is open.
+The partition's release run on the closure run's database, which later runs
+rebuilt unchanged, ended `SIGNOFF PASS trig_channel: 29 passed`.
 
 ## Flat timing and the boundary table
 
 `scripts/flat_timing.py` links both levels' sign-off netlists with all four
 instances and each level's extracted parasitics. Before the rebudget
 (`runs/boundary_before_rebudget.rst`) `rec_data` missed hold by 8 ps at FF in
-`u_ch1`; after it, in the final run (`runs/final.rst`), the worst port slacks
-over the four instances in `func` are:
+`u_ch1`; after it, in the run of record (`runs/margins.rst`), the worst port
+slacks over the four instances in `func` are:
 
 | Port | Budget outside / inside | SS setup | FF hold |
 |---|---|---|---|
-| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +260 (u_ch3) | +8 (u_ch2) |
-| `timebase_align` | 600 / 400 ps | +314 (u_ch3) | +114 (u_ch1) |
-| `rec_credit` | 600 / 400 ps | +476 (u_ch3) | +38 (u_ch2) |
-| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +517 (u_ch3) | +11 (u_ch2) |
-| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,637 (u_ch3) | +114 (u_ch1, u_ch2) |
-| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +58 (u_ch3) | +12 (u_ch1) |
-| `rst_n`, `ring_rst_n` | one period | +26 (u_ch0) | not timed |
+| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +246 (u_ch0) | +11 (u_ch1, u_ch2) |
+| `timebase_align` | 600 / 400 ps | +352 (u_ch3) | +100 (u_ch1) |
+| `rec_credit` | 600 / 400 ps | +499 (u_ch0) | +32 (u_ch2) |
+| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +536 (u_ch3) | +7 (u_ch1) |
+| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,604 (u_ch3) | +120 (u_ch2) |
+| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +107 (u_ch3) | +16 (u_ch1) |
+| `rst_n`, `ring_rst_n` | one period | +70 (u_ch3) | not timed |
 
 ## RTL freeze
 
@@ -152,7 +151,10 @@ of 85%, and stands in `signoff/pending`.
   through every chain with the `scan_en` hold asserted); `make pin-order`
   renews `doc/pin_order_*.csv`; `make vectors` regenerates the bench vectors
   from the reference model. The final run (`make -j 2 signoff THREADS=8`)
-  took 162 minutes on 15 cores; `make top-eco` adds the top's routed ECO.
+  took 162 minutes on 15 cores from an empty build folder; the run of record
+  took 166 minutes with the partition's routed stages at hand, 91 of them in
+  the top's detailed route.
+  `make top-eco` adds the top's routed ECO.
 - `build/` holds every result and is not part of the repository.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
