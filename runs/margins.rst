@@ -35,9 +35,9 @@ The slew pins are long nets between the spine and the outer partitions. A sessio
 The detailed route follows the global route's layers on these nets (``scan_in[1]`` runs its 163 um on M6 in both).
 What differs is the wire itself: in the corridor the nets run at minimum pitch between neighbours, and the
 extraction reads 0.21 to 0.27 fF/um on these nets, where the platform's layer values are 0.176 (M6) and 0.189
-(M4) and a fit over the top's nets gives 0.20 for M6. Repair at global route met the slew limit within the 15% margin, and extraction read the
-slew 1.25 to 1.5 times higher. The same underestimate took 17 ps from the setup path between global route and
-sign-off.
+(M4) and a fit over the top's nets gives 0.20 for M6. Repair at global route, with its 15% margin, left these nets
+at estimates of 239 to 291 ps, and extraction read their slew 1.25 to 1.5 times higher. The same underestimate
+took 17 ps from the setup path between global route and sign-off.
 
 The partition's timing model has single-valued setup and hold arcs at its inputs, with no on-chip variation of the
 partition's own paths and no dependence on the transition at the pin. The input buffers slow down by about 50 ps
@@ -45,9 +45,9 @@ between a 5 ps and a 320 ps transition, and the top's nets to the outer partitio
 views read up to 75.6 ps more slack than flat timing at ``ring_in_*``. The reset bounds ignore clock latency, and an
 arc counted from the ``clk`` pin subtracts it, which made ``rst_n`` 269.5 ps optimistic.
 
-The routed ECO stopped on DRT-1231 twice because it routed again every net of every cell beside a changed one
-(4,244 nets), and its log kept the router's error line, so a retry that routed round the stop would still have
-failed the stage.
+The routed ECO routed again every net of every cell beside a changed one (4,244 nets) and stopped on DRT-1231
+twice. Its log also kept the router's error line, so a retry that routed round the stop would still have failed
+the stage.
 
 Changes
 -------
@@ -62,8 +62,8 @@ Changes
        capacitance and slew at global route. A trial at 35% left one pin (below).
    * - ``flow/model_calibrate.py``, ``flow/openroad/model_ports.tcl``
      - Each input check arc of the partition model becomes a table over the pin's transition (5 to 320 ps), raised
-       to the routed netlist's derated port timing with ``test_mode`` at 0 (``doc/integration.rst``,
-       Deliverables).
+       to the routed netlist's derated port timing with ``test_mode`` at 0 (Edelény-TRIG integration notes,
+       Views).
    * - ``flow/openroad/eco.tcl``
      - Only the changed nets are routed again. A DRT-1231 stop routes again the nets of the pin's cell and its
        neighbours, and each attempt's router log is kept in a file of its own.
@@ -71,7 +71,7 @@ Changes
 Trial top, margins of 30 ps and 35%
 -----------------------------------
 
-The top from its floorplan on the final run's partition and views, at eight threads beside other runs, to GDS and
+The top from its synthesis on the final run's partition and views, at eight threads beside other runs, to GDS and
 ``signoff run --only electrical,slack``:
 
 .. list-table::
@@ -99,8 +99,8 @@ The top from its floorplan on the final run's partition and views, at eight thre
      - 51 minutes
      - 59 minutes, on a loaded machine
 
-The last pin drives ``ring_data[13]`` into ``u_ch0``, 175 um (152 on M6) from an INVx2. Global route estimated 32.1 fF and
-209 ps, within the 35% margin (208 ps at the limit); sign-off extracted 48.7 fF and 332 ps, 1.6 times the
+The last pin drives ``ring_data[13]`` into ``u_ch0``, 175 um (152 on M6) from an INVx2. Global route estimated
+32.1 fF and 209 ps, at the 35% margin (208 ps at the limit); sign-off extracted 48.7 fF and 332 ps, 1.6 times the
 estimated slew. At 50% the limit at global route is 160 ps.
 
 The ECO on the final run's database
