@@ -13,24 +13,25 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: not signed off; only the mutant row is open.** The partition `trig_channel`
-signs off (`SIGNOFF PASS`, 29 passed). The top `trig_top` passes every check
-but one: `signoff run signoff/trig_top.toml --record` ends `SIGNOFF OPEN
-trig_top (not signed off): 28 passed; open: mutants`, 25 of 30 against 85%,
-because the check does not set aside one survivor that changes no output
-(`signoff/pending`, a `tool:` row). In the `make signoff` run itself the top's
-sign-off ended `SIGNOFF FAIL` only on the two pending rows for setup and slew,
-which had nothing left under them and were then removed, and on the recorded
-figures. Flat timing across both
-levels passes in both modes at SS and FF, with every boundary port positive in
-all four instances. The project's view check still finds the partition's
-timing model up to 6.5 ps optimistic at some boundary paths in `func` and the
-reset bounds optimistic in `shift` (`signoff/pending`). The figures are from
-the run of record (`runs/margins.rst`): `make -j 2 signoff THREADS=8` at
-commit `caea77a`, on a build folder that held the partition's routed stages
-from earlier runs of the same scripts, which it reused unchanged, since each
-stage is keyed by the content of its inputs. It built the partition's timing
-models and the whole top, and ran both sign-offs and the own checks.
+**Status: not signed off.** The partition `trig_channel` signs off (`SIGNOFF
+PASS`, 29 passed). The top `trig_top` passes every check but one: `signoff run
+signoff/trig_top.toml --record` ends `SIGNOFF OPEN trig_top (not signed off):
+28 passed; open: mutants`, 25 of 30 against 85%, because the check does not
+set aside one survivor that changes no output (`signoff/pending`, a `tool:`
+row). In the `make signoff` run itself the top's sign-off ended `SIGNOFF FAIL`
+only on the two pending rows for setup and slew, which had nothing left under
+them and were then removed, and on the recorded figures. Flat timing across
+both levels passes in both modes at SS and FF, with every boundary port
+positive in all four instances. The project's view check still finds the
+partition's timing model up to 6.5 ps optimistic at some boundary paths in
+`func` and the reset bounds optimistic in `shift` (`signoff/pending`). The
+figures are from the run of record (`runs/margins.rst`): `make -j 2 signoff
+THREADS=8` at commit `caea77a`, on a build folder that held the partition's
+routed stages from earlier runs of the same scripts, which it reused
+unchanged, since each stage is keyed by the content of its inputs. It built
+the partition's timing models and the whole top, and ran both sign-offs and
+the own checks. No `make signoff` from an empty build folder has been run at
+this commit.
 
 ## Targets and results
 
@@ -79,6 +80,11 @@ The routed ECO (`make top-eco`) is not part of `make signoff`, since the
 routed top needed none: on the final run's database it buffered the five slew
 nets, repaired setup to +21.0 ps at sign-off and routed clean, and on the run
 of record it would only add hold buffers.
+
+A weakness that no check shows: the partition model's inputs carry no
+transition limit, so the top leaves 481 ps at `u_ch3/rst_n`. The calibrated
+setup arc counts the delay, but the input buffer inside the partition sees a
+slower edge than the partition was built for.
 
 ## Hand-off views
 
