@@ -96,9 +96,14 @@ def corrections(model, netlist, slews):
 
 
 TEMPLATE = "constraint_transition"
+# write_timing_model gives the inputs no transition limit, so the top's repair left a long reset net at 481 ps on a
+# partition pin, which sign-off then did not check. Each input drives one port buffer beside its pin (buffer_ports in
+# the partition's repair stage), so the kit's own limit on that buffer's input, 320 ps, stands for the pin.
+MAX_TRANSITION = 320.0
 
 
-def calibrate(raw, out, found, slews):
+def calibrate(raw, out, found, slews, max_transition):
+    limited = 0
     index = ", ".join(f"{slew:.5f}" for slew in slews)
     pin = direction = related = kind = None
     key = None
@@ -108,9 +113,15 @@ def calibrate(raw, out, found, slews):
         match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
         if match:
             pin, direction, related, kind = match.group(1), None, None, None
-        match = re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)
+        if re.match(r'\s*bus\("[^"]+"\)\s*\{', line):
+            pin = None
+        match = re.match(r"(\s*)direction\s*:\s*(\w+)\s*;", line)
         if match:
-            direction = match.group(1)
+            direction = match.group(2)
+            if pin and direction == "input":
+                lines.append(line)
+                line = f"{match.group(1)}max_transition : {max_transition:.1f};"
+                limited += 1
         match = re.match(r'\s*related_pin\s*:\s*"([^"]+)"\s*;', line)
         if match:
             related = match.group(1)
@@ -141,6 +152,8 @@ def calibrate(raw, out, found, slews):
     closing = next(at for at in range(template_at, len(lines)) if lines[at].strip() == "}")
     lines[closing + 1:closing + 1] = [f"  lu_table_template({TEMPLATE}) {{", "    variable_1 : constrained_pin_transition;",
                                       f'    index_1("{index}");', "  }"]
+    if not limited:
+        raise ValueError("no input pin found for the transition limit")
     Path(out).write_text("\n".join(lines) + "\n")
 
 
@@ -153,6 +166,8 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--slews", nargs="+", type=float, default=SLEWS, help="input transitions of the check arcs, ps")
+    parser.add_argument("--max-transition", type=float, default=MAX_TRANSITION,
+                        help="transition limit written on every input pin, ps")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -168,7 +183,7 @@ def main():
         for job in jobs:
             job.result()
     found = corrections(read_facts(work / "model.tsv"), read_facts(work / "netlist.tsv"), args.slews)
-    calibrate(args.raw, args.out, found, args.slews)
+    calibrate(args.raw, args.out, found, args.slews, args.max_transition)
     with open(work / "corrections.tsv", "w") as table:
         table.write("port\tclock\tcheck\t" + "\t".join(f"added_at_{slew:g}_ps" for slew in args.slews) + "\n")
         for (port, clock, check), added in sorted(found.items()):
