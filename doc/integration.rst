@@ -26,8 +26,8 @@ Views
      - ``abstract.tcl`` (partition), ``top_abstract.tcl`` (top)
    * - Timing model at SS, TT and FF
      - ``LEVEL_{SS,TT,FF}.lib``, with the mean register latency in ``LEVEL_clock_{SS,TT,FF}.txt``
-     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner. The partition's input check arcs are
-       then raised by ``flow/model_calibrate.py``.
+     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner. ``flow/model_calibrate.py`` then raises the
+       partition's input check arcs and gives its input pins a transition limit.
    * - Netlist
      - ``LEVEL.v``
      - the flow's final stage
@@ -61,6 +61,10 @@ model is written with ``test_mode`` at 0, as the flow's constraints hold it, and
 in ``shift`` the reset reaches every flop, and calibrated on those paths the ``rst_n`` arc failed the 1 ns bound
 of ``func`` by 367 ps at the top. The reset bounds ignore clock latency, which a setup arc counted from the ``clk`` pin subtracts, so
 the ``rst_n`` and ``ring_rst_n`` arcs also take the clock latency. The outputs keep ``write_timing_model``'s arcs.
+``write_timing_model`` gives the input pins no transition limit, so a reading level's repair leaves long nets into
+the partition unbuffered (481 ps at ``u_ch3/rst_n`` in one top run). Each input pin therefore carries
+``max_transition`` 320 ps, the kit's limit at the input of the port buffer that stands beside every input pin
+inside the partition.
 ``scripts/view_check.py`` compares the top on the partition's views with flat timing, and the remaining difference
 is given under Budgets below.
 

@@ -1,0 +1,57 @@
+# Hold buffers of a level's database, by what each chain of them ends at: a partition pin (by instance and port
+# group), a flop's scan input, or other logic. A hold buffer is a cell named holdN, as repair_timing names them, and a
+# database without one stops the count, since a renamed buffer would read as none.
+#   HOLD_ODB=build/flow/trig_top/5_1_grt.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+read_db $::env(HOLD_ODB)
+set block [ord::get_db_block]
+proc is_hold {inst} {
+  return [regexp {^hold[0-9]+$} [$inst getName]]
+}
+set count [dict create]
+set total 0
+foreach inst [$block getInsts] {
+  if {![is_hold $inst]} continue
+  incr total
+  # Follow the chain to the first load that is not a hold buffer
+  set current $inst
+  set kind none
+  for {set step 0} {$step < 100} {incr step} {
+    set out {}
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$out eq "" || $out eq "NULL"} { set kind unconnected; break }
+    set next {}
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_hold $load]} { set next $load } else { lappend sinks $iterm }
+    }
+    if {[llength $sinks] == 0 && [llength [$out getBTerms]] > 0} { set kind "top port"; break }
+    if {[llength $sinks] > 0} {
+      set iterm [lindex $sinks 0]
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$load getMaster] getName] eq "trig_channel"} {
+        regsub {\[.*} $pin {} group
+        set kind "[$load getName] $group"
+      } elseif {$pin eq "SI"} {
+        set kind "scan input"
+      } else {
+        set kind "other logic"
+      }
+      break
+    }
+    if {$next eq ""} { set kind dangling; break }
+    set current $next
+  }
+  dict incr count $kind
+}
+if {$total == 0} {
+  error "no cell named holdN in $::env(HOLD_ODB)"
+}
+puts "HOLD BUFFERS $total"
+foreach kind [lsort [dict keys $count]] {
+  puts "HOLD $kind: [dict get $count $kind]"
+}
