@@ -176,10 +176,11 @@ $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
 $(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=8))
-# The top's final stage reads the ECO's database: the routed top of the clean run (runs/clean_run.rst) missed hold at FF by
-# 0.05 ps on one sample input of u_ch2, which the last repair, on global-route estimates, had left at +5.0 ps.
+# The top's final stage reads the routed database. The routed ECO (make top-eco) repaired the clean run's one hold
+# miss, but its detailed route left 470 spacing violations between the spine's gated clock nets and the rails
+# (runs/clean_run.rst), so it stays outside make signoff until it routes clean.
 top-eco: $(TOP)/5_3_eco.odb
-$(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS) FINAL_FROM=5_2_route))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds FORCE
 	$(TOP_ENV) $(STAGE) top-gds --inputs $(TOP)/6_final.def $(CHANNEL)/6_final.gds flow/klayout/stream.py \

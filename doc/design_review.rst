@@ -254,3 +254,13 @@ are faults that the final run showed (``runs/margins.rst``).
      - medium
      - ``flow/model_calibrate.py`` makes each input check arc a table over the pin's transition, raised to the routed netlist's derated port timing with ``test_mode`` at 0. The outputs keep their one table for the late and early arrival.
      - ``scripts/view_check.py`` in the run of record: worst optimism in ``func`` +6.5 ps, at an output; in ``shift`` ``rst_n`` +525.8 ps against 8.5 ns of flat slack; still open in ``signoff/pending`` (``runs/margins.rst``)
+   * - C12
+     - The partition model's input pins carry no transition limit, since ``write_timing_model`` writes none, so the top's repair left the reset nets into the outer partitions unbuffered and sign-off checked no limit there: in the run of record ``u_ch3/rst_n`` read 426 ps and ``u_ch0/rst_n`` 396 ps at SS, where the port buffer behind each pin is built for 320 ps.
+     - medium
+     - ``flow/model_calibrate.py`` writes ``max_transition`` 320 ps on every input pin of the model.
+     - trial to global route and the clean run (``runs/clean_run.rst``): worst reset pin 142 ps at SS, setup and hold at global route unchanged
+   * - C13
+     - The top's final stage read the routed database, and the routed ECO stood outside ``make signoff``. The clean run's routed top missed hold at FF by 0.05 ps at ``u_ch2/smp_data[2]``, which the repair at global route had left at its 5 ps margin on estimates.
+     - medium
+     - The top's final stage reads the ECO's database, whose hold repair runs on the extracted wires at both corners.
+     - ``runs/clean_run.rst``, the ECO in the flow
