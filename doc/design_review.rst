@@ -262,5 +262,5 @@ are faults that the final run showed (``runs/margins.rst``).
    * - C13
      - The top's final stage read the routed database, and the routed ECO stood outside ``make signoff``. The clean run's routed top missed hold at FF by 0.05 ps at ``u_ch2/smp_data[2]``, which the repair at global route had left at its 5 ps margin on estimates.
      - medium
-     - The top's final stage reads the ECO's database, whose hold repair runs on the extracted wires at both corners.
-     - ``runs/clean_run.rst``, the ECO in the flow
+     - The routed ECO's hold repair on the extracted wires mends it (133 hold buffers, hold +5.0 ps at FF), but its detailed route left 470 spacing violations on M1 and M2 between the spine's gated clock nets and the rails, so the final stage still reads the routed database. Open in ``signoff/pending``.
+     - ``runs/clean_run.rst``, the routed ECO

@@ -174,11 +174,13 @@ placements. It is in ``signoff/trig_channel.toml`` and ``constraints/trig_channe
 with the rebudget from the flat arrivals. The boundary tables before and after the rebudget are in
 ``runs/boundary_before_rebudget.rst`` and ``runs/closure.rst``.
 
-The top timed on the partition's calibrated views agrees with flat timing within 6.5 ps in ``func``. The views
-are up to 6.5 ps optimistic at ``scan_out`` and 5.1 ps at ``rec_data`` for setup at SS, where the model's output
-arcs keep one table for the late and the early arrival and the clock pin's transition at the top is not modelled,
-5.7 ps at ``ring_in_*`` of ``u_ch3`` behind ``u_ch2``'s ``ring_out_*``, 3.2 ps at ``rst_n`` and 2.9 ps for hold at
-FF at ``rec_credit``. The sample inputs read 0.2 ps pessimistic in setup and 5.8 ps in hold. In ``shift`` the
-reset bounds read up to 526 ps optimistic, since the model is written for ``func``, where the reset reaches only
-the synchronizers, against 8.5 ns of flat slack. The chip's timing should use the partition's netlist and SPEF for
-the boundary paths, or keep that margin (``scripts/view_check.py``, ``runs/margins.rst``).
+In the run of record the top timed on the partition's calibrated views reads up to 16.2 ps more slack than flat
+timing in ``func``, at ``scan_out`` for setup at SS, where 367 ps are left. Of that, the top's wire behind the model's
+output table takes 14.1 ps less than behind the partition's own output buffer, and the output delay's reference
+register, nearest the mean clock arrival, lies 7.2 ps later when the mean is taken over the top's registers alone;
+the model itself is 5.7 ps pessimistic at its pin. ``rec_data`` reads 4.9 ps optimistic for setup at SS, where the
+outputs keep one table for the late and the early arrival, ``ring_out_*`` 2.7 ps and ``rec_credit`` 2.5 ps for hold
+at FF. The sample inputs read 10 ps pessimistic in setup and 1.1 ps in hold. In ``shift`` the reset bounds read up to
+522 ps optimistic, since the model is written for ``func``, where the reset reaches only the synchronizers, against
+8.6 ns of flat slack. The chip's timing should use the partition's netlist and SPEF for the boundary paths, or keep
+that margin (``scripts/view_check.py``, ``runs/clean_run.rst``).

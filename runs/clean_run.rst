@@ -1,8 +1,9 @@
 Clean run, the partition's input transition limit, and the top's routed ECO in the flow
 ====================================================================================
 
-One ``make -j 2 signoff THREADS=8`` from a clean checkout with an empty build folder, the first at the flow of the
-run of record (``runs/margins.rst``). One change came before it, and one after it, for the single miss it left.
+One ``make -j 2 signoff THREADS=8`` from a clean checkout with an empty build folder, at the flow of the run of
+record (``runs/margins.rst``) with one change made before it. It is now the run of record. A routed ECO for the one
+miss it left did not route clean.
 
 The partition's input transition limit
 --------------------------------------
@@ -92,15 +93,29 @@ Own checks in the same run:
   In ``shift`` ``rst_n`` reads up to +521.8 ps (``u_ch3``, 8,560 ps of flat slack).
 - ``scripts/scan_shift.py``: SCAN SHIFT PASS at both levels, 5 chains in the partition and 23 in the top.
 
-The routed ECO in the flow
---------------------------
+The routed ECO
+--------------
 
-The top's final stage read the routed database, and the routed ECO (``make top-eco``) stood outside
-``make signoff``, since the run of record's routed top met sign-off. In the clean run it missed hold by 0.05 ps,
-which is what the ECO's hold repair on the extracted wires is for. From commit ``2543818`` the top's final stage
-reads the ECO's database, so that ``make signoff`` runs it.
+The top's final stage reads the routed database, and the routed ECO (``make top-eco``) stands outside ``make
+signoff``, since the run of record's routed top met sign-off. For the clean run's one hold miss, the final stage was
+set to read the ECO's database (commit ``2543818``) and ``make -j 2 signoff THREADS=8`` ran on a copy of the clean
+run's build folder, with every stage through the route up to date. The ECO, at its eight threads:
 
-ECO-RESULTS
+- On the extracted wires, before repair: setup +31.8 ps at SS, hold -0.9 ps at FF (TNS -3.2 ps). Hold repair to its
+  5 ps margin put in 133 hold buffers: hold +5.0 ps at FF, setup unchanged. 133 cells added, 266 nets to route again.
+- Detailed route, first attempt: 565 and 470 violations in its first two passes, then a stop on DRT-1231 at
+  ``u_spine.crossing_offset[21]$_DFF_P_/SI`` after 30 minutes. Second attempt, with the nets of that cell and its
+  neighbours routed again: 1,265, 953, then 470 violations, unchanged over the remaining passes to the 64th; the
+  stage ended after 79 minutes with exit 0 and the violations in ``5_3_eco_drc.rpt``.
+- The 470 violations are 445 metal spacing and 25 shorts on M1 and M2, between the rails and the spine's gated clock
+  nets (``clknet_0_*entry_clk``, ``head_clk``, ``record_clk``, ``seq_clk``) and the ``ring_clk`` delay buffers.
+  None of those nets is among the 266 that the ECO routed again, and the routed database had none of these
+  violations, so the ECO's router sees the existing clock wires otherwise than the route that drew them. The cause
+  is not found.
+
+That run was stopped before its sign-off, and the final stage reads the routed database again (commit
+``3ddc6fb``). The stage also exits 0 with violations left, which the flow does not yet check. The hold miss stands
+in ``signoff/pending``.
 
 The views against flat timing
 -----------------------------
@@ -172,7 +187,6 @@ them ends at (the final run's record counted the sample inputs another way, so i
      - 347 (``u_ch0`` 154, ``u_ch3`` 193)
      - 974
 
-HOLD-ECO
 
 The first full pass inserted 1,836 hold buffers at global route (``runs/top_second_pass.rst``), 2.4 per sample bit
 on the far partitions; the global-route repair of the run of record inserted 1,224 and that of the clean run 1,223.

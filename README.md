@@ -14,24 +14,19 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
 **Status: not signed off.** The partition `trig_channel` signs off (`SIGNOFF
-PASS`, 29 passed). The top `trig_top` passes every check but one: `signoff run
-signoff/trig_top.toml --record` ends `SIGNOFF OPEN trig_top (not signed off):
-28 passed; open: mutants`, 25 of 30 against 85%, because the check does not
-set aside one survivor that changes no output (`signoff/pending`, a `tool:`
-row). In the `make signoff` run itself the top's sign-off ended `SIGNOFF FAIL`
-only on the two pending rows for setup and slew, which had nothing left under
-them and were then removed, and on the recorded figures. Flat timing across
-both levels passes in both modes at SS and FF, with every boundary port
-positive in all four instances. The project's view check still finds the
-partition's timing model up to 6.5 ps optimistic at some boundary paths in
-`func` and the reset bounds optimistic in `shift` (`signoff/pending`). The
-figures are from the run of record (`runs/margins.rst`): `make -j 2 signoff
-THREADS=8` at commit `caea77a`, on a build folder that held the partition's
-routed stages from earlier runs of the same scripts, which it reused
-unchanged, since each stage is keyed by the content of its inputs. It built
-the partition's timing models and the whole top, and ran both sign-offs and
-the own checks. No `make signoff` from an empty build folder has been run at
-this commit.
+PASS`, 29 passed). The top `trig_top` passes every check but two: hold at FF
+misses by 0.05 ps at one endpoint (`u_ch2/smp_data[2]`), and the mutant check
+gives 25 of 30 against 85%, because it does not set aside one survivor that
+changes no output (a `tool:` row). Both stand in `signoff/pending`. Flat timing
+across both levels passes in both modes at SS and FF, with every boundary port
+positive in all four instances (+2 ps at that pin). The project's view check
+still finds the partition's timing model up to 16.2 ps optimistic at one
+output path in `func` and the reset bounds optimistic in `shift`
+(`signoff/pending`). The figures are from the run of record
+(`runs/clean_run.rst`): `make -j 2 signoff THREADS=8` at commit `f4953a6`,
+from a clean checkout with an empty build folder, 177.5 minutes. The commits
+after it change no stage of that run: their `make` finds every stage up to
+date on that build folder.
 
 ## Targets and results
 
@@ -41,31 +36,29 @@ views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +12.5 ps; flat +12 ps | `margins` sign-off, flat timing |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +2.2 ps; flat 0 ps | `margins` |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,501.6 ps, +2.2 ps; flat +5,507 ps, 0 ps | `margins` |
-| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `margins` sign-off bench |
-| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `margins` sign-off bench |
-| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `margins` |
-| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `margins` |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +31.8 ps; flat +32 ps | `clean_run` (`f4953a6`) |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top -0.05 ps at 1 of 8,979 endpoints (open), +10.9 ps at SS, +5.9 ps at TT; flat 0 ps | `clean_run` (`f4953a6`) |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,532.6 ps, -0.05 ps (the same endpoint); flat +5,543 ps, 0 ps | `clean_run` (`f4953a6`) |
+| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `clean_run` (`f4953a6`) |
+| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `clean_run` (`f4953a6`) |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `clean_run` (`f4953a6`) |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `clean_run` (`f4953a6`) |
 | Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | 0.0% | `placement_trial` |
-| Cells | about 97,000 and 12 SRAMs | 99,098 placed (26,234 in the top, 18,216 in each partition), 12 SRAMs | `margins` |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `margins` |
-| Clock slew at TT | 60 ps | partition 30.8 ps, top 25.7 ps | `margins` |
-| Clock skew, insertion | about 25 ps of the common mean | top 547.9 ps at SS, 314.8 ps at FF, skew 31.5 ps; level means at FF 315 to 334 ps (outer partitions 14 and 19 ps after the spine), at SS 543 to 554 ps | `margins`, flat timing |
-| Signal slew, capacitance | Liberty limits | both levels clean | `margins` |
-| Power (TT, workload) | | top 123.3 mW, of which the partitions 114.3 mW | `margins` |
-| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `margins` |
-| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `margins` |
-| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `margins` |
+| SLVT share | at most 25% of cells | top 0.5%, partition 0.6% after the tree's repair | `clean_run` (`f4953a6`) |
+| Cells | about 97,000 and 12 SRAMs | 99,170 placed (26,306 in the top, 18,216 in each partition), 12 SRAMs | `clean_run` (`f4953a6`) |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `clean_run` (`f4953a6`) |
+| Clock slew at TT | 60 ps | partition 30.8 ps, top 26.1 ps | `clean_run` (`f4953a6`) |
+| Clock skew, insertion | about 25 ps of the common mean | top 558.4 ps at SS, 321.5 ps at FF, skew 31.3 ps, port skew 15.1 ps; level means at FF 317 to 340 ps (the spine 321), at SS 537 to 567 ps | `clean_run` (`f4953a6`), flat timing |
+| Signal slew, capacitance | Liberty limits | both levels clean, partition input pins at most 142 ps | `clean_run` (`f4953a6`) |
+| Power (TT, workload) | | top 123.4 mW, of which the partitions 114.3 mW | `clean_run` (`f4953a6`) |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `clean_run` (`f4953a6`) |
+| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `clean_run` (`f4953a6`) |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `clean_run` (`f4953a6`) |
 
-Every figure is from the run of record at commit `caea77a`
-(`runs/margins.rst`): the partition's from `signoff run
-signoff/trig_channel.toml`, whose database is the final run's
-(`runs/final.rst`), the top's from `signoff run signoff/trig_top.toml` and the
-project's own checks in the same `make -j 2 signoff`. The channels' width and
-the SLVT share come from the runs named.
+Every figure is from the run of record at commit `f4953a6`
+(`runs/clean_run.rst`): both levels' `signoff run` and the project's own
+checks in the same `make -j 2 signoff`. The channels' width comes from the
+floorplan check.
 
 ## Open items
 
@@ -73,18 +66,14 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
+| `trig_top:slack:hold/*/FF` | -0.05 ps at FF on 1 of 8,979 endpoints, `ch2_smp_data[2]` to `u_ch2/smp_data[2]`, in `func` and `shift` | the repair at global route left the path at its 5 ps margin on estimates; the routed ECO (`make top-eco`) mends it with 133 hold buffers, but its detailed route left 470 spacing violations between the spine's gated clock nets and the rails, so the final stage still reads the routed database |
 | `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
-| `view_check` | the top on the partition's views reads up to 6.5 ps more slack than flat timing at some boundary paths in `func` (`scan_out`, `ring_in_*`, `rec_data`, `rst_n`, `rec_credit` hold), and the reset bounds up to 525.8 ps more in `shift` | the model's input check arcs are calibrated with `test_mode` at 0, and its outputs keep one table for the late and early arrival; flat timing, which judges every boundary path, passes |
+| `view_check` | the top on the partition's views reads up to 16.2 ps more slack than flat timing at `scan_out` setup (367 ps of flat slack), 4.9 ps at `rec_data` and 2.7 ps for hold at `ring_out_*` in `func`, and the reset bounds up to 521.8 ps more in `shift` | at `scan_out`, 14.1 ps in the top's wire behind the model's output table and 7.2 ps in the output delay's reference register, against 5.7 ps of pessimism at the pin; the outputs keep one table for the late and early arrival, and the input arcs are calibrated with `test_mode` at 0; flat timing, which judges every boundary path, passes |
 
-The routed ECO (`make top-eco`) is not part of `make signoff`, since the
-routed top needed none: on the final run's database it buffered the five slew
-nets, repaired setup to +21.0 ps at sign-off and routed clean, and on the run
-of record it would only add hold buffers.
-
-A weakness that no check shows: the partition model's inputs carry no
-transition limit, so the top leaves 481 ps at `u_ch3/rst_n`. The calibrated
-setup arc counts the delay, but the input buffer inside the partition sees a
-slower edge than the partition was built for.
+The routed ECO (`make top-eco`) is not part of `make signoff`. In this run it
+repaired the hold miss on the extracted wires, but routed with 470 violations
+on nets that it did not change, and the stage exits 0 with violations left,
+which the flow does not yet check.
 
 ## Hand-off views
 
@@ -97,13 +86,13 @@ routed top database (`build/flow/trig_top/6_final.odb`, final stage read from
 |---|---|---|
 | GDS | 26.7 MB | 87.9 MB |
 | LEF abstract | 49 kB | 154 kB |
-| Liberty SS, TT, FF | 337 to 339 kB, input check arcs calibrated | 584 kB each |
+| Liberty SS, TT, FF | 343 to 346 kB, input check arcs calibrated, input transition limit | 584 to 585 kB |
 | Netlist | 4.9 MB | 17.3 MB |
 | SPEF (one extraction corner in ASAP7) | 26.4 MB | 53.0 MB |
-| SDC `func`, `shift` | 143 kB, 140 kB | 439 kB, 454 kB |
+| SDC `func`, `shift` | 143 kB, 140 kB | 462 kB, 434 kB |
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
-The top's release run (`--release`) cannot pass while its mutant row is open.
+The top's release run (`--release`) cannot pass while its pending rows are open.
 The partition's release run on the closure run's database, which later runs
 rebuilt unchanged, ended `SIGNOFF PASS trig_channel: 29 passed`.
 
@@ -112,18 +101,19 @@ rebuilt unchanged, ended `SIGNOFF PASS trig_channel: 29 passed`.
 `scripts/flat_timing.py` links both levels' sign-off netlists with all four
 instances and each level's extracted parasitics. Before the rebudget
 (`runs/boundary_before_rebudget.rst`) `rec_data` missed hold by 8 ps at FF in
-`u_ch1`; after it, in the run of record (`runs/margins.rst`), the worst port
-slacks over the four instances in `func` are:
+`u_ch1`; after it, in the run of record (`runs/clean_run.rst`, the whole table
+in `runs/boundary_clean_run.rst`), the worst port slacks over the four
+instances in `func` are:
 
 | Port | Budget outside / inside | SS setup | FF hold |
 |---|---|---|---|
-| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +246 (u_ch0) | +11 (u_ch1, u_ch2) |
-| `timebase_align` | 600 / 400 ps | +352 (u_ch3) | +100 (u_ch1) |
-| `rec_credit` | 600 / 400 ps | +499 (u_ch0) | +32 (u_ch2) |
-| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +536 (u_ch3) | +7 (u_ch1) |
-| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,604 (u_ch3) | +120 (u_ch2) |
-| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +107 (u_ch3) | +16 (u_ch1) |
-| `rst_n`, `ring_rst_n` | one period | +70 (u_ch3) | not timed |
+| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +256 (u_ch3) | +2 (u_ch2) |
+| `timebase_align` | 600 / 400 ps | +396 (u_ch3) | +79 (u_ch1) |
+| `rec_credit` | 600 / 400 ps | +488 (u_ch0) | +30 (u_ch2) |
+| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +514 (u_ch3) | +10 (u_ch1) |
+| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,594 (u_ch3) | +106 (u_ch1, u_ch2) |
+| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +143 (u_ch3) | +19 (u_ch1) |
+| `rst_n`, `ring_rst_n` | one period | +84 (u_ch3) | not timed |
 
 ## RTL freeze
 
@@ -156,10 +146,9 @@ of 85%, and stands in `signoff/pending`.
   levels, the top on the partition's views against flat timing, scan shift
   through every chain with the `scan_en` hold asserted); `make pin-order`
   renews `doc/pin_order_*.csv`; `make vectors` regenerates the bench vectors
-  from the reference model. The final run (`make -j 2 signoff THREADS=8`)
-  took 162 minutes on 15 cores from an empty build folder; the run of record
-  took 166 minutes with the partition's routed stages at hand, 91 of them in
-  the top's detailed route.
+  from the reference model. The run of record (`make -j 2 signoff THREADS=8`)
+  took 177.5 minutes on 15 cores from an empty build folder, 50 of them in the
+  top's detailed route and 55 in the partition's route and ECO.
   `make top-eco` adds the top's routed ECO.
 - `build/` holds every result and is not part of the repository.
 
@@ -182,5 +171,5 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the hold-buffer count of `runs/clean_run.rst` (`hold_buffers.tcl`) |
 | `runs/` | run records and layout pictures |
