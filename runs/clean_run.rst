@@ -1,22 +1,23 @@
-Clean run, the partition's input transition limit, and the top's routed ECO in the flow
-====================================================================================
+Clean run, the partition's input transition limit, and the routed ECO
+=====================================================================
 
-One ``make -j 2 signoff THREADS=8`` from a clean checkout with an empty build folder, at the flow of the run of
-record (``runs/margins.rst``) with one change made before it. It is now the run of record. A routed ECO for the one
+One ``make -j 2 signoff THREADS=8`` from a clean checkout with an empty build folder, at the flow of the margins
+run (``runs/margins.rst``, the earlier run of record) with one change made before it. It is now the run of
+record. A routed ECO for the one
 miss it left did not route clean.
 
 The partition's input transition limit
 --------------------------------------
 
 ``write_timing_model`` gives the partition model's input pins no transition limit. The top's repair therefore left
-the reset nets into the outer partitions unbuffered, and sign-off checked no limit at those pins. Read in the run of
-record's sign-off timing session at SS (rise, ps):
+the reset nets into the outer partitions unbuffered, and sign-off checked no limit at those pins. Read in each run's sign-off timing
+session at SS (rise, ps):
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Run of record
+     - Margins run
      - Clean run
    * - ``u_ch0/rst_n``
      - 395.7
@@ -33,8 +34,8 @@ record's sign-off timing session at SS (rise, ps):
 
 ``flow/model_calibrate.py`` now writes ``max_transition`` 320 ps on each of the model's 225 input pins, the kit's
 limit at the input of the port buffer that stands beside every input pin inside the partition (commit
-``f4953a6``). A trial top on the run of record's partition, from its floorplan to global route at six threads,
-took 30 minutes: the repair stage found 447 slew violations where the run of record found 437, and put 1,174
+``f4953a6``). A trial top on the margins run's partition, from its floorplan to global route at six threads,
+took 30 minutes: the repair stage found 447 slew violations where the margins run found 437, and put 1,174
 buffers on 447 nets (1,126 on 420); at global route setup was +12.6 ps at SS and hold +5.0 ps at FF (+12.9 and
 +5.0 before), with no overflow, and ``u_ch3/rst_n`` read 127 ps on the global-route estimate (485 ps before). The
 clean run's global-route database is the same file, byte for byte, as the trial's.
@@ -43,7 +44,7 @@ The clean run
 -------------
 
 ``make -j 2 signoff THREADS=8`` at commit ``f4953a6`` in a new clone, with ``build/`` an empty folder: 177.5
-minutes, ``make`` exit 2. The partition rebuilt from synthesis byte for byte as in the run of record (the routed,
+minutes, ``make`` exit 2. The partition rebuilt from synthesis byte for byte as in the margins run (the routed,
 ECO and final databases and netlist have the same checksums); its route took 25 minutes and its ECO 30. The top's
 detailed route took 50 minutes (10,055 violations after the first pass, 1,841 after the second, 0 after the seventh).
 
@@ -97,7 +98,7 @@ The routed ECO
 --------------
 
 The top's final stage reads the routed database, and the routed ECO (``make top-eco``) stands outside ``make
-signoff``, since the run of record's routed top met sign-off. For the clean run's one hold miss, the final stage was
+signoff``, since the margins run's routed top met sign-off. For the clean run's one hold miss, the final stage was
 set to read the ECO's database (commit ``2543818``) and ``make -j 2 signoff THREADS=8`` ran on a copy of the clean
 run's build folder, with every stage through the route up to date. The ECO, at its eight threads:
 
@@ -116,6 +117,12 @@ run's build folder, with every stage through the route up to date. The ECO, at i
 That run was stopped before its sign-off, and the final stage reads the routed database again (commit
 ``3ddc6fb``). The stage also exits 0 with violations left, which the flow does not yet check. The hold miss stands
 in ``signoff/pending``.
+
+With the hold row in ``signoff/pending``, ``signoff run signoff/trig_top.toml --record`` on the clean run's build
+folder (commit ``3ddc6fb``, whose ``make`` finds every stage of that folder up to date) wrote the figures to
+``runs/signoff.csv`` in 21 minutes: ``SIGNOFF OPEN trig_top (not signed off): 27 passed; open: mutants, slack; not
+applicable: frozen, antenna, rebuilt, faults, record``. Its mutant check gave 25 of 30 again, #31 neither set aside
+nor proved.
 
 The views against flat timing
 -----------------------------
@@ -149,9 +156,9 @@ registers, the top on the views over the top's own, 7.2 ps apart here. The last 
 not the model.
 
 The clock pin's transition. The top's tree delivers 14.7 to 15.3 ps at SS and 8.7 to 9.0 ps at FF at the
-partitions' ``clk`` pins (18.3 to 19.2 and 10.8 to 11.5 ps at ``ring_clk``), read in the run of record's sign-off
+partitions' ``clk`` pins (18.3 to 19.2 and 10.8 to 11.5 ps at ``ring_clk``), read in the margins run's sign-off
 sessions, and the model is written with none. A trial model written and calibrated with those transitions on the
-clock pins (SS 15 and 18.5 ps, FF 9 and 11 ps), timed by ``scripts/view_check.py --views`` on the run of record:
+clock pins (SS 15 and 18.5 ps, FF 9 and 11 ps), timed by ``scripts/view_check.py --views`` on the margins run:
 the partition's latency at SS rose 4.4 ps (``clk``) and 5.5 ps (``ring_clk``); ``rec_data`` setup at SS went from
 +5.1 to +0.5 ps and ``scan_out`` from +6.5 to +1.9 ps, but the sample inputs went from -0.1 to +4.0 ps, ``scan_in``
 to +4.1 ps and ``scan_out`` hold at FF from +4.9 to +6.8 ps. The largest ``func`` figure rose from +6.5 to +6.8 ps,
@@ -176,7 +183,7 @@ them ends at (the final run's record counted the sample inputs another way, so i
      - 2,173
      - 231 (``u_ch0`` 54, ``u_ch3`` 177)
      - 812
-   * - run of record (``runs/margins.rst``)
+   * - margins (``runs/margins.rst``)
      - 3,484
      - 2,057
      - 375 (``u_ch0`` 182, ``u_ch3`` 193)
@@ -189,7 +196,7 @@ them ends at (the final run's record counted the sample inputs another way, so i
 
 
 The first full pass inserted 1,836 hold buffers at global route (``runs/top_second_pass.rst``), 2.4 per sample bit
-on the far partitions; the global-route repair of the run of record inserted 1,224 and that of the clean run 1,223.
+on the far partitions; the global-route repair of the margins run inserted 1,224 and that of the clean run 1,223.
 Signal slew over the 320 ps limit at sign-off: 45 pins in the first pass, 15 in the closure run, 4 in the final
-run, none in the run of record (where four partition pins, which the model did not limit, stood over it as above)
+run, none in the margins run (where four partition pins, which the model did not limit, stood over it as above)
 and none in the clean run.

@@ -26,7 +26,9 @@ output path in `func` and the reset bounds optimistic in `shift`
 (`runs/clean_run.rst`): `make -j 2 signoff THREADS=8` at commit `f4953a6`,
 from a clean checkout with an empty build folder, 177.5 minutes. The commits
 after it change no stage of that run: their `make` finds every stage up to
-date on that build folder.
+date on that build folder. With the hold row pending, `signoff run
+signoff/trig_top.toml --record` there ends `SIGNOFF OPEN trig_top (not signed
+off): 27 passed; open: mutants, slack`.
 
 ## Targets and results
 
