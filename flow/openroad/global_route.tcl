@@ -24,7 +24,16 @@ if {[info exists electrical_margin]} {
 }
 repair_design {*}$margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# A level may give some clock pins more hold uncertainty for this repair only, where the estimate is known to be
+# late against the extracted wires at one end of the path (see its settings).
+if {[info exists grt_hold_uncertainty]} {
+  lassign $grt_hold_uncertainty pattern uncertainty
+  set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists grt_hold_uncertainty]} {
+  unset_clock_uncertainty -hold [get_pins $pattern]
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

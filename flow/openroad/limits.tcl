@@ -1,12 +1,16 @@
 # EXTRACTED PARASITICS
 # Written and read back, so that timing sees them. Extraction drops the detailed router's patches, so a session
 # that extracts writes no routed database after it.
+# Read once for each corner: read without a corner, they reach only the first one, and a fast corner in the same
+# session was timed without wires (the top's final stage read its FF mean clock arrival 6 ps early).
 proc read_extracted {spef} {
-  global platform level
+  global platform level corners
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
   source constraints/$level.sdc
 }
 

@@ -49,6 +49,12 @@ set gate_tolerance 8.0               ;# ps, gated registers' mean against the fr
 # 45% above the global-route estimate, and their slew up to 1.6 times it.
 set setup_margin 30
 set hold_margin 5
+# The global-route estimate puts the spine's clock tree late at FF against the extracted wires: the mean register
+# arrival read 332.1 ps there and 321.5 ps after extraction in the run of record, while the trunks to the partitions
+# agreed within 0.4 ps (u_ch2/clk 195.3 and 194.9 ps). A path into a partition lost that 10.6 ps of hold after routing,
+# and ch2_smp_data[2] missed by 0.05 ps at sign-off. The hold repair at global route therefore gives the partitions'
+# clock pins 11 ps more than the constraints' 8 ps.
+set grt_hold_uncertainty {u_ch*/clk 19}
 set electrical_margin 50            ;# percent on capacitance and slew at global route, for the extracted wires
 set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 
