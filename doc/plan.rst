@@ -356,6 +356,14 @@ Top floorplan
   value is 0.176, so their slew came out up to 1.6 times the estimate, and the event path lost 17 ps between global
   route and sign-off. With 10 ps and 15% the final run missed by 6.1 ps and on 4 slew pins, with 30 ps and 35% a
   trial kept one pin at 332 ps (``runs/margins.rst``).
+- Hold repair at global route gives the partitions' clock pins (``u_ch*/clk``) 19 ps of hold uncertainty, 11 ps
+  above the constraints' 8 ps, and keeps 5 ps of margin everywhere. The global-route estimate puts the spine's clock
+  tree late at FF against the extracted wires, while the buffered trunks to the partitions agree: in the clean run
+  the registers' mean FF arrival read 332.1 ps on the estimate and 321.5 ps extracted, and ``u_ch2/clk`` 195.3 and
+  194.9 ps. A path into a partition, launched by a spine register or timed from a port whose delay counts from the
+  registers' mean arrival, therefore lost about 10 ps of hold after routing, and ``ch2_smp_data[2]`` missed by
+  0.05 ps at sign-off (``runs/clean_run.rst``). The 11 ps covers the 10.6 ps. The extra uncertainty is taken off
+  again after the repair.
 
 Partition port budget
 ---------------------
