@@ -262,5 +262,10 @@ are faults that the final run showed (``runs/margins.rst``).
    * - C13
      - The top's final stage read the routed database, and the routed ECO stood outside ``make signoff``. The clean run's routed top missed hold at FF by 0.05 ps at ``u_ch2/smp_data[2]``, which the repair at global route had left at its 5 ps margin on estimates.
      - medium
-     - The routed ECO's hold repair on the extracted wires mends it (133 hold buffers, hold +5.0 ps at FF), but its detailed route left 470 spacing violations on M1 and M2 between the spine's gated clock nets and the rails, so the final stage still reads the routed database. Open in ``signoff/pending``.
-     - ``runs/clean_run.rst``, the routed ECO
+     - The routed ECO's hold repair on the extracted wires mended it (133 hold buffers, hold +5.0 ps at FF), but its detailed route left 470 spacing violations on M1 and M2 between the spine's gated clock nets and the rails, so the final stage still reads the routed database. The cause of the loss is the global-route estimate of the spine's tree, 10.6 ps late at FF against its extracted wires while the trunks to the partitions agree, so the hold repair at global route gives the partitions' clock pins 11 ps more hold uncertainty.
+     - ``runs/clean_run.rst``, the routed ECO; run of record (``runs/grt_hold_run.rst``): sign-off hold +2.0 ps at FF, setup +26.0 ps, 543 more hold buffers at global route, and the pending row removed
+   * - C14
+     - The flow's final stage read its extracted SPEF without a corner, which annotates the first corner only, so the FF corner of that session was timed without wires: the top's mean FF clock arrival read 315.5 ps there and 321.5 ps in a session of FF alone, and the clean run's final stage reported hold -4.5 ps at FF where sign-off read -0.05 ps.
+     - low
+     - ``flow/openroad/limits.tcl`` reads the extracted SPEF once for each corner of the session.
+     - run of record (``runs/grt_hold_run.rst``): the partition's final stage reads hold +0.5 ps at FF (was -2.5 ps), as its sign-off does, and the top's +2.0 ps, as its sign-off does

@@ -174,13 +174,14 @@ placements. It is in ``signoff/trig_channel.toml`` and ``constraints/trig_channe
 with the rebudget from the flat arrivals. The boundary tables before and after the rebudget are in
 ``runs/boundary_before_rebudget.rst`` and ``runs/closure.rst``.
 
-In the run of record the top timed on the partition's calibrated views reads up to 16.2 ps more slack than flat
-timing in ``func``, at ``scan_out`` for setup at SS, where 367 ps are left. Of that, the top's wire behind the model's
-output table takes 14.1 ps less than behind the partition's own output buffer, and the output delay's reference
-register, nearest the mean clock arrival, lies 7.2 ps later when the mean is taken over the top's registers alone;
-the model itself is 5.7 ps pessimistic at its pin. ``rec_data`` reads 4.9 ps optimistic for setup at SS, where the
-outputs keep one table for the late and the early arrival, ``ring_out_*`` 2.7 ps and ``rec_credit`` 2.5 ps for hold
-at FF. The sample inputs read 10 ps pessimistic in setup and 1.1 ps in hold. In ``shift`` the reset bounds read up to
-522 ps optimistic, since the model is written for ``func``, where the reset reaches only the synchronizers, against
-8.6 ns of flat slack. The chip's timing should use the partition's netlist and SPEF for the boundary paths, or keep
-that margin (``scripts/view_check.py``, ``runs/clean_run.rst``).
+In the run of record the top timed on the partition's calibrated views reads up to 17.1 ps more slack than flat
+timing in ``func``, at ``scan_out`` for setup at SS, where 364 ps are left. Read in the clean run at the same path
+(16.2 ps there), the top's wire behind the model's output table takes 14.1 ps less than behind the partition's own
+output buffer, and the output delay's reference register, nearest the mean clock arrival, lies 7.2 ps later when
+the mean is taken over the top's registers alone; the model itself is 5.7 ps pessimistic at its pin. ``rec_data``
+reads 5.1 ps optimistic for setup at SS, where the outputs keep one table for the late and the early arrival,
+``rec_credit`` 2.7 ps and ``ring_out_*`` 2.4 ps for hold at FF. The sample inputs read 11 ps pessimistic in setup
+and 1.6 ps in hold. In ``shift`` the reset bounds read up to 521 ps optimistic, since the model is written for
+``func``, where the reset reaches only the synchronizers, against 8.6 ns of flat slack. The chip's timing should use
+the partition's netlist and SPEF for the boundary paths, or keep that margin (``scripts/view_check.py``,
+``runs/grt_hold_run.rst``, ``runs/clean_run.rst``).

@@ -2,9 +2,9 @@ Clean run, the partition's input transition limit, and the routed ECO
 =====================================================================
 
 One ``make -j 2 signoff THREADS=8`` from a clean checkout with an empty build folder, at the flow of the margins
-run (``runs/margins.rst``, the earlier run of record) with one change made before it. It is now the run of
-record. A routed ECO for the one
-miss it left did not route clean.
+run (``runs/margins.rst``, the earlier run of record) with one change made before it. It was the run of
+record until the run of ``runs/grt_hold_run.rst``, which mends its one hold miss at global route. A routed ECO for
+that miss did not route clean.
 
 The partition's input transition limit
 --------------------------------------

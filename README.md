@@ -14,21 +14,18 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
 **Status: not signed off.** The partition `trig_channel` signs off (`SIGNOFF
-PASS`, 29 passed). The top `trig_top` passes every check but two: hold at FF
-misses by 0.05 ps at one endpoint (`u_ch2/smp_data[2]`), and the mutant check
-gives 25 of 30 against 85%, because it does not set aside one survivor that
-changes no output (a `tool:` row). Both stand in `signoff/pending`. Flat timing
+PASS`, 29 passed). The top `trig_top` passes every check but one: the mutant
+check gives 25 of 30 against 85%, because it does not set aside one survivor
+that changes no output (a `tool:` row in `signoff/pending`), so it ends
+`SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants`. Flat timing
 across both levels passes in both modes at SS and FF, with every boundary port
-positive in all four instances (+2 ps at that pin). The project's view check
-still finds the partition's timing model up to 16.2 ps optimistic at one
-output path in `func` and the reset bounds optimistic in `shift`
-(`signoff/pending`). The figures are from the run of record
-(`runs/clean_run.rst`): `make -j 2 signoff THREADS=8` at commit `f4953a6`,
-from a clean checkout with an empty build folder, 177.5 minutes. The commits
-after it change no stage of that run: their `make` finds every stage up to
-date on that build folder. With the hold row pending, `signoff run
-signoff/trig_top.toml --record` there ends `SIGNOFF OPEN trig_top (not signed
-off): 27 passed; open: mutants, slack`.
+positive in all four instances. The project's view check still finds the
+partition's timing model up to 17.1 ps optimistic at one output path in `func`
+and the reset bounds optimistic in `shift` (`signoff/pending`). The figures are
+from the run of record (`runs/grt_hold_run.rst`): `make -j 2 signoff
+THREADS=8` at commit `09abac3`, from a clean checkout with an empty build
+folder, 211 minutes; the checkout was brought to commit `98b39c6` (pending list
+and plan only, which no stage reads) before the top's sign-off ran.
 
 ## Targets and results
 
@@ -38,27 +35,27 @@ views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +31.8 ps; flat +32 ps | `clean_run` (`f4953a6`) |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top -0.05 ps at 1 of 8,979 endpoints (open), +10.9 ps at SS, +5.9 ps at TT; flat 0 ps | `clean_run` (`f4953a6`) |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,532.6 ps, -0.05 ps (the same endpoint); flat +5,543 ps, 0 ps | `clean_run` (`f4953a6`) |
-| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `clean_run` (`f4953a6`) |
-| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `clean_run` (`f4953a6`) |
-| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `clean_run` (`f4953a6`) |
-| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `clean_run` (`f4953a6`) |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +26.0 ps; flat +26 ps | `grt_hold_run` (`09abac3`) |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +2.0 ps, +11.7 ps at SS, +7.0 ps at TT; flat 0 ps | `grt_hold_run` (`09abac3`) |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,532.1 ps, +2.0 ps; flat +5,543 ps, 0 ps | `grt_hold_run` (`09abac3`) |
+| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `grt_hold_run` (`09abac3`) |
+| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `grt_hold_run` (`09abac3`) |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `grt_hold_run` (`09abac3`) |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `grt_hold_run` (`09abac3`) |
 | Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | top 0.5%, partition 0.6% after the tree's repair | `clean_run` (`f4953a6`) |
-| Cells | about 97,000 and 12 SRAMs | 99,170 placed (26,306 in the top, 18,216 in each partition), 12 SRAMs | `clean_run` (`f4953a6`) |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `clean_run` (`f4953a6`) |
-| Clock slew at TT | 60 ps | partition 30.8 ps, top 26.1 ps | `clean_run` (`f4953a6`) |
-| Clock skew, insertion | about 25 ps of the common mean | top 558.4 ps at SS, 321.5 ps at FF, skew 31.3 ps, port skew 15.1 ps; level means at FF 317 to 340 ps (the spine 321), at SS 537 to 567 ps | `clean_run` (`f4953a6`), flat timing |
-| Signal slew, capacitance | Liberty limits | both levels clean, partition input pins at most 142 ps | `clean_run` (`f4953a6`) |
-| Power (TT, workload) | | top 123.4 mW, of which the partitions 114.3 mW | `clean_run` (`f4953a6`) |
-| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `clean_run` (`f4953a6`) |
-| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `clean_run` (`f4953a6`) |
-| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `clean_run` (`f4953a6`) |
+| SLVT share | at most 25% of cells | top 0.5%, partition 0.6% after the tree's repair | `grt_hold_run` (`09abac3`) |
+| Cells | about 97,000 and 12 SRAMs | 99,713 placed (26,849 in the top, 18,216 in each partition), 12 SRAMs | `grt_hold_run` (`09abac3`) |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `grt_hold_run` (`09abac3`) |
+| Clock slew at TT | 60 ps | partition 30.8 ps, top 26.1 ps | `grt_hold_run` (`09abac3`) |
+| Clock skew, insertion | about 25 ps of the common mean | top 557.2 ps at SS, 320.9 ps at FF, skew 30.9 ps, port skew 15.7 ps; level means at FF 317 to 340 ps (the spine 321), at SS 537 to 567 ps | `grt_hold_run` (`09abac3`), flat timing |
+| Signal slew, capacitance | Liberty limits | both levels clean, with the partition model's 320 ps limit on its input pins | `grt_hold_run` (`09abac3`) |
+| Power (TT, workload) | | top 123.5 mW, of which the partitions 114.3 mW | `grt_hold_run` (`09abac3`) |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `grt_hold_run` (`09abac3`) |
+| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `grt_hold_run` (`09abac3`) |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `grt_hold_run` (`09abac3`) |
 
-Every figure is from the run of record at commit `f4953a6`
-(`runs/clean_run.rst`): both levels' `signoff run` and the project's own
+Every figure is from the run of record at commit `09abac3`
+(`runs/grt_hold_run.rst`): both levels' `signoff run` and the project's own
 checks in the same `make -j 2 signoff`. The channels' width comes from the
 floorplan check.
 
@@ -68,14 +65,14 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
-| `trig_top:slack:hold/*/FF` | -0.05 ps at FF on 1 of 8,979 endpoints, `ch2_smp_data[2]` to `u_ch2/smp_data[2]`, in `func` and `shift` | the repair at global route left the path at its 5 ps margin on estimates; the routed ECO (`make top-eco`) mends it with 133 hold buffers, but its detailed route left 470 spacing violations between the spine's gated clock nets and the rails, so the final stage still reads the routed database |
 | `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (argued in the row) |
-| `view_check` | the top on the partition's views reads up to 16.2 ps more slack than flat timing at `scan_out` setup (367 ps of flat slack), 4.9 ps at `rec_data` and 2.7 ps for hold at `ring_out_*` in `func`, and the reset bounds up to 521.8 ps more in `shift` | at `scan_out`, 14.1 ps in the top's wire behind the model's output table and 7.2 ps in the output delay's reference register, against 5.7 ps of pessimism at the pin; the outputs keep one table for the late and early arrival, and the input arcs are calibrated with `test_mode` at 0; flat timing, which judges every boundary path, passes |
+| `view_check` | the top on the partition's views reads up to 17.1 ps more slack than flat timing at `scan_out` setup (364 ps of flat slack), 5.1 ps at `rec_data`, 2.7 ps for hold at `rec_credit` and 2.4 ps at `ring_out_*` in `func`, and the reset bounds up to 520.9 ps more in `shift` | at `scan_out` in the clean run (`runs/clean_run.rst`), 14.1 ps in the top's wire behind the model's output table and 7.2 ps in the output delay's reference register, against 5.7 ps of pessimism at the pin; the outputs keep one table for the late and early arrival, and the input arcs are calibrated with `test_mode` at 0; flat timing, which judges every boundary path, passes |
 
-The routed ECO (`make top-eco`) is not part of `make signoff`. In this run it
-repaired the hold miss on the extracted wires, but routed with 470 violations
-on nets that it did not change, and the stage exits 0 with violations left,
-which the flow does not yet check.
+The routed ECO (`make top-eco`) is not part of `make signoff`. In the clean
+run (`runs/clean_run.rst`) it repaired that run's 0.05 ps hold miss on the
+extracted wires, but routed with 470 violations on nets that it did not
+change, and the stage exits 0 with violations left, which the flow does not
+yet check. The run of record closes hold at global route instead.
 
 ## Hand-off views
 
@@ -86,12 +83,12 @@ routed top database (`build/flow/trig_top/6_final.odb`, final stage read from
 
 | View | `trig_channel` | `trig_top` |
 |---|---|---|
-| GDS | 26.7 MB | 87.9 MB |
+| GDS | 26.7 MB | 88.0 MB |
 | LEF abstract | 49 kB | 154 kB |
 | Liberty SS, TT, FF | 343 to 346 kB, input check arcs calibrated, input transition limit | 584 to 585 kB |
 | Netlist | 4.9 MB | 17.3 MB |
-| SPEF (one extraction corner in ASAP7) | 26.4 MB | 53.0 MB |
-| SDC `func`, `shift` | 143 kB, 140 kB | 462 kB, 434 kB |
+| SPEF (one extraction corner in ASAP7) | 26.4 MB | 53.1 MB |
+| SDC `func`, `shift` | 143 kB, 140 kB | 498 kB, 462 kB |
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
 The top's release run (`--release`) cannot pass while its pending rows are open.
@@ -103,19 +100,19 @@ rebuilt unchanged, ended `SIGNOFF PASS trig_channel: 29 passed`.
 `scripts/flat_timing.py` links both levels' sign-off netlists with all four
 instances and each level's extracted parasitics. Before the rebudget
 (`runs/boundary_before_rebudget.rst`) `rec_data` missed hold by 8 ps at FF in
-`u_ch1`; after it, in the run of record (`runs/clean_run.rst`, the whole table
-in `runs/boundary_clean_run.rst`), the worst port slacks over the four
+`u_ch1`; after it, in the run of record (`runs/grt_hold_run.rst`, the whole
+table in `runs/boundary_grt_hold_run.rst`), the worst port slacks over the four
 instances in `func` are:
 
 | Port | Budget outside / inside | SS setup | FF hold |
 |---|---|---|---|
-| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +256 (u_ch3) | +2 (u_ch2) |
-| `timebase_align` | 600 / 400 ps | +396 (u_ch3) | +79 (u_ch1) |
+| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +230 (u_ch3) | +6 (u_ch2) |
+| `timebase_align` | 600 / 400 ps | +395 (u_ch3) | +80 (u_ch1) |
 | `rec_credit` | 600 / 400 ps | +488 (u_ch0) | +30 (u_ch2) |
-| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +514 (u_ch3) | +10 (u_ch1) |
-| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,594 (u_ch3) | +106 (u_ch1, u_ch2) |
-| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +143 (u_ch3) | +19 (u_ch1) |
-| `rst_n`, `ring_rst_n` | one period | +84 (u_ch3) | not timed |
+| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +513 (u_ch3) | +10 (u_ch1) |
+| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,595 (u_ch3) | +107 (u_ch1, u_ch2) |
+| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +143 (u_ch3) | +21 (u_ch1) |
+| `rst_n`, `ring_rst_n` | one period | +85 (u_ch3) | not timed |
 
 ## RTL freeze
 
@@ -149,8 +146,10 @@ of 85%, and stands in `signoff/pending`.
   through every chain with the `scan_en` hold asserted); `make pin-order`
   renews `doc/pin_order_*.csv`; `make vectors` regenerates the bench vectors
   from the reference model. The run of record (`make -j 2 signoff THREADS=8`)
-  took 177.5 minutes on 15 cores from an empty build folder, 50 of them in the
-  top's detailed route and 55 in the partition's route and ECO.
+  took 211 minutes on 15 cores from an empty build folder, with a trial's
+  detailed route beside it for its first hour, 63 of them in the top's
+  detailed route and 63 in the partition's route and ECO; `make` exits 2 on
+  the view check.
   `make top-eco` adds the top's routed ECO.
 - `build/` holds every result and is not part of the repository.
 
@@ -173,5 +172,5 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks, and the hold-buffer count of `runs/clean_run.rst` (`hold_buffers.tcl`) |
+| `scripts/` | the project's own checks, and the hold-buffer count of `runs/clean_run.rst` and `runs/grt_hold_run.rst` (`hold_buffers.tcl`) |
 | `runs/` | run records and layout pictures |
