@@ -96,7 +96,7 @@ $(eval $(call openroad_stage,CHANNEL,route,5_2_route.odb,5_1_grt.odb,detail_rout
 # ECO on the routed database: a buffer beside each driver within 5% of a capacitance or slew limit on the extracted
 # wires. Its detailed route is pinned to four threads, so that its result repeats whatever THREADS the flow runs at.
 $(eval $(call openroad_stage,CHANNEL,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,flow/openroad/limits.tcl))
-$(eval $(call openroad_stage,CHANNEL,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL)/5_3_eco_nets.txt $(CHANNEL)/5_1_route.guide,,THREADS=4))
+$(eval $(call openroad_stage,CHANNEL,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL)/5_3_eco_nets.txt $(CHANNEL)/5_1_route.guide flow/openroad/route_check.tcl,,THREADS=4))
 $(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_3_eco.odb,finish,flow/openroad/limits.tcl,$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,abstract,trig_channel.lef,6_final.odb,abstract))
 
@@ -175,7 +175,7 @@ $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(
 # on the extracted wires at both corners. Pinned to eight threads, so that its result repeats whatever THREADS is.
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
-$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide,,$(REPAIR_CORNERS) THREADS=8))
+$(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide flow/openroad/route_check.tcl,,$(REPAIR_CORNERS) THREADS=8))
 # The top's final stage reads the routed database. The routed ECO (make top-eco) repaired the clean run's one hold
 # miss, but its detailed route left 470 spacing violations between the spine's gated clock nets and the rails
 # (runs/clean_run.rst), so it stays outside make signoff until it routes clean.

@@ -172,3 +172,14 @@ The 543 buffers that the hold uncertainty adds at global route sit on paths into
 chain under a partition only when it ends at the partition's pin, so the inner partitions' sample inputs, whose
 chains end at the fixed input buffers below their ports, fall under other logic. The top's cells grew from 26,306
 to 26,849, and its utilisation from 71.9% to 72.0%. Signal slew over 320 ps at sign-off: none, as in the clean run.
+
+The ECO stages' route check
+---------------------------
+
+The clean run's routed ECO of the top ended its detailed route with 470 violations and exit 0. The ECO stages of
+both levels now stop when the router's report lists a violation, or when the report is missing
+(``flow/openroad/route_check.tcl``). ``tests/route_check/run.tcl``, a step of CI, fails the check on a report with
+four violations (the first four of that ECO's report) and on a missing report, and passes an empty one; with the
+count forced to 0 it printed ``ROUTE CHECK TEST FAIL`` and exited 1. The change makes ``make`` run the partition's
+ECO stage again: on a copy of this run's build folder it took 34.6 minutes at its four threads, logged ``ROUTE
+CHECK clean``, and wrote the same database, byte for byte, as this run.

@@ -221,6 +221,9 @@ for {set attempt 1} {1} {incr attempt} {
     puts "ECO attempt $attempt stopped on DRT-1231: $pin without an access point, its neighbours' nets routed again"
   }
 }
+# A route with violations left stops the stage, so that no later stage reads it.
+source flow/openroad/route_check.tcl
+require_clean_route $build_dir/5_3_eco_drc.rpt
 check_antennas -report_file $build_dir/5_3_antenna.rpt
 
 write_db $build_dir/5_3_eco.odb

@@ -71,8 +71,10 @@ Every row of `signoff/pending`:
 The routed ECO (`make top-eco`) is not part of `make signoff`. In the clean
 run (`runs/clean_run.rst`) it repaired that run's 0.05 ps hold miss on the
 extracted wires, but routed with 470 violations on nets that it did not
-change, and the stage exits 0 with violations left, which the flow does not
-yet check. The run of record closes hold at global route instead.
+change, and the stage then exited 0. The ECO stages of both levels now stop
+when the router leaves a violation (`flow/openroad/route_check.tcl`, tested
+in CI on a report with violations, an empty one and a missing one). The run
+of record closes hold at global route instead.
 
 ## Hand-off views
 
