@@ -25,7 +25,10 @@ and the reset bounds optimistic in `shift` (`signoff/pending`). The figures are
 from the run of record (`runs/grt_hold_run.rst`): `make -j 2 signoff
 THREADS=8` at commit `09abac3`, from a clean checkout with an empty build
 folder, 211 minutes; the checkout was brought to commit `98b39c6` (pending list
-and plan only, which no stage reads) before the top's sign-off ran.
+and plan only, which no stage reads) before the top's sign-off ran. A later
+commit (`21b44c7`) adds a route check to the ECO stages, so `make` runs the
+partition's ECO again there; on a copy of that build folder it wrote the same
+database, byte for byte.
 
 ## Targets and results
 
@@ -134,9 +137,9 @@ and the channels, corridor and margins around them follow the plan.
 
 The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` on the top, the
-partition flow through global placement, `signoff run --early` on both levels
-and the floorplan and scan-chain check, in about 8 minutes on 15 cores. The
-mutant check runs first and alone. On the top it gives 25 of 30 against a bar
+partition flow through global placement, `signoff run --early` on both levels,
+the floorplan and scan-chain check, and the test of the ECO stages' route
+check, in about 8 minutes on 15 cores. The mutant check runs first and alone. On the top it gives 25 of 30 against a bar
 of 85%, and stands in `signoff/pending`.
 
 - `make` builds both levels through placement; `make signoff` rebuilds every
@@ -171,6 +174,7 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbenches of the top and the partition, and the SRAM models |
+| `tests/` | the bench cases that `model/` generates, and the test of the ECO stages' route check |
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
