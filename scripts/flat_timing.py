@@ -207,6 +207,37 @@ def budgets(mode, sdc, direction_of):
 
 
 # SESSIONS
+def budget_env(mode, libs, views, target):
+    env = dict(os.environ)
+    env.update({
+        "FLAT_MODE": mode,
+        "FLAT_LIBS": " ".join(str(path) for path in libs),
+        "FLAT_CHANNEL_NETLIST": str(views["trig_channel"]["netlist"]),
+        "FLAT_CHANNEL_SDC": "constraints/trig_channel.sdc",
+        "FLAT_BUDGET_SDC": str(target),
+    })
+    return env
+
+
+def timing_env(mode, corner, libs, views, sdc, stem, propagated):
+    env = dict(os.environ)
+    env.update({
+        "FLAT_MODE": mode,
+        "FLAT_CORNER": corner,
+        "FLAT_INSTANCES": " ".join(INSTANCES),
+        "FLAT_LIBS": " ".join(str(path) for path in libs),
+        "FLAT_TOP_NETLIST": str(views["trig_top"]["netlist"]),
+        "FLAT_CHANNEL_NETLIST": str(views["trig_channel"]["netlist"]),
+        "FLAT_TOP_SPEF": str(views["trig_top"]["spef"][corner]),
+        "FLAT_CHANNEL_SPEF": str(views["trig_channel"]["spef"][corner]),
+        "FLAT_PROPAGATED": "1" if propagated else "0",
+        "FLAT_SDC": str(sdc),
+        "FLAT_FACTS": f"{stem}.tsv",
+        "FLAT_REPORTS": str(stem),
+    })
+    return env
+
+
 def read_facts(path):
     facts = {"ports": {}, "unannotated": []}
     for line in Path(path).read_text().splitlines():
@@ -283,34 +314,14 @@ def main():
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
         for mode in MODES:
-            env = dict(os.environ)
-            env.update({
-                "FLAT_MODE": mode,
-                "FLAT_LIBS": " ".join(str(path) for path in liberty("SS", flavours, out_dir)),
-                "FLAT_CHANNEL_NETLIST": str(views["trig_channel"]["netlist"]),
-                "FLAT_CHANNEL_SDC": "constraints/trig_channel.sdc",
-                "FLAT_BUDGET_SDC": str(out_dir / f"budget_{mode}.sdc"),
-            })
+            env = budget_env(mode, liberty("SS", flavours, out_dir), views, out_dir / f"budget_{mode}.sdc")
             command = ["sta", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "flat_budget.tcl")]
             sessions[("budget", mode)] = pool.submit(run, command, out_dir / f"budget_{mode}.log", env)
         for mode in MODES:
             for corner in CORNERS:
                 name = f"{mode}_{corner}"
-                env = dict(os.environ)
-                env.update({
-                    "FLAT_MODE": mode,
-                    "FLAT_CORNER": corner,
-                    "FLAT_INSTANCES": " ".join(INSTANCES),
-                    "FLAT_LIBS": " ".join(str(path) for path in liberty(corner, flavours, out_dir)),
-                    "FLAT_TOP_NETLIST": str(views["trig_top"]["netlist"]),
-                    "FLAT_CHANNEL_NETLIST": str(views["trig_channel"]["netlist"]),
-                    "FLAT_TOP_SPEF": str(views["trig_top"]["spef"][corner]),
-                    "FLAT_CHANNEL_SPEF": str(views["trig_channel"]["spef"][corner]),
-                    "FLAT_PROPAGATED": "0" if args.placed else "1",
-                    "FLAT_SDC": "constraints/trig_top.sdc",
-                    "FLAT_FACTS": str(out_dir / f"{name}.tsv"),
-                    "FLAT_REPORTS": str(out_dir / name),
-                })
+                env = timing_env(mode, corner, liberty(corner, flavours, out_dir), views, "constraints/trig_top.sdc",
+                                 out_dir / name, not args.placed)
                 command = ["sta", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "flat_timing.tcl")]
                 sessions[("flat", mode, corner)] = pool.submit(run, command, out_dir / f"{name}.log", env)
 

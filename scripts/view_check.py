@@ -8,8 +8,9 @@ import sys
 import time
 from pathlib import Path
 
-from flat_timing import (CORNERS, FLAVOURS, GROUPS, INSTANCES, KIT_LIB, MACROS, MODES, ROOT, SCRIPTS, bad_lines, bus,
-                         fail, flavours_of, grid, group_label, group_of, read_boundary, run)
+from flat_timing import (CORNERS, FLAVOURS, GROUPS, INSTANCES, KIT_LIB, MACROS, MODES, ROOT, SCRIPTS, bad_lines,
+                         budget_env, budgets, bus, fail, flavours_of, grid, group_label, group_of, liberty,
+                         routed_inputs, run, timing_env)
 
 sys.path.insert(0, str(ROOT / "flow"))
 from model_calibrate import SLEWS, port_timing, wrapper  # noqa: E402
@@ -18,7 +19,7 @@ from model_calibrate import read_facts as read_port_facts  # noqa: E402
 # Setup is judged at the slow corner and hold at the fast one, as in sign-off and flat timing
 CHECK_CORNERS = {"setup": "SS", "hold": "FF"}
 MARGIN_PS = 2.0
-SESSION_SETUP = ["libs", "odb", "spef", "sdc", "vars"]
+SESSION_SETUP = ["libs", "odb", "spef", "sdc", "vars", "root"]
 
 
 def picoseconds(value):
@@ -43,12 +44,18 @@ def signoff_session(path):
         if not found:
             raise ValueError(f"{path} sets no ::so::{key}")
         setup[key] = re.findall(r'"([^"]*)"', found.group(1))
-    for key in ("odb", "spef"):
+    for key in ("odb", "spef", "root"):
         if len(setup[key]) != 1 or not setup[key][0]:
             raise ValueError(f"{path} has no single {key}")
         setup[key] = setup[key][0]
     if len(setup["vars"]) % 2:
         raise ValueError(f"{path} has an odd list of variables")
+    # Sign-off reads the SDC from its own checkout, which a moved build no longer has. Both readings take it from
+    # this checkout instead.
+    root = Path(setup["root"])
+    setup["sdc"] = [str(Path(sdc).relative_to(root)) if Path(sdc).is_relative_to(root) else sdc for sdc in setup["sdc"]]
+    if len(setup["sdc"]) != 1:
+        raise ValueError(f"{path} reads {len(setup['sdc'])} SDC files, and flat timing reads one")
     return setup
 
 
@@ -65,11 +72,14 @@ def with_views(setup, corner, views):
 
 def read_facts(path, where):
     facts = {}
+    references = {}
     scale = None
     for line in Path(path).read_text().splitlines():
         words = line.split("\t")
         if words[0] == "time_unit":
             scale = float(words[1]) * 1e12
+        elif words[0] == "reference" and len(words) == 3:
+            references.setdefault(words[1], []).append(words[2])
         elif words[0] == "port" and scale is not None:
             *instance, port, direction, setup, hold = words[1:]
             key = (instance[0], port) if instance else port
@@ -82,7 +92,72 @@ def read_facts(path, where):
             raise ValueError(f"{where}: cannot read '{line}'")
     if not facts:
         raise ValueError(f"{where}: no ports")
-    return facts
+    return facts, references
+
+
+# Lines that flat_timing.tcl writes and this check does not use
+FLAT_OTHER = {"unannotated", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "mean_arrival", "level_arrival"}
+
+
+def read_flat_facts(path, where):
+    facts = {}
+    directions = {}
+    scale = None
+    annotation = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split("\t")
+        if words[0] == "time_unit" and len(words) == 2:
+            scale = float(words[1]) * 1e12
+        elif words[0] == "annotation" and len(words) == 3:
+            annotation = int(words[1])
+        elif words[0] == "port" and len(words) == 7 and scale is not None:
+            instance, port, direction, setup, hold = words[1:6]
+            values = {}
+            for check, value in (("setup", setup), ("hold", hold)):
+                where_value = f"{where} {instance}/{port} {check}"
+                values[check] = None if value == "unloaded" else number(value, scale, where_value)
+            facts[(instance, port)] = values
+            directions[port] = direction
+        elif words[0] not in FLAT_OTHER:
+            raise ValueError(f"{where}: cannot read '{line}'")
+    if annotation is None:
+        raise ValueError(f"{where}: no annotation count")
+    if annotation:
+        raise ValueError(f"{where}: {annotation} loaded nets have no parasitics")
+    if not facts:
+        raise ValueError(f"{where}: no ports")
+    return facts, directions
+
+
+# FORCED REFERENCE
+# Each at_mean_arrival call of the top's SDC is wrapped so that flat timing counts every port delay from the register
+# that the views' session chose for that clock. The call itself stays, because the timer update that it makes is what
+# lets flat_timing.tcl read the parasitics a second time without counting them twice.
+FIXED_REFERENCE = """proc fixed_reference {clock pin} {
+  lassign [at_mean_arrival $clock] option name
+  return [list -clock $name -reference_pin [sta::get_port_pin_error reference_pin $pin]]
+}
+"""
+
+
+def forced_reference_sdc(text, references):
+    calls = re.findall(r"\[at_mean_arrival (\S+)\]", text)
+    named = len(re.findall(r"\bat_mean_arrival\b", text))
+    if named != len(calls):
+        raise ValueError(f"the SDC names at_mean_arrival {named} times, of which {len(calls)} are plain calls")
+    for clock in sorted(set(calls)):
+        if calls.count(clock) != 1:
+            raise ValueError(f"the SDC calls at_mean_arrival {calls.count(clock)} times for {clock}, expected once")
+    if sorted(calls) != sorted(references):
+        raise ValueError(f"the SDC calls at_mean_arrival for {', '.join(sorted(calls)) or 'no clock'}, and the views "
+                         f"chose registers for {', '.join(sorted(references)) or 'no clock'}")
+    for clock, pins in sorted(references.items()):
+        if len(pins) != 1:
+            raise ValueError(f"the views chose {len(pins)} registers for {clock}: {', '.join(pins)}")
+        if not pins[0] or re.search(r"[\s{}]|\\$", pins[0]):
+            raise ValueError(f"cannot write the reference pin '{pins[0]}' of {clock} in braces")
+        text = text.replace(f"[at_mean_arrival {clock}]", f"[fixed_reference {clock} {{{pins[0]}}}]")
+    return FIXED_REFERENCE + text
 
 
 # MODEL HARNESS
@@ -98,31 +173,27 @@ def kit_liberty(corner, flavours):
 
 
 # COMPARISON
-def compare_top(facts, rows, mode, failures):
-    flat = {}
-    for row in rows:
-        if row["mode"] == mode:
-            flat[(row["corner"], row["port"])] = row
+def compare_top(facts, flat, clocks, mode, failures):
     compared = []
     for check, corner in CHECK_CORNERS.items():
         timed = facts[(mode, corner)]
+        flat_timed = flat[(mode, corner)]
         ports = {port for (instance, port) in timed}
-        flat_ports = {port for (at, port) in flat if at == corner}
+        flat_ports = {port for (instance, port) in flat_timed}
         for port in sorted(ports ^ flat_ports):
             side = "the views" if port in ports else "flat timing"
             fail(failures, f"{mode} {corner}: {port} is timed by {side} only")
         for port in sorted(ports & flat_ports, key=lambda name: (bus(name), len(name), name)):
-            row = flat[(corner, port)]
             for instance in INSTANCES:
                 entry = timed.get((instance, port))
-                if entry is None:
-                    fail(failures, f"{mode} {corner}: {instance}/{port} missing from the views' timing")
+                reference = flat_timed.get((instance, port))
+                if entry is None or reference is None:
+                    side = "the views" if entry is None else "flat timing"
+                    fail(failures, f"{mode} {corner}: {instance}/{port} missing from {side}")
                     continue
-                value = row[f"{instance}_{check}_ns"]
-                reference = None if value in ("inf", "unloaded") else float(value) * 1000
                 compared.append({
                     "mode": mode, "check": check, "corner": corner, "instance": instance, "port": port,
-                    "clock": row["clock"], "views_ps": entry[check], "flat_ps": reference,
+                    "clock": clocks[mode][port], "views_ps": entry[check], "flat_ps": reference[check],
                 })
     for entry in compared:
         views, reference = entry["views_ps"], entry["flat_ps"]
@@ -234,6 +305,16 @@ def model_table(compared):
     return grid(header, spans, table)
 
 
+def reference_table(references):
+    header = ["Mode", "Corner", "Clock", "Register clock pin"]
+    rows = [[mode, corner, clock, f"``{pin}``"] for mode, corner, clock, pin in references]
+    widths = [max(len(row[index]) for row in [header] + rows) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule]
+
+
 def write_csv(path, entries, fields):
     with open(path, "w", newline="") as file:
         writer = csv.DictWriter(file, fieldnames=fields)
@@ -241,6 +322,54 @@ def write_csv(path, entries, fields):
         for entry in entries:
             writer.writerow({field: (f"{entry[field]:.1f}" if isinstance(entry[field], float) else
                                      "" if entry[field] is None else entry[field]) for field in fields})
+
+
+# The views' session of the top, then flat timing with the same reference registers
+def top_pair(mode, corner, setup, flat_libs, routed, out_dir):
+    views = f"top_{mode}_{corner}"
+    env = dict(os.environ)
+    env.update({
+        "VIEW_MODE": mode,
+        "VIEW_CORNER": corner,
+        "VIEW_INSTANCES": " ".join(INSTANCES),
+        "VIEW_LIBS": " ".join(setup["libs"]),
+        "VIEW_ODB": setup["odb"],
+        "VIEW_SPEF": setup["spef"],
+        "VIEW_SDC": " ".join(setup["sdc"]),
+        "VIEW_VARS": " ".join(setup["vars"]),
+        "VIEW_FACTS": str(out_dir / f"{views}.tsv"),
+    })
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "view_check_top.tcl")]
+    code = run(command, out_dir / f"{views}.log", env)
+    bad = bad_lines(out_dir / f"{views}.log", f"VIEW TIMING DONE {mode} {corner}")
+    if code != 0 or bad:
+        return [f"{views}.log: exit {code}; " + "; ".join(str(line) for line in bad[:5])], None
+    try:
+        facts, references = read_facts(out_dir / f"{views}.tsv", views)
+        sdc = out_dir / f"flat_{mode}_{corner}.sdc"
+        source = ROOT / setup["sdc"][0]
+        sdc.write_text(forced_reference_sdc(source.read_text(), references))
+    except (OSError, ValueError) as error:
+        return [f"{views}: {error}"], None
+
+    flat = f"flat_{mode}_{corner}"
+    env = timing_env(mode, corner, flat_libs[corner], routed, sdc, out_dir / flat, True)
+    command = ["sta", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "flat_timing.tcl")]
+    code = run(command, out_dir / f"{flat}.log", env)
+    bad = bad_lines(out_dir / f"{flat}.log", f"FLAT TIMING DONE {mode} {corner}")
+    if code != 0 or bad:
+        return [f"{flat}.log: exit {code}; " + "; ".join(str(line) for line in bad[:5])], None
+    try:
+        flat_facts, directions = read_flat_facts(out_dir / f"{flat}.tsv", flat)
+    except (OSError, ValueError) as error:
+        return [str(error)], None
+    return [], {"views": facts, "references": references, "flat": flat_facts, "directions": directions}
+
+
+def budget_job(mode, libs, routed, out_dir):
+    env = budget_env(mode, libs, routed, out_dir / f"budget_{mode}.sdc")
+    command = ["sta", "-no_splash", "-threads", "1", "-exit", str(SCRIPTS / "flat_budget.tcl")]
+    return run(command, out_dir / f"budget_{mode}.log", env)
 
 
 # The model's own port timing, in the context of its calibration
@@ -256,7 +385,6 @@ def port_job(side, libs, netlist, top, spef, facts, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output folder of both levels")
-    parser.add_argument("--flat", default="build/own/flat_timing/boundary.csv", help="flat timing's boundary table")
     parser.add_argument("--views", help="folder with trig_channel_{SS,FF}.lib to time in place of those that "
                                         "sign-off's sessions of the top read")
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
@@ -274,7 +402,6 @@ def main():
     # INPUTS
     sessions = {}
     try:
-        rows = read_boundary(ROOT / args.flat)
         for mode in args.modes:
             for corner in CORNERS:
                 setup = signoff_session(signoff_dir / f"trig_top/timing/{mode}/{corner}/sta.tcl")
@@ -284,16 +411,27 @@ def main():
         return finish(failures, started)
     channel = signoff_dir / "trig_channel"
     netlist = channel / "layout/final.v"
+    routed = routed_inputs(signoff_dir)
     needed = [netlist] + [channel / f"parasitics/{corner}.spef" for corner in CORNERS]
+    needed += [routed[level]["netlist"] for level in routed] + [spef for level in routed
+                                                                 for spef in routed[level]["spef"].values()]
+    needed += [ROOT / "constraints/trig_channel.sdc", ROOT / "signoff/trig_channel.toml"]
     for setup in sessions.values():
         needed += [setup["odb"], setup["spef"]] + setup["libs"] + [ROOT / sdc for sdc in setup["sdc"]]
-    flavours = set()
-    if netlist.is_file():
-        flavours = flavours_of([netlist])
-        needed += [lib for corner in CORNERS for lib in kit_liberty(corner, flavours)]
     missing = sorted({str(path) for path in needed if not Path(path).is_file()})
     if missing:
         fail(failures, "missing " + ", ".join(missing))
+        return finish(failures, started)
+    flavours = flavours_of([netlist])
+    flat_flavours = flavours_of([routed[level]["netlist"] for level in routed])
+    try:
+        kit = [lib for corner in CORNERS for lib in kit_liberty(corner, flavours)]
+        missing = sorted({str(path) for path in kit if not Path(path).is_file()})
+        if missing:
+            raise OSError("missing " + ", ".join(missing))
+        flat_libs = {corner: liberty(corner, flat_flavours, out_dir) for corner in CORNERS}
+    except OSError as error:
+        fail(failures, str(error))
         return finish(failures, started)
     models = {corner: sessions[(args.modes[0], corner)]["model"] for corner in CORNERS}
     for (mode, corner), setup in sessions.items():
@@ -303,6 +441,7 @@ def main():
         print(f"partition model {corner}: {models[corner]}")
     print(f"top: {sessions[(args.modes[0], 'SS')]['odb']}")
     print(f"partition: {netlist}")
+    print(f"flat timing: {routed['trig_top']['netlist']}, {routed['trig_channel']['netlist']}")
     try:
         wrapper(netlist, out_dir / "model_wrapper.v")
     except ValueError as error:
@@ -311,53 +450,78 @@ def main():
         return finish(failures, started)
 
     # SESSIONS
+    # Each mode and corner times the views first and then flat timing, one session at a time, so at most --jobs
+    # sessions run at once.
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for (mode, corner), setup in sessions.items():
-            name = f"top_{mode}_{corner}"
-            env = dict(os.environ)
-            env.update({
-                "VIEW_MODE": mode,
-                "VIEW_CORNER": corner,
-                "VIEW_INSTANCES": " ".join(INSTANCES),
-                "VIEW_LIBS": " ".join(setup["libs"]),
-                "VIEW_ODB": setup["odb"],
-                "VIEW_SPEF": setup["spef"],
-                "VIEW_SDC": " ".join(setup["sdc"]),
-                "VIEW_VARS": " ".join(setup["vars"]),
-                "VIEW_FACTS": str(out_dir / f"{name}.tsv"),
-            })
-            command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                       str(SCRIPTS / "view_check_top.tcl")]
-            marker = f"VIEW TIMING DONE {mode} {corner}"
-            jobs[name] = (pool.submit(run, command, out_dir / f"{name}.log", env), marker)
+            jobs[("top", mode, corner)] = pool.submit(top_pair, mode, corner, setup, flat_libs, routed, out_dir)
+        for mode in args.modes:
+            jobs[("budget", mode)] = pool.submit(budget_job, mode, flat_libs["SS"], routed, out_dir)
         for corner in CORNERS:
             for side in ("model", "netlist"):
                 name = f"{side}_{corner}"
                 libs = kit_liberty(corner, flavours) + ([models[corner]] if side == "model" else [])
                 design = (out_dir / "model_wrapper.v", "model_wrapper") if side == "model" else (netlist, "trig_channel")
-                jobs[name] = (pool.submit(port_job, side, libs, *design, channel / f"parasitics/{corner}.spef",
-                                          out_dir / f"{name}.tsv", out_dir / f"{name}.log"), None)
+                spef = channel / f"parasitics/{corner}.spef"
+                jobs[("port", name)] = pool.submit(port_job, side, libs, *design, spef, out_dir / f"{name}.tsv",
+                                                   out_dir / f"{name}.log")
 
+    top = {}
     facts = {}
-    for name, (job, marker) in jobs.items():
+    for key, job in jobs.items():
+        if key[0] == "top":
+            problems, result = job.result()
+            for problem in problems:
+                fail(failures, problem)
+            if result is not None:
+                top[key[1:]] = result
+            continue
+        name = f"budget_{key[1]}" if key[0] == "budget" else key[1]
         code = job.result()
+        marker = f"BUDGET WRITTEN {key[1]}" if key[0] == "budget" else None
         problems = bad_lines(out_dir / f"{name}.log", marker) if marker else []
         if code != 0 or problems:
             fail(failures, f"{name}.log: exit {code}; " + "; ".join(str(problem) for problem in problems[:5]))
             continue
-        try:
-            facts[name] = read_facts(out_dir / f"{name}.tsv", name) if marker else read_port_facts(out_dir / f"{name}.tsv")
-        except (OSError, ValueError) as error:
-            fail(failures, str(error))
+        if key[0] == "port":
+            try:
+                facts[name] = read_port_facts(out_dir / f"{name}.tsv")
+            except (OSError, ValueError) as error:
+                fail(failures, str(error))
+    if failures:
+        return finish(failures, started)
+
+    # REFERENCE REGISTERS
+    references = []
+    for (mode, corner), result in sorted(top.items()):
+        for clock, pins in sorted(result["references"].items()):
+            references.append((mode, corner, clock, pins[0]))
+            print(f"reference {mode} {corner} {clock}: {pins[0]}")
+    print("Both readings count each port delay from these registers, and the difference is the model's error alone.")
+
+    # PORT CLOCKS
+    clocks = {}
+    for mode in args.modes:
+        directions = {}
+        for corner in CORNERS:
+            directions.update(top[(mode, corner)]["directions"])
+        table = budgets(mode, out_dir / f"budget_{mode}.sdc", directions)
+        clocks[mode] = {}
+        for port, budget in table.items():
+            if budget is None:
+                fail(failures, f"{mode}: port {port} has no budget in the partition constraints")
+            else:
+                clocks[mode][port] = budget["clock"]
     if failures:
         return finish(failures, started)
 
     # VIEWS AGAINST FLAT TIMING
     compared = []
     for mode in args.modes:
-        top = {(mode, corner): facts[f"top_{mode}_{corner}"] for corner in CORNERS}
-        compared += compare_top(top, rows, mode, failures)
+        timed = {(mode, corner): top[(mode, corner)]["views"] for corner in CORNERS}
+        flat = {(mode, corner): top[(mode, corner)]["flat"] for corner in CORNERS}
+        compared += compare_top(timed, flat, clocks, mode, failures)
     optimistic = [entry for entry in compared
                   if entry["difference_ps"] is not None and entry["difference_ps"] > MARGIN_PS]
     optimistic.sort(key=lambda entry: -entry["difference_ps"])
@@ -380,8 +544,7 @@ def main():
     # REPORT
     differences = [entry for entry in compared if entry["difference_ps"] is not None]
     worst = max(differences, key=lambda entry: entry["difference_ps"]) if differences else None
-    lines = [f".. Generated by scripts/view_check.py from {args.signoff}/trig_top, {args.signoff}/trig_channel and "
-             f"{args.flat}.", ""]
+    lines = [f".. Generated by scripts/view_check.py from {args.signoff}/trig_top and {args.signoff}/trig_channel.", ""]
     lines.append("Partition models: " + ", ".join(f"``{models[corner]}``" for corner in CORNERS) + ".")
     lines.append("")
     lines.append("Top on the views against flat timing")
@@ -389,7 +552,14 @@ def main():
     lines.append("")
     lines.append("Slack of the top timed on the partition's views minus flat slack, for the paths through each")
     lines.append("partition pin, in ps. The largest difference over the bits of each group is shown, and a positive one")
-    lines.append(f"means the views are optimistic. More than {MARGIN_PS:g} ps fails. Flat slack is read to 1 ps.")
+    lines.append(f"means the views are optimistic. More than {MARGIN_PS:g} ps fails. Both slacks are read to 0.1 ps.")
+    lines.append("")
+    lines.append("Flat timing here is the check's own, with both levels' routed netlists and parasitics. Its port")
+    lines.append("delays count from the register that ``at_mean_arrival`` chose on the views, in place of the register")
+    lines.append("nearest the mean over both levels, so the difference is the model's error alone. The reference")
+    lines.append("registers are:")
+    lines.append("")
+    lines += reference_table(references)
     lines.append("")
     for mode in args.modes:
         lines.append(f"Mode ``{mode}``.")

@@ -62,6 +62,13 @@ sta::set_gated_clk_checks_enabled 1
 # ports only when the parasitics are read again.
 read_parasitics
 
+# REFERENCE REGISTERS
+# The check's flat timing takes its port delays from these same registers.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set comma [string first , $key]
+  emit reference [string range $key 0 [expr {$comma - 1}]] [string range $key [expr {$comma + 1}] end]
+}
+
 # SLACK AT THE PARTITION PINS
 # An input pin of the model ends its paths at the pin's own setup and hold arcs, and an output pin carries every path
 # that leaves the partition there.

@@ -174,7 +174,7 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbenches of the top and the partition, and the SRAM models |
-| `tests/` | the bench cases that `model/` generates, and the test of the ECO stages' route check |
+| `tests/` | the bench cases that `model/` generates, and the tests of the ECO stages' route check and of the view check's fixed reference register |
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
