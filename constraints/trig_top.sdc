@@ -135,8 +135,9 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # DERATES
+set cell_late_derate 1.05
 set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late $cell_late_derate -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
@@ -144,10 +145,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile*]
 
-# The partition's timing model has one table an arc, which holds its late arrival. Its early arrival is about 5%
-# less (rec_data at FF: 188 ps early, 198 ps late, without derates), so the model takes a further 5% early. Flat
-# timing links the partition's netlist instead, and there the model is absent.
+# The partition's timing model takes the late derate like every cell: its output tables are the routed netlist's
+# late arrival with the partition's derates, divided by cell_late_derate. Liberty gives an arc one table, so the early
+# arrival is that table times partition_early_derate, which is the least ratio of the netlist's earliest to its
+# latest arrival over every output, edge, clock pin transition, load and corner, times cell_late_derate, rounded
+# down. The model calibration reads both figures here, measures the ratio and stops the flow where a model needs a
+# lower figure. Flat timing links the partition's netlist instead, and there the model is absent.
+set partition_early_derate 0.89
 set partition_models [get_lib_cells -quiet */trig_channel]
 if {[llength $partition_models]} {
-  set_timing_derate -early 0.90 -cell_delay $partition_models
+  set_timing_derate -early $partition_early_derate -cell_delay $partition_models
 }

@@ -8,12 +8,12 @@ import sys
 import time
 from pathlib import Path
 
-from flat_timing import (CORNERS, FLAVOURS, GROUPS, INSTANCES, KIT_LIB, MACROS, MODES, ROOT, SCRIPTS, bad_lines,
-                         budget_env, budgets, bus, fail, flavours_of, grid, group_label, group_of, liberty,
-                         routed_inputs, run, timing_env)
+from flat_timing import (CORNERS, INSTANCES, MODES, ROOT, SCRIPTS, bad_lines, budget_env, budgets, bus, fail,
+                         flavours_of, grid, group_label, group_of, liberty, routed_inputs, run, timing_env)
 
 sys.path.insert(0, str(ROOT / "flow"))
-from model_calibrate import SLEWS, port_timing, wrapper  # noqa: E402
+from model_calibrate import (CLOCK_DRIVER, REPORT_CLOCK_DRIVE, SLEWS, port_timing, sdc_figure,  # noqa: E402
+                             wrapper)
 from model_calibrate import read_facts as read_port_facts  # noqa: E402
 
 # Setup is judged at the slow corner and hold at the fast one, as in sign-off and flat timing
@@ -161,17 +161,6 @@ def forced_reference_sdc(text, references):
 
 
 # MODEL HARNESS
-# The model was written on the kit's own Liberty, so the clock gate keeps its conditioned arc here.
-def kit_liberty(corner, flavours):
-    libs = []
-    for short in sorted(flavours):
-        flavour = FLAVOURS[short]
-        for group, date in GROUPS.items():
-            suffix = ".lib" if group == "SEQ" else ".lib.gz"
-            libs.append(KIT_LIB / f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{date}{suffix}")
-    return libs + [KIT_LIB / f"{macro}.lib" for macro in MACROS]
-
-
 # COMPARISON
 def compare_top(facts, flat, clocks, mode, failures):
     compared = []
@@ -208,11 +197,11 @@ def compare_top(facts, flat, clocks, mode, failures):
     return compared
 
 
-def compare_model(model, netlist, corner, failures):
+def compare_model(model, netlist, mode, corner, failures):
     compared = []
     for port, clock, slew in sorted(set(model) ^ set(netlist)):
         side = "the model" if (port, clock, slew) in model else "the netlist"
-        fail(failures, f"model check {corner}: {port} to {clock} at {slew:g} ps is timed in {side} only")
+        fail(failures, f"model check {mode} {corner}: {port} to {clock} at {slew:g} ps is timed in {side} only")
     for key in sorted(set(model) & set(netlist), key=lambda key: (bus(key[0]), len(key[0]), key)):
         port, clock, slew = key
         for check in ("setup", "hold"):
@@ -226,7 +215,7 @@ def compare_model(model, netlist, corner, failures):
             else:
                 difference = ours - theirs
             compared.append({
-                "corner": corner, "check": check, "port": port, "clock": clock, "slew_ps": slew,
+                "mode": mode, "corner": corner, "check": check, "port": port, "clock": clock, "slew_ps": slew,
                 "direction": model[key]["direction"], "model_ps": ours, "netlist_ps": theirs,
                 "difference_ps": difference,
             })
@@ -251,7 +240,7 @@ def cell(value, bold=False):
 
 
 # TABLES
-def top_table(compared, mode):
+def top_table(compared, mode, pick=max):
     ports = {}
     for entry in compared:
         if entry["mode"] == mode:
@@ -275,7 +264,7 @@ def top_table(compared, mode):
             for check in CHECK_CORNERS:
                 values = [entry["difference_ps"] for port in members for entry in ports[port]
                           if entry["instance"] == instance and entry["check"] == check]
-                worst = extreme(values, max)
+                worst = extreme(values, pick)
                 cells.append(cell(worst, worst is not None and worst > MARGIN_PS))
         table.append(cells)
     return grid(header, spans, table)
@@ -373,9 +362,10 @@ def budget_job(mode, libs, routed, out_dir):
 
 
 # The model's own port timing, in the context of its calibration
-def port_job(side, libs, netlist, top, spef, facts, log):
+def port_job(side, libs, netlist, top, spef, facts, log, mode, derates):
     try:
-        port_timing(side, libs, netlist, top, spef, facts, log, SLEWS)
+        port_timing(side, libs, netlist, top, spef, facts, log, SLEWS, mode=mode, clock_slew=REPORT_CLOCK_DRIVE,
+                    clock_driver=CLOCK_DRIVER, cell_derate=derates if side == "model" else None)
     except RuntimeError as error:
         print(error)
         return 1
@@ -422,18 +412,20 @@ def main():
     if missing:
         fail(failures, "missing " + ", ".join(missing))
         return finish(failures, started)
-    flavours = flavours_of([netlist])
     flat_flavours = flavours_of([routed[level]["netlist"] for level in routed])
     try:
-        kit = [lib for corner in CORNERS for lib in kit_liberty(corner, flavours)]
-        missing = sorted({str(path) for path in kit if not Path(path).is_file()})
-        if missing:
-            raise OSError("missing " + ", ".join(missing))
         flat_libs = {corner: liberty(corner, flat_flavours, out_dir) for corner in CORNERS}
     except OSError as error:
         fail(failures, str(error))
         return finish(failures, started)
     models = {corner: sessions[(args.modes[0], corner)]["model"] for corner in CORNERS}
+    # The top's derates on the model, from the constraints that its sessions read
+    try:
+        top_sdc = ROOT / sessions[(args.modes[0], "SS")]["sdc"][0]
+        derates = (sdc_figure(top_sdc, "partition_early_derate"), sdc_figure(top_sdc, "cell_late_derate"))
+    except (OSError, ValueError) as error:
+        fail(failures, str(error))
+        return finish(failures, started)
     for (mode, corner), setup in sessions.items():
         if setup["model"] != models[corner]:
             fail(failures, f"sign-off's {mode} {corner} session reads {setup['model']}, not {models[corner]}")
@@ -458,14 +450,16 @@ def main():
             jobs[("top", mode, corner)] = pool.submit(top_pair, mode, corner, setup, flat_libs, routed, out_dir)
         for mode in args.modes:
             jobs[("budget", mode)] = pool.submit(budget_job, mode, flat_libs["SS"], routed, out_dir)
-        for corner in CORNERS:
-            for side in ("model", "netlist"):
-                name = f"{side}_{corner}"
-                libs = kit_liberty(corner, flavours) + ([models[corner]] if side == "model" else [])
-                design = (out_dir / "model_wrapper.v", "model_wrapper") if side == "model" else (netlist, "trig_channel")
-                spef = channel / f"parasitics/{corner}.spef"
-                jobs[("port", name)] = pool.submit(port_job, side, libs, *design, spef, out_dir / f"{name}.tsv",
-                                                   out_dir / f"{name}.log")
+        for mode in args.modes:
+            for corner in CORNERS:
+                for side in ("model", "netlist"):
+                    name = f"{side}_{mode}_{corner}"
+                    libs = flat_libs[corner] + ([models[corner]] if side == "model" else [])
+                    design = ((out_dir / "model_wrapper.v", "model_wrapper") if side == "model" else
+                              (netlist, "trig_channel"))
+                    spef = channel / f"parasitics/{corner}.spef"
+                    jobs[("port", name)] = pool.submit(port_job, side, libs, *design, spef, out_dir / f"{name}.tsv",
+                                                       out_dir / f"{name}.log", mode, derates)
 
     top = {}
     facts = {}
@@ -536,10 +530,13 @@ def main():
 
     # MODEL AGAINST THE PARTITION'S OWN TIMING
     arcs = []
-    for corner in CORNERS:
-        arcs += compare_model(facts[f"model_{corner}"], facts[f"netlist_{corner}"], corner, failures)
+    for mode in args.modes:
+        for corner in CORNERS:
+            arcs += compare_model(facts[f"model_{mode}_{corner}"], facts[f"netlist_{mode}_{corner}"], mode, corner,
+                                  failures)
     write_csv(out_dir / "model_netlist.csv", arcs,
-              ["corner", "check", "port", "clock", "slew_ps", "direction", "model_ps", "netlist_ps", "difference_ps"])
+              ["mode", "corner", "check", "port", "clock", "slew_ps", "direction", "model_ps", "netlist_ps",
+               "difference_ps"])
 
     # REPORT
     differences = [entry for entry in compared if entry["difference_ps"] is not None]
@@ -562,9 +559,16 @@ def main():
     lines += reference_table(references)
     lines.append("")
     for mode in args.modes:
-        lines.append(f"Mode ``{mode}``.")
+        lines.append(f"Mode ``{mode}``, the largest difference.")
         lines.append("")
         lines += top_table(compared, mode)
+        lines.append("")
+    lines.append("The least difference over the bits of each group, the views' largest pessimism:")
+    lines.append("")
+    for mode in args.modes:
+        lines.append(f"Mode ``{mode}``, the least difference.")
+        lines.append("")
+        lines += top_table(compared, mode, min)
         lines.append("")
     if worst is not None:
         lines.append(f"Largest difference {cell(worst['difference_ps'])} ps: {worst['mode']} {worst['check']} at "
@@ -575,13 +579,17 @@ def main():
     lines.append("----------------------------------------")
     lines.append("")
     lines.append("Port slack of the model alone minus that of the routed netlist with its parasitics, both with the")
-    lines.append("partition's derates and reset bounds, every port at 0 ps from its clock, 10 fF on each output and")
-    lines.append(f"input transitions of {', '.join(f'{slew:g}' for slew in SLEWS)} ps and ``test_mode`` at 0.")
-    lines.append("Least and most over the bits of each group and the transitions, in ps. A positive difference means")
-    lines.append("the model is optimistic.")
+    lines.append("partition's derates and reset bounds and the model with the top's derates on it, every port at 0 ps")
+    lines.append(f"from its clock, 10 fF on each output, input transitions of {', '.join(f'{slew:g}' for slew in SLEWS)} ps")
+    lines.append(f"and the clock pins driven by {CLOCK_DRIVER} at {REPORT_CLOCK_DRIVE:g} ps, in each mode. Least and most")
+    lines.append("over the bits of each group and the transitions, in ps. A positive difference means the model is")
+    lines.append("optimistic.")
     lines.append("")
-    lines += model_table(arcs)
-    lines.append("")
+    for mode in args.modes:
+        lines.append(f"Mode ``{mode}``.")
+        lines.append("")
+        lines += model_table([entry for entry in arcs if entry["mode"] == mode])
+        lines.append("")
     text = "\n".join(lines)
     (out_dir / "view_check.rst").write_text(text)
     print(text)

@@ -4,6 +4,14 @@ source flow/openroad/load.tcl
 source flow/openroad/timing.tcl
 
 set corner [lindex $corners 0]
+# The functional arcs are written with the flow constraints (test_mode at 0, scan_en free), the shift arcs with the
+# shift constraints (both at 1), where the reset reaches every flop.
+set suffix ""
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  set suffix _shift
+} elseif {$::env(SIGNOFF_MODE) ne "flow"} {
+  error "the timing model is written in the flow or shift constraints, not $::env(SIGNOFF_MODE)"
+}
 read_spef $build_dir/6_final.spef
 source constraints/$level.sdc
 
@@ -11,7 +19,7 @@ source constraints/$level.sdc
 # The top balances its trunk on this corner's mean register latency from the clk pin, read in the same session as
 # the view and with the same derates as the top's own tree. Read with both repair corners loaded, the slow corner
 # came out 35 ps short.
-report_clock_latencies $build_dir/${level}_clock_$corner.txt
+report_clock_latencies $build_dir/${level}_clock${suffix}_$corner.txt
 
 # TIMING MODEL
 # One corner is loaded in this session, so the view keeps its own corner's clock-to-output. The clocks are propagated
@@ -20,4 +28,4 @@ report_clock_latencies $build_dir/${level}_clock_$corner.txt
 # the model counted that load twice, and the top read rec_data's hold at FF 10 ps better than flat timing.
 set_load 0 [all_outputs]
 read_spef $build_dir/6_final.spef
-write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/model_raw_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/model_raw${suffix}_$corner.lib
