@@ -108,7 +108,7 @@ $(CHANNEL)/model_raw_%.lib: $(CHANNEL)/6_final.odb FORCE
 	  $(OPENROAD) flow/openroad/timing_model.tcl
 
 $(CHANNEL)/trig_channel_clock_%.txt: $(CHANNEL)/model_raw_%.lib ;
-.SECONDARY: $(foreach corner,SS TT FF,$(CHANNEL)/model_raw_$(corner).lib $(CHANNEL)/model_raw_shift_$(corner).lib)
+.SECONDARY: $(foreach corner,SS TT FF,$(CHANNEL)/model_raw_$(corner).lib $(CHANNEL)/model_shift_raw_$(corner).lib)
 
 # The shift arcs are written in the shift constraints, on Liberty whose clock gate passes the clock with its test
 # enable held at 1, as sign-off reads it.
@@ -118,10 +118,10 @@ $(SHIFT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib flow/shift_liberty.py
 	mkdir -p $(SHIFT_LIB_DIR)
 	$(PYTHON) flow/shift_liberty.py $< $@
 
-$(CHANNEL)/model_raw_shift_%.lib: $(CHANNEL)/6_final.odb $(SHIFT_LIBS) FORCE
+$(CHANNEL)/model_shift_raw_%.lib: $(CHANNEL)/6_final.odb $(SHIFT_LIBS) FORCE
 	$(CHANNEL_ENV) SIGNOFF_MODE=shift LIB_DIR=$(SHIFT_LIB_DIR) CORNERS=$* TIMING_VIEWS=1 $(STAGE) channel-model-shift-$* \
 	  $(FORBID) --inputs $< $(CHANNEL)/6_final.spef flow/openroad/timing_model.tcl $(CHANNEL_SETUP) \
-	  $(call CORNER_LIBS,$*,$(SHIFT_LIBS)) --outputs $@ $(CHANNEL)/trig_channel_clock_shift_$*.txt \
+	  $(call CORNER_LIBS,$*,$(SHIFT_LIBS)) --outputs $@ $(CHANNEL)/trig_channel_shift_clock_$*.txt \
 	  --log $(CHANNEL)/logs/6_model_shift_$*.log -- $(OPENROAD) flow/openroad/timing_model.tcl
 
 # The model's arcs hold in each mode under a condition on test_mode. Its check arcs are raised to the routed
@@ -129,12 +129,12 @@ $(CHANNEL)/model_raw_shift_%.lib: $(CHANNEL)/6_final.odb $(SHIFT_LIBS) FORCE
 # the clock pin transition and the load, with the early figure that the top's constraints give the model.
 CORNER_LIBS = $(foreach lib,$(2),$(if $(findstring _$(1)_nldm_,$(lib)),$(lib))) \
   $(foreach macro,$(REGISTER_FILES),$(KIT_LIB)/$(macro).lib)
-$(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/model_raw_%.lib $(CHANNEL)/model_raw_shift_%.lib $(SHIFT_LIBS) FORCE
+$(CHANNEL)/trig_channel_%.lib: $(CHANNEL)/model_raw_%.lib $(CHANNEL)/model_shift_raw_%.lib $(SHIFT_LIBS) FORCE
 	$(STAGE) channel-calibrate-$* \
-	  --inputs $< $(CHANNEL)/model_raw_shift_$*.lib $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef \
+	  --inputs $< $(CHANNEL)/model_shift_raw_$*.lib $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef \
 	  flow/model_calibrate.py flow/openroad/model_ports.tcl constraints/trig_top.sdc $(call CORNER_LIBS,$*,$(SHIFT_LIBS)) \
 	  --outputs $@ --log $(CHANNEL)/logs/6_calibrate_$*.log -- \
-	  $(PYTHON) flow/model_calibrate.py --raw $< --raw-shift $(CHANNEL)/model_raw_shift_$*.lib --out $@ \
+	  $(PYTHON) flow/model_calibrate.py --raw $< --raw-shift $(CHANNEL)/model_shift_raw_$*.lib --out $@ \
 	  --netlist $(CHANNEL)/6_final.v --spef $(CHANNEL)/6_final.spef --top-sdc constraints/trig_top.sdc \
 	  --libs $(call CORNER_LIBS,$*,$(SHIFT_LIBS)) --work $(CHANNEL)/calibrate_$*
 
