@@ -269,3 +269,18 @@ are faults that the final run showed (``runs/margins.rst``).
      - low
      - ``flow/openroad/limits.tcl`` reads the extracted SPEF once for each corner of the session.
      - run of record (``runs/grt_hold_run.rst``): the partition's final stage reads hold +0.5 ps at FF (was -2.5 ps), as its sign-off does, and the top's +2.0 ps, as its sign-off does
+   * - C15
+     - The partition model was written with ``test_mode`` at 0 and kept ``write_timing_model``'s output arcs, unloaded tables that carried the late arrival alone, so the top on the views read up to 17.1 ps more slack than flat timing at ``scan_out`` in ``func`` and 520.9 ps at the reset bounds in ``shift``; its input arcs were raised with one correction for both input edges and with an ideal ramp at the clock pins.
+     - high
+     - Arcs for both modes under conditions on ``test_mode``; input checks calibrated for each input edge over the input transition and the clock pins' drive by the top's trunk cell; output arcs from the routed netlist over the clock drive and the load; the top's early derate on the model (0.89) from the measured least early-over-late ratio, which the calibration checks on every build (``doc/integration.rst``).
+     - ``tests/model_views/run.py`` (CI); ``scripts/view_check.py`` on the run of record's databases with the new model: at most +1.0 ps, from +8.5 ps with the release 1.0 model read the same way; RUN_FIGURES
+   * - C16
+     - The view check's output delays counted from the register nearest the mean clock arrival, which is the top's own on the views and either level's in flat timing, 8.3 ps apart for ``clk`` at SS, so the check read the constraints' reference as model error.
+     - medium
+     - The check times both readings from the register that the views chose, in its own flat sessions, and prints those registers.
+     - ``tests/view_reference/run.py`` (CI); on release 1.0's model the largest ``func`` figure read +8.5 ps in place of +17.1 ps, and the check still failed (``runs/model_run.rst``)
+   * - C17
+     - Flat timing reads a partition pin's slack from the timer's pin slack at the loads behind it, which propagates required times back through the pin's fanout; at ``u_ch1/ring_in_data[0]`` for hold at FF that reads 202.1 ps, where the worst path through the pin (to ``u_ch1/acc_addr[0]``) has 178.7 ps, 23.4 ps less.
+     - medium
+     - None yet: the views read their model pins the same way at the top, and a path search through every pin of both readings takes about 0.34 s a pin. The view check's pessimism figures at ``ring_in_*`` and ``ring_out_*`` hold (about -26 to -34 ps) come from this reading; the path through that pin reads views 175.8 ps against flat 178.7 ps, -2.9 ps.
+     - probe on the run of record's databases with the new model (``runs/model_run.rst``); listed as a weakness

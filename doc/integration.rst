@@ -45,28 +45,64 @@ Views
 The register files (``fakeregfile_128x64``, ``fakeregfile_64x64``) have typical-only Liberty and carry a 10%
 derate at every corner. Every figure that rests on them, inside the partition, is an estimate.
 
-Each timing model is written with its outputs unloaded and without a driving cell on the clock ports, since the
-level that reads it adds both. Its arcs include the level's own clock tree. The model holds one table an arc, which
-is its late arrival, and its early arrival is about 5% less, so the level that reads it should derate its arcs to
-0.90 early, as ``constraints/trig_top.sdc`` does for the partition.
+Each timing model is written without a driving cell on the clock ports, since the level that reads it adds its
+own, and its arcs include the level's own clock tree. The top's model keeps ``write_timing_model``'s arcs.
 
-The partition's setup and hold arcs at its inputs come out of ``write_timing_model`` as single values, without the
-on-chip variation of the partition's own paths and without the transition at the pin. The input buffers behind
-the pins slow down by about 50 ps between a 5 ps and a 320 ps transition, and a long top-level net to an outer
-partition arrives near the slew limit. Each input check arc is therefore a table over the pin's transition (5, 40,
-80, 160 and 320 ps), raised at each point to the difference between the model alone and the routed netlist, both
-timed with the partition's derates, every port at 0 ps from its clock, the reset bounds of the partition
-constraints and ``test_mode`` at 0. An arc is never lowered, so the model is nowhere optimistic in that context. The
-model is written with ``test_mode`` at 0, as the flow's constraints hold it, and one arc cannot serve both modes:
-in ``shift`` the reset reaches every flop, and calibrated on those paths the ``rst_n`` arc failed the 1 ns bound
-of ``func`` by 367 ps at the top. The reset bounds ignore clock latency, which a setup arc counted from the ``clk`` pin subtracts, so
-the ``rst_n`` and ``ring_rst_n`` arcs also take the clock latency. The outputs keep ``write_timing_model``'s arcs.
-``write_timing_model`` gives the input pins no transition limit, so a reading level's repair leaves long nets into
-the partition unbuffered (481 ps at ``u_ch3/rst_n`` in one top run). Each input pin therefore carries
-``max_transition`` 320 ps, the kit's limit at the input of the port buffer that stands beside every input pin
-inside the partition.
-``scripts/view_check.py`` compares the top on the partition's views with flat timing, and the remaining difference
-is given under Budgets below.
+The partition's model
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip times the four partitions through ``trig_channel_{SS,TT,FF}.lib``, as ``trig_top``'s own sign-off does, so
+the model is built to read what the routed partition reads at every pin, in both modes, with the partition's
+derates. It is written in two steps:
+
+1. ``write_timing_model`` writes the arcs twice, each corner in a session of its own: with the flow's constraints
+   (``test_mode`` at 0, ``scan_en`` free) and with the shift constraints (both at 1), on Liberty whose clock gate
+   passes the clock with its test enable at 1, as sign-off reads it (``flow/shift_liberty.py``). In ``shift`` the
+   reset reaches every flop; written for ``func`` alone, the ``rst_n`` arcs were up to 521 ps short there.
+2. ``flow/model_calibrate.py`` times the routed netlist with its parasitics and the written model alone in one
+   context: the partition's derates and reset bounds, every port at 0 ps from one clock at a time, and each clock pin
+   driven by a ``BUFx12_ASAP7_75t_L`` at input transitions of 20 to 320 ps, as the top's trunk drives it. The driver
+   matters: the top's trunk buffer sees the model's pin as one lumped capacitance, where flat timing sees the
+   partition's own clock wire behind it (8.9 ps of wire from the trunk buffer to ``u_ch1``'s first ``ring_clk``
+   buffer, 1.3 ps of it in the top). Calibrated with an ideal ramp at the pin, the ``ring_clk`` inputs from the top's
+   ports read 2.5 ps optimistic for setup at the top.
+
+What the chip reads:
+
+- **Modes.** Each arc of the functional model carries ``when : "!test_mode"`` and each arc of the shift model
+  ``when : "test_mode"``. The timer drops an arc whose condition is false under the mode's case analysis, so the
+  chip's timing must hold ``test_mode`` at its mode's value (0 in ``func``, 1 in ``shift``); with it free, both
+  arcs apply and the shift reset arc counts in ``func`` too. ``tests/model_views/run.py`` shows the timer's
+  choice on a small cell (slack 390 ps with ``test_mode`` at 0, 100 ps at 1 and 100 ps free), and the view check
+  shows it on the top: the shift bounds of ``rst_n`` read within 0.5 ps of flat timing.
+- **Input checks.** A table over the input transition (11 points from 5 to 320 ps) and the transition at the clock
+  pin, for a rising and a falling input apart, moved at each point by the difference between the model alone and
+  the netlist, so the model reads the netlist's own slack there. The written model's rise and fall values of the
+  reset arcs lie 11 ps apart where the netlist's lie 5 ps apart, which left ``u_ch3/rst_n`` 4.9 ps optimistic with
+  one correction for both; raised only, never lowered, the written hold value stayed up to 30 ps pessimistic at
+  large transitions. Each input pin carries ``max_transition`` 320 ps, the kit's limit at the input of the port
+  buffer beside every input pin inside the partition; ``write_timing_model`` writes none, and the top's repair then
+  left 481 ps at ``u_ch3/rst_n`` in one run.
+- **Outputs.** Each clock-to-output arc is the netlist's arrival at the port over the clock pin's transition and
+  the load (12 points from 1 to 96 fF), counted from the model's clock pin and divided by the top's late derate of
+  1.05; its transition is the netlist's. The output pins carry no capacitance of their own, since the partition's
+  wire behind each pin is inside the tables. The written model's output tables were unloaded ones that the top's
+  wire then loaded: the clean run's ``scan_out`` path took 14.1 ps less behind them than behind the partition's own
+  output buffer.
+- **Early arrival.** Liberty gives an arc one table, and the timer keeps only the first of two arcs between the same
+  pins that no condition sets apart (tried on a small cell), so the early arrival is the table times the top's early
+  derate on the model, ``partition_early_derate`` in ``constraints/trig_top.sdc``. That figure is the least ratio of
+  the netlist's earliest to its latest arrival over every output, edge, clock drive, load and corner, times 1.05,
+  rounded down: on the run of record's partition the least ratio is 0.8543 (``rec_data[14]`` rising, at SS), so at
+  most 0.897, and the constraints give 0.89. The calibration measures the ratio again on every build and stops the
+  flow where a model needs a lower figure. **The chip must derate the model's cell delays to 0.89 early and 1.05
+  late** (``set_timing_derate -early 0.89 -cell_delay [get_lib_cells */trig_channel]`` after its global derates),
+  as ``constraints/trig_top.sdc`` does; with the global 0.95 early the model's hold arrivals at its outputs are up to
+  about 6% too late.
+
+``scripts/view_check.py`` compares the top on the partition's views with flat timing at every partition pin of the
+four instances, in both modes, setup at SS and hold at FF, with a 2 ps margin, both readings counting each port's
+delay from the same reference register. The figures by port group are under Budgets below.
 
 Outline and pins
 ----------------

@@ -1,0 +1,55 @@
+The top's mutant check
+======================
+
+Sign-off's ``mutants`` check on ``trig_top`` catches 25 or 26 of its 30 mutants over all modules against a bar of
+85% (26), and 17 of its 20 in control logic against 70%. The verdict moves between 25 and 26 on the same design,
+inputs and draw, by whether the check sets survivor #31 aside by its rule (a change that touches only a RAM's idle
+pins or the order of words). This record holds the runs behind the ``trig_top:mutants:all`` row of
+``signoff/pending``.
+
+The survivors
+-------------
+
+- #31: ``input_valid_q`` stuck at 1 in one spine buffer entry's write enable. It changes no output in any state
+  reached from reset; the check sets it aside in some runs and in others neither sets it aside nor proves it.
+- #1, #16, #25 and #28: in spine buffer entries beyond the head, the head's next-slot compare and the channel
+  queue's store, which no sequence at the top's ports reaches. One reset synchronizer per level releases the spine
+  and all channels on one edge, and the stamps and the slot count restart from one align pulse with the record
+  path's fixed latency, so every head is taken in its first cycle and at most 4 of 8 credits are ever out. A random
+  drive of the top's ports over 1.8 million cycles found no waiting head and no store read. The partition's own
+  bench kills the counterparts of #16 and #25 there.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught
+     - #31
+   * - closure run, recorded sign-off (``runs/closure.rst``)
+     - 26 of 30 (86.7%)
+     - set aside by rule
+   * - closure run, first sign-off, and CI
+     - 25 of 30 (83.3%)
+     - neither set aside nor proved
+   * - alone with signoff 1.6d (``--only mutants -j 4``, beside one eight-thread placement), 364 s
+     - 25 of 30
+     - neither
+   * - final run's sign-off (``runs/final.rst``)
+     - 25 of 30
+     - neither
+   * - alone at commit ``f546239`` (``--only mutants -j 4``), 413 s
+     - 25 of 30
+     - neither
+   * - CI at commit ``f4953a6``; the clean run's sign-off at ``f4953a6`` (``runs/clean_run.rst``)
+     - 25 of 30
+     - neither
+   * - the sign-off of the run of record at ``09abac3`` and of its trial (``runs/grt_hold_run.rst``)
+     - 25 of 30
+     - neither
+   * - ``signoff run signoff/trig_top.toml --release -j 6`` on a build of ``f8b6564`` (``runs/release_1_0.rst``), 1,646 s
+       for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither
