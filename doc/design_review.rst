@@ -280,7 +280,7 @@ are faults that the final run showed (``runs/margins.rst``).
      - The check times both readings from the register that the views chose, in its own flat sessions, and prints those registers.
      - ``tests/view_reference/run.py`` (CI); on release 1.0's model the largest ``func`` figure read +8.5 ps in place of +17.1 ps, and the check still failed (``runs/model_run.rst``)
    * - C17
-     - Flat timing reads a partition pin's slack from the timer's pin slack at the loads behind it, which propagates required times back through the pin's fanout; at ``u_ch1/ring_in_data[0]`` for hold at FF that reads 202.1 ps, where the worst path through the pin (to ``u_ch1/acc_addr[0]``) has 178.7 ps, 23.4 ps less.
-     - medium
-     - None yet: the views read their model pins the same way at the top, and a path search through every pin of both readings takes about 0.34 s a pin. The view check's pessimism figures at ``ring_in_*`` and ``ring_out_*`` hold (about -26 to -34 ps) come from this reading; the path through that pin reads views 175.8 ps against flat 178.7 ps, -2.9 ps.
-     - probe on the run of record's databases with the new model (``runs/model_run.rst``); listed as a weakness
+     - The view check reads a partition pin's slack from the timer's pin slack, at the loads behind the pin in flat timing, which propagates required times back through the pin's fanout; at ``u_ch1/ring_in_data[0]`` for hold at FF that reads 202.1 ps in flat timing, where the worst path through the pin (to ``u_ch1/acc_addr[0]``) has 178.7 ps, so the check read -26.3 ps of pessimism there where the paths read -2.9 ps.
+     - low
+     - The check's verdict stands on its largest difference, which both readings give alike; ``scripts/pin_paths.tcl``, run in the check's sessions, reads the worst path through every pin of both readings (about 15 minutes more a flat session), and ``scripts/pin_paths.py`` and ``scripts/view_table.py`` set the two readings side by side.
+     - on the run of record's databases with the new model, ``func``: largest difference +1.0 ps in both readings; the pin-slack reading's -26 to -31 ps at ``ring_in_*`` and ``ring_out_*`` hold, -60 to -62 ps at ``rec_credit`` setup and -37.7 ps at ``timebase_align`` hold read -3.0 to +0.7 ps by path (``runs/model_run.rst``)

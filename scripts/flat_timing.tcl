@@ -221,4 +221,10 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports.hold.rpt
 
 close $facts
+# PROBE
+# A Tcl file named by TIMING_PROBE runs last in this session, to read more than the tables hold.
+if {[info exists ::env(TIMING_PROBE)]} {
+  source $::env(TIMING_PROBE)
+}
+
 puts "FLAT TIMING DONE $mode $corner"

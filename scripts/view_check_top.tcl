@@ -90,4 +90,10 @@ foreach instance $instances {
 }
 
 close $facts
+# PROBE
+# A Tcl file named by TIMING_PROBE runs last in this session, to read more than the tables hold.
+if {[info exists ::env(TIMING_PROBE)]} {
+  source $::env(TIMING_PROBE)
+}
+
 puts "VIEW TIMING DONE $mode $corner"
