@@ -273,7 +273,7 @@ are faults that the final run showed (``runs/margins.rst``).
      - The partition model was written with ``test_mode`` at 0 and kept ``write_timing_model``'s output arcs, unloaded tables that carried the late arrival alone, so the top on the views read up to 17.1 ps more slack than flat timing at ``scan_out`` in ``func`` and 520.9 ps at the reset bounds in ``shift``; its input arcs were raised with one correction for both input edges and with an ideal ramp at the clock pins.
      - high
      - Arcs for both modes under conditions on ``test_mode``; input checks calibrated for each input edge over the input transition and the clock pins' drive by the top's trunk cell; output arcs from the routed netlist over the clock drive and the load; the top's early derate on the model (0.89) from the measured least early-over-late ratio, which the calibration checks on every build (``doc/integration.rst``).
-     - ``tests/model_views/run.py`` (CI); ``scripts/view_check.py`` on the run of record's databases with the new model: at most +1.0 ps, from +8.5 ps with the release 1.0 model read the same way; RUN_FIGURES
+     - ``tests/model_views/run.py`` (CI); ``scripts/view_check.py`` on the run of record's databases with the new model: at most +1.0 ps, from +8.5 ps with the release 1.0 model read the same way; the run of record of release 1.1 (``runs/model_run.rst``): VIEW CHECK PASS, at most +0.7 ps, no reading of 2,440 a mode over the 2 ps margin, and the top signed off on the model at setup +26.7 ps and hold +2.5 ps
    * - C16
      - The view check's output delays counted from the register nearest the mean clock arrival, which is the top's own on the views and either level's in flat timing, 8.3 ps apart for ``clk`` at SS, so the check read the constraints' reference as model error.
      - medium
@@ -284,3 +284,8 @@ are faults that the final run showed (``runs/margins.rst``).
      - low
      - The check's verdict stands on its largest difference, which both readings give alike; ``scripts/pin_paths.tcl``, run in the check's sessions, reads the worst path through every pin of both readings (about 15 minutes more a flat session), and ``scripts/pin_paths.py`` and ``scripts/view_table.py`` set the two readings side by side.
      - on the run of record's databases with the new model, ``func``: largest difference +1.0 ps in both readings; the pin-slack reading's -26 to -31 ps at ``ring_in_*`` and ``ring_out_*`` hold, -60 to -62 ps at ``rec_credit`` setup and -37.7 ps at ``timebase_align`` hold read -3.0 to +0.7 ps by path (``runs/model_run.rst``)
+   * - C18
+     - The top's tree stage orders the partitions by their database handles, which hold memory addresses, so two builds of one commit balance the partitions' branches in another order and differ from the tree on: the trial and the run of record of release 1.1 printed the levels in another order, and their final stages read setup +28.8 and +26.7 ps, hold +2.9 and +2.5 ps at FF.
+     - low
+     - None yet: ordering them by name makes the stage repeat; the run of record was already past the stage, so the change waits for the next run.
+     - ``runs/model_run.rst``; listed as a weakness

@@ -210,14 +210,67 @@ placements. It is in ``signoff/trig_channel.toml`` and ``constraints/trig_channe
 with the rebudget from the flat arrivals. The boundary tables before and after the rebudget are in
 ``runs/boundary_before_rebudget.rst`` and ``runs/closure.rst``.
 
-In the run of record the top timed on the partition's calibrated views reads up to 17.1 ps more slack than flat
-timing in ``func``, at ``scan_out`` for setup at SS, where 364 ps are left. Read in the clean run at the same path
-(16.2 ps there), the top's wire behind the model's output table takes 14.1 ps less than behind the partition's own
-output buffer, and the output delay's reference register, nearest the mean clock arrival, lies 7.2 ps later when
-the mean is taken over the top's registers alone; the model itself is 5.7 ps pessimistic at its pin. ``rec_data``
-reads 5.1 ps optimistic for setup at SS, where the outputs keep one table for the late and the early arrival,
-``rec_credit`` 2.7 ps and ``ring_out_*`` 2.4 ps for hold at FF. The sample inputs read 11 ps pessimistic in setup
-and 1.6 ps in hold. In ``shift`` the reset bounds read up to 521 ps optimistic, since the model is written for
-``func``, where the reset reaches only the synchronizers, against 8.6 ns of flat slack. The chip's timing should use
-the partition's netlist and SPEF for the boundary paths, or keep that margin (``scripts/view_check.py``,
-``runs/grt_hold_run.rst``, ``runs/clean_run.rst``).
+The top timed on the partition's views against flat timing, by ``scripts/view_check.py``, the largest difference
+over the four instances and both modes (positive: the views read more slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.0, setup at SS
+     - Release 1.0, hold at FF
+     - Release 1.1, setup at SS
+     - Release 1.1, hold at FF
+   * - ``smp_*``
+     - -3.3 ps
+     - +2.2 ps
+     - +0.0 ps
+     - +0.5 ps
+   * - ``timebase_align``
+     - -7.9 ps
+     - +1.7 ps
+     - +0.0 ps
+     - +0.6 ps
+   * - ``rec_credit``
+     - -3.2 ps
+     - +2.3 ps
+     - +0.0 ps
+     - +0.7 ps
+   * - ``rec_data``, ``rec_valid``
+     - +4.6 ps
+     - -2.9 ps
+     - +0.5 ps
+     - -3.4 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - +3.6 ps
+     - -2.3 ps
+     - +0.6 ps
+     - -3.0 ps
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - +8.5 ps
+     - +2.8 ps
+     - +0.5 ps
+     - +0.5 ps
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - +4.2 ps
+     - -0.3 ps
+     - +0.6 ps
+     - +0.6 ps
+   * - ``rst_n``, ``ring_rst_n`` (bounds), ``func``
+     - +4.9 ps
+     - not timed
+     - +0.0 ps
+     - not timed
+   * - ``rst_n``, ``ring_rst_n`` (bounds), ``shift``
+     - +529.2 ps
+     - not timed
+     - +0.1 ps
+     - not timed
+
+Release 1.0 is its run of record's databases and model, read by the view check with one reference register for
+both readings (commit ``734a0b0``); release 1.1 is its run of record (``runs/model_run.rst``, the table by instance and
+the largest pessimism in ``runs/view_table_1_1.rst``). Read by the worst path through each pin, the release 1.1 model
+is at most 0.7 ps optimistic and 7.4 ps pessimistic (``u_ch0/scan_out[0]`` hold at FF) against flat timing
+(``runs/view_paths_1_1.rst``); the timer's pin slack, which the check reads, shows more pessimism behind some pins
+(up to 62 ps at ``rec_credit`` setup), which is the reading's and not the model's. The chip can time the boundary
+paths on the model alone, with ``test_mode`` held in each mode and the model's derates above.
