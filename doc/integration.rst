@@ -26,8 +26,8 @@ Views
      - ``abstract.tcl`` (partition), ``top_abstract.tcl`` (top)
    * - Timing model at SS, TT and FF
      - ``LEVEL_{SS,TT,FF}.lib``, with the mean register latency in ``LEVEL_clock_{SS,TT,FF}.txt``
-     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner. ``flow/model_calibrate.py`` then raises the
-       partition's input check arcs and gives its input pins a transition limit.
+     - ``timing_model.tcl``, ``top_timing_model.tcl``, one session a corner. ``flow/model_calibrate.py`` then writes
+       the partition's arcs for both modes from the routed netlist's own port timing, as described below.
    * - Netlist
      - ``LEVEL.v``
      - the flow's final stage
