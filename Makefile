@@ -50,6 +50,7 @@ $$($(1))/$(3): $$($(1))/$(4) $(6) FORCE
 endef
 
 COMMON := flow/openroad/platform.tcl flow/openroad/load.tcl flow/openroad/checks.tcl flow/openroad/timing.tcl \
+  flow/openroad/hold_cells.tcl \
   flow/openroad/levels.tcl
 REPAIR_CORNERS := CORNERS="SS FF"
 
@@ -183,7 +184,7 @@ $(eval $(call openroad_stage,TOP,legalize,3_4_legal.odb,3_3_timing.odb,legalize,
 $(eval $(call openroad_stage,TOP,detail,3_place.odb,3_4_legal.odb,detail_place,$(CHANNEL_VIEWS)))
 $(eval $(call openroad_stage,TOP,report,3_place.json,3_place.odb,report_placed,$(CHANNEL_VIEWS)))
 # Both corners are loaded, since the levels are balanced on the mean of their arrivals at SS and FF.
-$(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
+$(eval $(call openroad_stage,TOP,cts,4_1_cts.odb,3_place.odb,cts,$(CHANNEL_VIEWS) flow/openroad/scan_order.tcl,,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,$(CHANNEL_VIEWS),,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,TOP,grt,5_1_grt.odb,4_2_repair.odb,global_route,$(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,$(REPAIR_CORNERS)))
 $(TOP)/5_1_route.guide: $(TOP)/5_1_grt.odb ;

@@ -388,14 +388,20 @@ def check_chains(layout, level):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("trig_channel", "trig_top"):
-        sys.exit("usage: check_floorplan.py trig_channel|trig_top DATABASE")
-    level, path = sys.argv[1], Path(sys.argv[2])
+    # With --chains only the scan chains are checked, as on a database after the tree, where the top's chains are
+    # stitched again along the clock tree.
+    args = sys.argv[1:]
+    chains_only = "--chains" in args
+    args = [arg for arg in args if arg != "--chains"]
+    if len(args) != 2 or args[0] not in ("trig_channel", "trig_top"):
+        sys.exit("usage: check_floorplan.py trig_channel|trig_top DATABASE [--chains]")
+    level, path = args[0], Path(args[1])
     if not path.is_file():
         sys.exit(f"FAIL {level}: no database {path}")
     layout = Layout(path)
-    settings = settings_of(level)
-    (check_channel if level == "trig_channel" else check_top)(layout, settings)
+    if not chains_only:
+        settings = settings_of(level)
+        (check_channel if level == "trig_channel" else check_top)(layout, settings)
     check_chains(layout, level)
     for what in failures:
         print(f"FAIL {what}")

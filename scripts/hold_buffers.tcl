@@ -1,5 +1,5 @@
-# Hold buffers of a level's database, by what each chain of them ends at: a partition pin (by instance and port
-# group), a flop's scan input, or other logic. A hold buffer is a cell named holdN, as repair_timing names them, and a
+# Hold buffers of a level's database, by what each chain of them ends at, through any plain buffer after it: a
+# partition pin (by instance and port group), a flop's scan input, or other logic. A hold buffer is a cell named holdN, as repair_timing names them, and a
 # database without one stops the count, since a renamed buffer would read as none.
 #   HOLD_ODB=build/flow/trig_top/5_1_grt.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
 read_db $::env(HOLD_ODB)
@@ -32,6 +32,18 @@ foreach inst [$block getInsts] {
     if {[llength $sinks] > 0} {
       set iterm [lindex $sinks 0]
       set load [$iterm getInst]
+      # Through plain buffers on the way, such as a port's input buffer, to the logic that the chain feeds
+      for {set hop 0} {$hop < 20 && [string match BUF* [[$load getMaster] getName]]} {incr hop} {
+        set ahead [[$load findITerm Y] getNet]
+        if {$ahead eq "NULL"} break
+        set found {}
+        foreach i [$ahead getITerms] {
+          if {[$i isInputSignal]} { set found $i; break }
+        }
+        if {$found eq ""} break
+        set iterm $found
+        set load [$iterm getInst]
+      }
       set pin [[$iterm getMTerm] getName]
       if {[[$load getMaster] getName] eq "trig_channel"} {
         regsub {\[.*} $pin {} group

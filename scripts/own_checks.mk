@@ -1,6 +1,6 @@
 PYTHON ?= python3
 
-.PHONY: own-checks reset-xcheck flat-timing flat-timing-placed view-check scan-shift scan-shift-placed
+.PHONY: own-checks reset-xcheck flat-timing flat-timing-placed view-check scan-shift scan-shift-placed scan-chains
 
 # OWN CHECKS
 # Every check runs even when an earlier one fails, so one miss does not hide the others.
@@ -10,6 +10,7 @@ own-checks:
 	$(PYTHON) scripts/flat_timing.py || status=1; \
 	$(PYTHON) scripts/view_check.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \
+	$(PYTHON) scripts/check_floorplan.py trig_top build/flow/trig_top/6_final.odb --chains || status=1; \
 	exit $$status
 
 reset-xcheck:
@@ -29,6 +30,10 @@ view-check:
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py
+
+# The top's chains on its final database, since the tree stage stitches them again
+scan-chains:
+	$(PYTHON) scripts/check_floorplan.py trig_top build/flow/trig_top/6_final.odb --chains
 
 scan-shift-placed:
 	$(PYTHON) scripts/scan_shift.py --placed

@@ -136,11 +136,20 @@ balance_gated_branches clk
 # routed tree. The trunk and the delay buffers bring those within balance_tolerance of the spine's registers.
 if {[dict size $partition_pins]} {
   source flow/openroad/top_levels.tcl
-  set partitions [lsort -unique [lmap iterm [concat {*}[dict values $partition_pins]] {$iterm getInst}]]
+  # By name, so that the order, and with it the levels' buffers, repeats from build to build
+  set names [lsort -unique [lmap iterm [concat {*}[dict values $partition_pins]] {[$iterm getInst] getName}]]
+  set partitions [lmap name $names {$block findInst $name}]
   dict for {clock iterms} $partition_pins {
     set branches [build_trunk $clock $iterms]
     balance_levels $clock $partitions $branches
   }
+}
+
+# SCAN ORDER AFTER THE TREE
+# A level whose settings ask for it has its chains stitched again along its clock tree (scan_order.tcl).
+if {[info exists scan_order_after_tree] && $scan_order_after_tree} {
+  source flow/openroad/scan_order.tcl
+  reorder_scan_chains
 }
 
 # LEGALIZATION

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/openroad/load.tcl
 source flow/openroad/timing.tcl
 source flow/openroad/checks.tcl
+source flow/openroad/hold_cells.tcl
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean arrival at each corner.
@@ -13,7 +14,7 @@ report_corners before
 # Hold keeps a margin inside the block, because flat timing reads a few ps worse than the block alone.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 repair_timing -setup -setup_margin 0
 
 # LEGALIZATION

@@ -2,6 +2,7 @@ set checkpoint 4_2_repair
 set ::clock_tree_built 1
 source flow/openroad/load.tcl
 source flow/openroad/timing.tcl
+source flow/openroad/hold_cells.tcl
 
 # GLOBAL ROUTING
 set_global_routing_layer_adjustment M2-$max_layer $layer_adjustment
@@ -25,14 +26,17 @@ if {[info exists electrical_margin]} {
 repair_design {*}$margins
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # A level may give some clock pins more hold uncertainty for this repair only, where the estimate is known to be
-# late against the extracted wires at one end of the path (see its settings).
+# late against the extracted wires at one end of the path (see its settings): pairs of pin pattern and uncertainty.
 if {[info exists grt_hold_uncertainty]} {
-  lassign $grt_hold_uncertainty pattern uncertainty
-  set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+  foreach {pattern uncertainty} $grt_hold_uncertainty {
+    set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+  }
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 if {[info exists grt_hold_uncertainty]} {
-  unset_clock_uncertainty -hold [get_pins $pattern]
+  foreach {pattern uncertainty} $grt_hold_uncertainty {
+    unset_clock_uncertainty -hold [get_pins $pattern]
+  }
 }
 detailed_placement
 check_placement -verbose

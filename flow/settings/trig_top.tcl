@@ -17,6 +17,7 @@ set tap_distance 25                ;# under the 30 um tap rule
 set scan_chains {clk {20 21} ring_clk {22}}    ;# scan_in and scan_out bits by clock
 set scan_port_edge north
 set scan_column 2.0                ;# serpentine column width, um
+set scan_order_after_tree 1        ;# chains stitched again along the clock tree once it is built
 
 # POWER
 set pin_layer M9
@@ -49,12 +50,18 @@ set gate_tolerance 8.0               ;# ps, gated registers' mean against the fr
 # 45% above the global-route estimate, and their slew up to 1.6 times it.
 set setup_margin 30
 set hold_margin 5
-# The global-route estimate puts the spine's clock tree late at FF against the extracted wires: the mean register
-# arrival read 332.1 ps there and 321.5 ps after extraction in the run of record, while the trunks to the partitions
-# agreed within 0.4 ps (u_ch2/clk 195.3 and 194.9 ps). A path into a partition lost that 10.6 ps of hold after routing,
-# and ch2_smp_data[2] missed by 0.05 ps at sign-off. The hold repair at global route therefore gives the partitions'
-# clock pins 11 ps more than the constraints' 8 ps.
-set grt_hold_uncertainty {u_ch*/clk 19}
+# The global-route estimate reads the clock late at FF against the extracted wires, by a different amount at each
+# clock pin. In release 1.1's run of record (midpoints of early and late arrival, FF, global route before its repair
+# against the sign-off extraction), the spine's registers read 12.4 ps late on average and the partitions' clk pins
+# 31.5 (u_ch0), 11.9 (u_ch1), 5.0 (u_ch2) and 24.9 ps (u_ch3) late. A sample input is launched at the registers' mean
+# arrival and captured behind a partition's pin, so global route reads its hold 0.5 ps (u_ch1) and 7.4 ps (u_ch2) too
+# good, and 19.1 ps (u_ch0) and 12.5 ps (u_ch3) too poor. The hold repair at global route therefore gives the clock
+# pins of u_ch1 and u_ch2 that shortfall over the constraints' 8 ps, rounded up with 2 ps to spare, and the outer
+# partitions nothing more; in place of the 11 ps more that release 1.1 gave all four, which at sign-off left the
+# outer partitions' sample inputs 28 to 39 ps of hold slack behind 663 and 870 hold buffers.
+set grt_hold_uncertainty {u_ch1/clk 11 u_ch2/clk 18}
+# Delay cells for hold repair alone: one HB4xp67 gives 28 ps at FF in 0.10 um2, where a BUFx2 gives 11 ps in 0.07.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set electrical_margin 50            ;# percent on capacitance and slew at global route, for the extracted wires
 set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 
