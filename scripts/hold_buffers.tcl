@@ -2,6 +2,7 @@
 # partition pin (by instance and port group), a flop's scan input, or other logic. A hold buffer is a cell named holdN, as repair_timing names them, and a
 # database without one stops the count, since a renamed buffer would read as none.
 #   HOLD_ODB=build/flow/trig_top/5_1_grt.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+# With HOLD_MAX set, a count above it fails.
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
 proc is_hold {inst} {
@@ -66,4 +67,8 @@ if {$total == 0} {
 puts "HOLD BUFFERS $total"
 foreach kind [lsort [dict keys $count]] {
   puts "HOLD $kind: [dict get $count $kind]"
+}
+if {[info exists ::env(HOLD_MAX)] && $total > $::env(HOLD_MAX)} {
+  puts "HOLD BUFFERS FAIL: $total, over $::env(HOLD_MAX)"
+  exit 1
 }

@@ -7,7 +7,10 @@ reconvergence pessimism removal leaves), the data delay, the library hold time, 
 whose data delay covers its hold time, uncertainty and the flow's hold margin would pass with no skew and no derate on
 its clock: it fails from its clocks. One that doesn't fails from the hop itself.
 
-    hold_causes.py FOLDER [--margin 5] [--chain 20] [--csv OUT.csv]
+    hold_causes.py FOLDER [--margin 5] [--chain 20] [--csv OUT.csv] [--max-hop-pct 10]
+
+With --chain, it counts the chains' hops whose data path passes a hold buffer, and with --max-hop-pct it fails where
+their share is higher.
 
 Skew is counted between the midpoints of each clock pin's early and late arrival, as the port budgets count latency,
 and the derate share is the rest of the gap between the capture's late and the launch's early arrival, less the
@@ -68,6 +71,7 @@ def split_checks(text):
 
 
 PARTITION = re.compile(r"^(u_ch\d)/")
+HOLD_CELL = re.compile(r"^hold\d+/")
 
 
 def launch_clock_pin(start, clock):
@@ -146,8 +150,8 @@ def analyse(path, pins, driver, margin):
     return row
 
 
-def summary(rows, title):
-    lines = [f"{title}: {len(rows)} endpoints under the margin"]
+def summary(rows, title, what="endpoints under the margin"):
+    lines = [f"{title}: {len(rows)} {what}"]
     by_class = defaultdict(list)
     for row in rows:
         by_class[row["class"]].append(row)
@@ -177,6 +181,7 @@ def main():
     parser.add_argument("--margin", type=float, default=5.0)
     parser.add_argument("--chain", action="append", default=[])
     parser.add_argument("--csv", type=Path)
+    parser.add_argument("--max-hop-pct", type=float, help="fail where more of the chains' hops carry a hold buffer")
     args = parser.parse_args()
 
     pins = load_clock(args.folder, args.corner)
@@ -191,17 +196,31 @@ def main():
             writer = csv.DictWriter(f, fieldnames=fields, extrasaction="ignore")
             writer.writeheader()
             writer.writerows(rows)
+    all_hops = buffered_hops = 0
     for bit in args.chain:
-        hops = [analyse(p, pins, driver, args.margin) for p in split_checks((args.folder / f"chain_{bit}.json").read_text())]
+        raw = split_checks((args.folder / f"chain_{bit}.json").read_text())
+        hops = [analyse(p, pins, driver, args.margin) for p in raw]
         under = [h for h in hops if h["slack"] < args.margin]
-        print(f"chain {bit}: {len(hops)} hops, {len(under)} under the margin")
-        print(summary(hops, f"  chain {bit} all hops"))
+        # A hop carries a hold buffer where its data path passes a cell named holdN, as repair_timing names them
+        buffered = sum(1 for p in raw if any(HOLD_CELL.match(point["pin"]) for point in p["source_path"]))
+        all_hops += len(hops)
+        buffered_hops += buffered
+        print(f"chain {bit}: {len(hops)} hops, {len(under)} under the margin, {buffered} with a hold buffer")
+        print(summary(hops, f"  chain {bit}", "hops"))
         if args.csv:
             out = args.csv.with_name(f"{args.csv.stem}_chain_{bit}.csv")
             with open(out, "w", newline="") as f:
                 writer = csv.DictWriter(f, fieldnames=fields, extrasaction="ignore")
                 writer.writeheader()
                 writer.writerows(hops)
+    if args.chain:
+        share = 100.0 * buffered_hops / all_hops
+        print(f"SCAN HOPS {all_hops}, {buffered_hops} with a hold buffer ({share:.1f}%)")
+        if args.max_hop_pct is not None and share > args.max_hop_pct:
+            print(f"SCAN HOPS FAIL: {share:.1f}% carry a hold buffer, over {args.max_hop_pct:g}%")
+            sys.exit(1)
+    elif args.max_hop_pct is not None:
+        sys.exit("--max-hop-pct needs --chain")
 
 
 if __name__ == "__main__":
