@@ -287,5 +287,30 @@ are faults that the final run showed (``runs/margins.rst``).
    * - C18
      - The top's tree stage orders the partitions by their database handles, which hold memory addresses, so two builds of one commit balance the partitions' branches in another order and differ from the tree on: the trial and the run of record of release 1.1 printed the levels in another order, and their final stages read setup +28.8 and +26.7 ps, hold +2.9 and +2.5 ps at FF.
      - low
-     - None yet: ordering them by name makes the stage repeat; the run of record was already past the stage, so the change waits for the next run.
-     - ``runs/model_run.rst``; listed as a weakness
+     - The tree stage orders the partitions by instance name (``flow/openroad/cts.tcl``).
+     - ``runs/hold_causes.rst``: two runs of the tree stage from one placement wrote the same database, byte for byte; release 1.2's run of record and a second build of its top at the same commit (``runs/hold_run.rst``)
+   * - C19
+     - The top's scan chains were stitched by location before the tree, in 2 um serpentine columns, while the tree builder's leaves hold 8 flops on average, so only 19% of hops stayed on one leaf. A hop between leaves whose common buffer lies three or more levels up carries 8.6 to 19.8 ps of the 5% derates on its hold check at FF, and 1,455 of the top's 4,028 hops took 1,938 hold buffers; no hop failed from the hop itself.
+     - medium
+     - The tree stage stitches each clock's chains again along its tree (``flow/openroad/scan_order.tcl``): one leaf's flops in a row, then the nearest subtree under the same buffer, with equal shares, the same clocks and the same ports; the chain check runs on the final database too.
+     - ``runs/hold_causes.rst`` (every hop of chain 20 before and after, ``runs/hold_chain_20.csv``); run of record of release 1.2 (``runs/hold_run.rst``, ``make hold-report``); scan shift simulation and ``check_floorplan.py --chains`` on its final database
+   * - C20
+     - The repair at global route gave all four partitions' clock pins 11 ps more hold uncertainty, set when the estimate read the spine's tree late and ``u_ch2``'s trunk right. Against release 1.1's extraction the estimate reads the outer partitions' trunks 25 to 31 ps late, so only ``u_ch2`` (7.4 ps) and ``u_ch1`` (0.5 ps) needed any of it; the 11 ps cost 829 hold buffers at the sample inputs, and ``u_ch0``'s inputs kept +35 ps or more of hold slack.
+     - medium
+     - Re-derived per partition from that extraction with 2 ps to spare: ``u_ch1`` 11 ps, ``u_ch2`` 18 ps, the outer partitions the constraints' 8 ps (``flow/settings/trig_top.tcl``).
+     - ``runs/hold_causes.rst`` (release 1.1's global route with 8 ps: 1,285 hold buffers in place of 2,117); run of record of release 1.2 (``runs/hold_run.rst``): hold at every sample input at sign-off
+   * - C21
+     - The trunks to the partitions are estimated about 10% fast at the tree stage and about 12% slow at global route against their extracted wires (``trunk_clk_u_ch3_*``). The levels are balanced on the first, so ``u_ch2`` and ``u_ch3`` are clocked 8.3 and 17.9 ps later at sign-off than balanced, and their sample inputs need up to 12 and 23 ps of hold delay; global route repairs on the second, which reads the outer partitions' inputs 12.5 and 19.1 ps worse than they are.
+     - low
+     - None in this release: the inputs are repaired with delay cells (C23). A non-default rule on the trunk nets, whose neighbours in the corridor run at minimum pitch, is the candidate at the cause.
+     - ``runs/hold_causes.rst``; listed as a weakness
+   * - C22
+     - The trunks and the spine's delay chain leave the ``clk`` port separately, so paths from the partitions' outputs into the spine share no clock buffer, no pessimism is removed, and the derates leave 29.6 ps (median) on their hold checks; flop-to-flop paths in the spine whose common buffer is the tree's root (142 ps above the flops at FF) keep 17.9 ps. Together 225 endpoints under the margin before the tree's repair.
+     - low
+     - None in this release beyond delay cells (C23): a common buffer chain ahead of the split between trunks and spine is the candidate, and its gain is 5% of that chain on each side of every such check.
+     - ``runs/hold_causes.rst``; listed as a weakness
+   * - C23
+     - Hold repair chained BUFx2 cells (11 ps at FF) where the sample inputs need 5 to 30 ps and the other logic 5 to 20 ps, since the platform's dont-use list bars the HB delay cells.
+     - low
+     - HB1xp67 to HB4xp67 (10 to 28 ps at FF) are free while ``repair_timing -hold`` runs and barred again after it (``flow/openroad/hold_cells.tcl``): the tree's repair took 288 cells for the endpoints that took 435 buffers.
+     - ``runs/hold_causes.rst``; run of record of release 1.2 (``runs/hold_run.rst``): DRC, LVS and router clean with the delay cells

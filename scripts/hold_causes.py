@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--margin", type=float, default=5.0)
     parser.add_argument("--chain", action="append", default=[])
     parser.add_argument("--csv", type=Path)
+    parser.add_argument("--label", help="what the folder was read from, for the chain files' first line")
     parser.add_argument("--max-hop-pct", type=float, help="fail where more of the chains' hops carry a hold buffer")
     args = parser.parse_args()
 
@@ -209,10 +210,21 @@ def main():
         print(summary(hops, f"  chain {bit}", "hops"))
         if args.csv:
             out = args.csv.with_name(f"{args.csv.stem}_chain_{bit}.csv")
+            chain_fields = ["hop", "end", "launch_leaf", "capture_leaf", "common", "levels_up", "skew", "ocv",
+                            "below_common", "crpr", "data", "hold_time", "uncertainty", "slack"]
             with open(out, "w", newline="") as f:
-                writer = csv.DictWriter(f, fieldnames=fields, extrasaction="ignore")
+                f.write(f"# Every hop of scan chain {bit} in shift order, from {args.label or args.folder}, at {args.corner}. Generated"
+                        f" by scripts/hold_causes.py from what scripts/hold_paths.tcl wrote; times in ps; levels_up"
+                        f" counts the buffers from the capture leaf up to the common buffer; ocv is the derates' share"
+                        f" left after pessimism removal\n")
+                writer = csv.DictWriter(f, fieldnames=chain_fields, extrasaction="ignore")
                 writer.writeheader()
-                writer.writerows(hops)
+                for number, hop in enumerate(hops, 1):
+                    row = {key: (round(value, 2) if isinstance(value, float) else value) for key, value in hop.items()}
+                    row["hop"] = number
+                    if hop.get("skew") is not None:
+                        row["levels_up"] = hop["tree_depth"] - hop["common_depth"]
+                    writer.writerow(row)
     if args.chain:
         share = 100.0 * buffered_hops / all_hops
         print(f"SCAN HOPS {all_hops}, {buffered_hops} with a hold buffer ({share:.1f}%)")
