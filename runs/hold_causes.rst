@@ -227,8 +227,11 @@ Not tried in this release, with what the reading above gives for them:
   corridor run at minimum pitch). That would take the over-repair of the outer partitions' inputs, and the late
   clocking of ``u_ch2`` and ``u_ch3`` at sign-off, at their cause.
 - The partition: its final database holds 3,013 hold buffers (987 at scan inputs, 2,026 at other logic) in each of
-  four instances. The same chain order would take most of the 3,948 at scan inputs across the four, and the delay
-  cells some of the rest. The partition stays as released in 1.2, so this waits for a later release.
+  four instances. A trial of the same chain order and delay cells on its release 1.1 placement (tree, its repair
+  and global route, two threads) took 1,037 in place of 3,013: 19 at scan inputs and 1,018 at other logic. Over
+  four instances that would be about 7,900 cells fewer. The partition stays as released in 1.2, so this waits for
+  a later release. ``tests/scan_order/run.tcl`` reads the partition's chains at 46.8% of hops on one leaf as
+  stitched by location, and 89.0% along the tree.
 
 Repeatability (review row C18)
 ------------------------------
