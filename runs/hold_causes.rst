@@ -204,6 +204,11 @@ views, four threads, both corners loaded as in the flow. Hold buffers by ``hold_
      - 288
      - 851 (scan 13, sample 601, other 236, partition scan pin 1)
 
+Trial a2 was then routed (six threads): 0 router violations after the fifth pass, against 10,063 after the first
+(10,120 in release 1.1's run). Its final stage read setup +17.9 ps at SS and hold +4.5 ps at FF, with 851 hold
+buffers, and 13 of 4,028 scan hops (0.3%) carried one. Setup fell from release 1.1's +26.7 ps on the same path
+group: ``trg_event[0]``, +31.1 ps there, now arrives 15.7 ps later.
+
 - **Chains along the tree** (``flow/openroad/scan_order.tcl``, sourced by the tree stage of a level whose settings
   ask for it). Once the tree and the levels are built, each clock's chains are stitched again in the order of a walk
   down its tree from the clock port: the flops of one leaf nearest first, then the nearest subtree under the same
