@@ -53,3 +53,9 @@ Runs
        for the check
      - 25 of 30, 1 proved equivalent, 1 set aside
      - neither
+   * - the sign-off of release 1.2's run of record at ``ebe1825`` (``runs/hold_run.rst``), 738 s for the check
+     - 26 of 30 (86.7%)
+     - set aside by rule, with #15
+   * - ``signoff run signoff/trig_top.toml --record`` on that run's databases, 719 s for the check
+     - 26 of 30
+     - set aside by rule, with #15

@@ -18,16 +18,16 @@ trig_channel,wire_length_um,83051.9
 trig_top,bench_cycles,6410
 trig_top,bench_latency_cycles,20
 trig_top,bench_samples_per_cycle,64
-trig_top,cell_area_um2,3816.56
+trig_top,cell_area_um2,3618.01
 trig_top,core_area_um2,38602.8
 trig_top,die_area_um2,39441.6
 trig_top,excepted_endpoints,2158
 trig_top,exceptions,11
-trig_top,hold_slack_ns,0.002041
+trig_top,hold_slack_ns,0.004509
 trig_top,max_delays_ns,11
 trig_top,period_ns,1
-trig_top,power_mw,123.453
-trig_top,setup_slack_ns,0.026001
+trig_top,power_mw,123.186
+trig_top,setup_slack_ns,0.017892
 trig_top,synth_cells,18827
 trig_top,timed_endpoints,18196
-trig_top,wire_length_um,197204
+trig_top,wire_length_um,203251

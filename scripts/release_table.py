@@ -10,7 +10,14 @@ import argparse
 import json
 import re
 import sys
+from decimal import ROUND_HALF_UP, Decimal
 from pathlib import Path
+
+
+def ps(value, sign=False):
+    """A figure in ns as ps to 0.1, rounded half up from its decimal form, as the run records write it."""
+    rounded = (Decimal(str(value)) * 1000).quantize(Decimal("0.1"), rounding=ROUND_HALF_UP)
+    return f"{rounded:+}" if sign else f"{rounded}"
 
 
 def hold_counts(path):
@@ -57,11 +64,11 @@ ROWS = [
     ("utilization (%)", "utilisation_pct", lambda v: f"{v:.1f}"),
     ("wire length (um)", "wire_length_um", lambda v: f"{v:,.0f}"),
     ("power at TT (mW)", "power_mw", lambda v: f"{v:.1f}"),
-    ("clock skew (ps)", "clock_skew_ns", lambda v: f"{1000 * v:.1f}"),
+    ("clock skew (ps)", "clock_skew_ns", ps),
 ]
 for corner in ("SS", "TT", "FF"):
-    ROWS.append((f"setup at {corner} (ps)", f"setup_slack_func_{corner}_ns", lambda v: f"{1000 * v:+.1f}"))
-    ROWS.append((f"hold at {corner} (ps)", f"hold_slack_func_{corner}_ns", lambda v: f"{1000 * v:+.1f}"))
+    ROWS.append((f"setup at {corner} (ps)", f"setup_slack_func_{corner}_ns", lambda v: ps(v, True)))
+    ROWS.append((f"hold at {corner} (ps)", f"hold_slack_func_{corner}_ns", lambda v: ps(v, True)))
 
 
 def main():

@@ -13,18 +13,23 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: not signed off.** Release 1.1 (below): the partition `trig_channel`
-signs off (`SIGNOFF PASS`, 29 passed). The top `trig_top` passes every check
-but one: the mutant check gives 25 of 30 against 85%, because it does not set
-aside one survivor that changes no output (a `tool:` row in
-`signoff/pending`), so it ends `SIGNOFF OPEN trig_top (not signed off): 29
-passed; open: mutants`. Flat timing across both levels passes in both modes at
-SS and FF, with every boundary port positive in all four instances, and the
-project's view check finds the partition's timing model within 2 ps of flat
-timing at every boundary path, in both modes (at most +0.7 ps). The figures are
-from the run of record (`runs/model_run.rst`): `make -j 2 signoff THREADS=8`
-at commit `e27503d`, from a clean checkout with an empty build folder, with no
-change to the checkout during the run.
+**Status: release 1.2.** Both levels are signed off on the databases of the
+run of record of release 1.2 (`runs/hold_run.rst`): `make -j 2 signoff THREADS=8` at commit `ebe1825`,
+from a clean checkout with an empty build folder, with no change to the
+checkout during the run. The partition `trig_channel` gives `SIGNOFF PASS` (29
+passed), and its databases equal release 1.1's, byte for byte. The top
+`trig_top` failed there on `record` alone, since this release moves its cell
+area and wire length. The `--record` run on the same databases then gave
+`SIGNOFF PASS trig_top: 29 passed`, and its release run `SIGNOFF PASS
+trig_top: 30 passed`. In these runs the mutant check set aside the survivor
+that changes no output. In most earlier runs it did not, so its `tool:` row
+stays in `signoff/pending` (see the open items). Flat timing across both
+levels passes in both modes, with every boundary port positive in all four
+instances. The project's view check finds the partition's timing model within
+2 ps of flat timing at every boundary path (at most +0.8 ps). Release 1.2
+removes the top's hold buffers at their cause: 851 in place of release 1.1's
+4,264, and 13 of 4,028 scan hops with one in place of 1,455
+(`runs/hold_causes.rst`).
 
 ## Releases
 
@@ -32,11 +37,13 @@ change to the checkout during the run.
 |---|---|---|---|---|
 | 1.0 | `f8b6564` | the first full sign-off run of both levels | `runs/grt_hold_run.rst` (design figures, at `09abac3`); `runs/release_1_0.rst` (release runs on a build of `f8b6564`) | `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`; top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row); view check fails (+17.1 ps in `func`, +520.9 ps at the reset bounds in `shift`) |
 | 1.1 | `e27503d` | the partition's timing model for both modes (arcs under a condition on `test_mode`), its check arcs calibrated per input edge over the input transition and the clock pins' drive, its output arcs from the routed netlist over the clock drive and the load, the top's early derate on it (0.89) from a measurement; the view check counts both readings from one reference register; the top rebuilt on the new model | `runs/model_run.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants`, VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row) |
+| 1.2 | `ebe1825` | the top's hold buffers removed at their cause: scan chains stitched again along the clock tree, HB delay cells for hold repair alone, the partitions' extra hold uncertainty at global route re-derived per partition, the tree stage ordering the partitions by name; the partition unchanged | `runs/hold_run.rst`, causes in `runs/hold_causes.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: record` (the moved figures), then `--record`: `SIGNOFF PASS trig_top: 29 passed`; VIEW CHECK PASS (at most +0.8 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF PASS trig_top: 30 passed` |
 
 Each release builds from its commit with `make signoff`. The commits after
-`e27503d` change the documents, the run records, the pending list and the
-view check's optional path probe (`TIMING_PROBE`, inactive unless set), which
-no stage reads.
+`ebe1825` change the documents, the run records, the pending list,
+`runs/signoff.csv` (written by the `--record` run), the CI test of the scan
+order and the project's hold-buffer report (`make hold-report`), which no stage
+reads.
 
 ## Targets and results
 
@@ -46,29 +53,63 @@ views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +26.7 ps; flat +27 ps | `model_run` (`e27503d`) |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +2.5 ps, +12.0 ps at SS, +7.4 ps at TT; flat 0 ps (+10 ps at SS) | `model_run` (`e27503d`) |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,529.8 ps, +2.5 ps; flat +5,531 ps, 0 ps | `model_run` (`e27503d`) |
-| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `model_run` (`e27503d`) |
-| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `model_run` (`e27503d`) |
-| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `model_run` (`e27503d`) |
-| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `model_run` (`e27503d`) |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +17.9 ps; flat +18 ps | `hold_run` (`ebe1825`) |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +4.5 ps, +18.4 ps at SS, +9.2 ps at TT; flat 0 ps (+10 ps at SS) | `hold_run` (`ebe1825`) |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,510.5 ps, +4.5 ps; flat +5,510 ps, 0 ps | `hold_run` (`ebe1825`) |
+| Top hold buffers (release 1.2) | at most half of release 1.1's 4,264 | 851 (288 after the tree's repair, 563 at global route) | `hold_run` (`ebe1825`), `make hold-report` |
+| Scan hops with a hold buffer (release 1.2) | at most 10% of the top's | 13 of 4,028 (0.3%) | `hold_run` (`ebe1825`), `make hold-report` |
+| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `hold_run` (`ebe1825`) |
+| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `hold_run` (`ebe1825`) |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `hold_run` (`ebe1825`) |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `hold_run` (`ebe1825`) |
 | Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | top 0.5%, partition 0.6% after the tree's repair (`4_2_repair.log`) | `model_run` (`e27503d`) |
-| Cells | about 97,000 and 12 SRAMs | 100,001 placed (27,137 in the top, 18,216 in each partition), 12 SRAMs | `model_run` (`e27503d`) |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `model_run` (`e27503d`) |
-| Clock slew at TT | 60 ps | partition 30.8 ps, top 25.8 ps | `model_run` (`e27503d`) |
-| Clock skew, insertion | about 25 ps of the common mean | top 549.7 ps at SS, 316.0 ps at FF, skew 29.0 ps, port skew 12.6 ps; level means at FF 316 to 339 ps (the spine 316), at SS 535 to 561 ps | `model_run` (`e27503d`), flat timing |
-| Signal slew, capacitance | Liberty limits | both levels clean, with the partition model's 320 ps limit on its input pins | `model_run` (`e27503d`) |
-| Power (TT, workload) | | top 123.5 mW, of which the partitions 114.3 mW | `model_run` (`e27503d`) |
-| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 (open), 17 of 20 | `model_run` (`e27503d`) |
-| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `model_run` (`e27503d`) |
-| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `model_run` (`e27503d`) |
-| Partition model against flat timing | within 2 ps at every boundary path, both modes | at most +0.7 ps (`u_ch0/rec_credit` hold at FF; 0 of 2,440 readings a mode over the 2 ps margin) | `model_run` (`e27503d`) |
+| SLVT share | at most 25% of cells | top 0.6%, partition 0.6% after the tree's repair (`4_2_repair.log`) | `hold_run` (`ebe1825`) |
+| Cells | about 97,000 and 12 SRAMs | 96,594 placed (23,730 in the top, 18,216 in each partition), 12 SRAMs | `hold_run` (`ebe1825`) |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `hold_run` (`ebe1825`) |
+| Clock slew at TT | 60 ps | partition 30.8 ps, top 34.0 ps | `hold_run` (`ebe1825`) |
+| Clock skew, insertion | about 25 ps of the common mean | top 551.3 ps at SS, 317.7 ps at FF, skew 28.8 ps, port skew 11.8 ps; level means at FF 318 to 338 ps (the spine 318), at SS 534 to 565 ps | `hold_run` (`ebe1825`), flat timing |
+| Signal slew, capacitance | Liberty limits | both levels clean, with the partition model's 320 ps limit on its input pins | `hold_run` (`ebe1825`) |
+| Power (TT, workload) | | top 123.2 mW, of which the partitions 114.3 mW | `hold_run` (`ebe1825`) |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 26 of 30 with survivor 31 set aside (in other runs 25 of 30, open), 17 of 20 | `hold_run` (`ebe1825`) |
+| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `hold_run` (`ebe1825`) |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `hold_run` (`ebe1825`) |
+| Partition model against flat timing | within 2 ps at every boundary path, both modes | at most +0.8 ps (`u_ch0/rec_credit` hold at FF) | `hold_run` (`ebe1825`) |
 
-Every figure is from the run of record of release 1.1 at commit `e27503d`
-(`runs/model_run.rst`): both levels' `signoff run`, the flow's logs and the
-project's own checks in the same `make -j 2 signoff`. The channels' width comes
+Every figure is from the run of record of release 1.2 at commit `ebe1825`
+(`runs/hold_run.rst`): both levels' `signoff run`, the flow's logs, the
+project's own checks in the same `make -j 2 signoff`, and `make hold-report`
+on its build. The partition's figures equal release 1.1's, since its databases
+do.
+
+### Release 1.2 against release 1.1
+
+The top's runs of record side by side (`runs/hold_table_1_2.rst`, generated by
+`scripts/release_table.py` from both runs' sign-off reports and
+`make hold-report`):
+
+| Top | Release 1.1 (`e27503d`) | Release 1.2 (`ebe1825`) |
+|---|---|---|
+| hold buffers | 4,264 | 851 |
+| at scan inputs | 1,938 | 13 |
+| at sample inputs | 1,930 | 601 |
+| at partition scan pins | 4 | 1 |
+| at other logic | 392 | 236 |
+| scan hops with a hold buffer | 1,455 of 4,028 (36.1%) | 13 of 4,028 (0.3%) |
+| top cells | 27,137 | 23,730 |
+| cell area | 3,844.5 um2 | 3,618.0 um2 |
+| utilization | 72.1% | 71.5% |
+| wire length | 197,780 um | 203,251 um |
+| power at TT | 123.5 mW | 123.2 mW |
+| clock skew | 29.0 ps | 28.8 ps |
+| setup at SS, TT, FF | +26.7, +270.6, +332.7 ps | +17.9, +274.7, +326.4 ps |
+| hold at SS, TT, FF | +12.0, +7.4, +2.5 ps | +18.4, +9.2, +4.5 ps |
+
+The scan chains now follow the clock tree, so 88% of hops stay on one clock
+leaf; the hold cells are HB delay cells, one to a path; the sample inputs of
+the outer partitions are no longer repaired for 11 ps of extra uncertainty.
+Setup at SS fell by 8.8 ps, on a launch flop whose output now also drives a
+farther scan input (see the weaknesses), and the chains' longer wires add 2.8%
+of wire. The channels' width comes
 from the floorplan check.
 
 ## Open items
@@ -77,7 +118,7 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
-| `trig_top:mutants:all` | 25 of 30 (83.3%) against 85% | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
+| `trig_top:mutants:all` | 26 of 30 (86.7%) with survivor #31 set aside in both sign-off runs of release 1.2; 25 of 30 (83.3%) against 85% in runs that leave it | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
 
 The view check's pending row of release 1.0 is gone: in the run of record the
 top on the partition's views reads at most 0.7 ps more slack than flat timing
@@ -92,10 +133,23 @@ Weaknesses found and not yet removed:
   `ring_out_*`, `rec_credit` and `timebase_align` overstate the model's
   pessimism by up to about 60 ps; the path reading (`scripts/pin_paths.tcl`,
   review row C17) gives the same largest optimism.
-- The top's tree stage orders the partitions by their database handles, so
-  two builds of one commit can differ from the tree on: a trial of release
-  1.1's top read setup +28.8 ps and hold +2.9 ps where the run of record read
-  +26.7 and +2.5 ps (review row C18).
+- The trunks to the partitions read about 10% fast at the tree stage and
+  about 12% slow at global route against their extracted wires. The levels
+  are balanced on the first, so `u_ch2` and `u_ch3` are clocked 8 and 18 ps
+  late at sign-off. Global route repairs on the second, so each outer
+  partition's sample input still gets one delay cell that it does not need
+  (`u_ch0` keeps +38 ps or more of hold slack; review row C21).
+- The partitions' outputs and the spine share no clock buffer below the
+  `clk` port, so the derates leave about 30 ps on those hold checks, and most
+  of the 236 hold cells left at other logic serve them (review row C22).
+- The chains along the tree give some launch flops a farther scan load. On
+  the worst setup path (`u_spine.u_event.remaining_low_q[0]` to
+  `trg_event[0]`) the launch flop's output carries 4.1 fF in place of 1.6 fF
+  and is 16 ps slower at SS, which takes setup from +26.7 to +17.9 ps.
+- The partition keeps release 1.1's chain order and hold repair: 3,013 hold
+  buffers in each instance. A trial of this release's fixes on its placement
+  took 1,037 (`runs/hold_causes.rst`); that waits for a later release, since
+  the partition stays as released.
 - The top's routed ECO (`make top-eco`) is not part of `make signoff`. In the
   clean run (`runs/clean_run.rst`) it routed with 470 violations on nets that
   it did not change, and the stage then exited 0. The ECO stages of both
@@ -114,35 +168,35 @@ partition:
 
 | View | `trig_channel` | `trig_top` |
 |---|---|---|
-| GDS | 26.7 MB | 88.0 MB |
+| GDS | 26.7 MB | 87.6 MB |
 | LEF abstract | 49 kB | 154 kB |
 | Liberty SS, TT, FF | 2.38 to 2.43 MB: arcs for `func` and `shift` under a condition on `test_mode`, check arcs and output arcs from the routed netlist, input transition limit | 584 to 585 kB |
 | Netlist | 4.9 MB | 17.3 MB |
-| SPEF (one extraction corner in ASAP7) | 26.4 MB | 53.2 MB |
-| SDC `func`, `shift` | 143 kB, 140 kB | 436 kB, 461 kB |
+| SPEF (one extraction corner in ASAP7) | 26.4 MB | 52.9 MB |
+| SDC `func`, `shift` | 143 kB, 140 kB | 458 kB, 461 kB |
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
-The top's release run (`--release`) cannot pass while its pending row is open;
-the release runs of both levels are in the release table above.
+The top's release run (`--release`) passes only where the mutant check sets
+survivor #31 aside, as it did in release 1.2's runs; the release runs of both
+levels are in the release table above.
 
 ## Flat timing and the boundary table
 
 `scripts/flat_timing.py` links both levels' sign-off netlists with all four
 instances and each level's extracted parasitics. Before the rebudget
 (`runs/boundary_before_rebudget.rst`) `rec_data` missed hold by 8 ps at FF in
-`u_ch1`; after it, in the run of record of release 1.1 (`runs/model_run.rst`,
-the whole table in `runs/boundary_model_run.rst`), the worst port slacks over
-the four instances in `func` are:
+`u_ch1`; after it, in the run of record of release 1.2 (`runs/hold_run.rst`),
+the worst port slacks over the four instances in `func` are:
 
 | Port | Budget outside / inside | SS setup | FF hold |
 |---|---|---|---|
-| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +222 (u_ch3) | +15 (u_ch2) |
-| `timebase_align` | 600 / 400 ps | +400 (u_ch3) | +80 (u_ch1) |
-| `rec_credit` | 600 / 400 ps | +486 (u_ch0) | +30 (u_ch2) |
-| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +540 (u_ch3) | +10 (u_ch1) |
-| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,531 (u_ch3) | +111 (u_ch2) |
-| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +143 (u_ch3) | +21 (u_ch2) |
-| `rst_n`, `ring_rst_n` | one period | +111 (u_ch3) | not timed |
+| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +213 (u_ch0) | +14 (u_ch2) |
+| `timebase_align` | 600 / 400 ps | +406 (u_ch3) | +91 (u_ch1) |
+| `rec_credit` | 600 / 400 ps | +491 (u_ch3) | +35 (u_ch2) |
+| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +528 (u_ch3) | +18 (u_ch1) |
+| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,542 (u_ch3) | +114 (u_ch2) |
+| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +146 (u_ch3) | +17 (u_ch1) |
+| `rst_n`, `ring_rst_n` | one period | +107 (u_ch3) | not timed |
 
 ## RTL freeze
 
@@ -163,13 +217,14 @@ and the channels, corridor and margins around them follow the plan.
 The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` on the top, the
 partition flow through global placement, `signoff run --early` on both levels,
-the floorplan and scan-chain check, the test of the ECO stages' route check,
+the floorplan and scan-chain check, the test of the scan order along the
+clock tree (`tests/scan_order/run.tcl`), the test of the ECO stages' route check,
 the test of the view check's fixed reference register and the tests of the
 partition model's writing (`tests/model_views/run.py`: conditional arcs under
 case analysis, the shift Liberty copy, the calibration's tables and its stop on
 too high an early derate), in about 9 minutes on 15 cores. The mutant check
-runs first and alone. On the top it gives 25 of 30 against a bar of 85%, and
-stands in `signoff/pending`.
+runs first and alone. On the top it gives 25 or 26 of 30 against a bar of
+85%, as it sets survivor #31 aside or not, and stands in `signoff/pending`.
 
 - `make` builds both levels through placement; `make signoff` rebuilds every
   level to GDS and the hand-off views (`make views`, into `build/views`), and
@@ -177,13 +232,15 @@ stands in `signoff/pending`.
   partition's while the top is built), then the project's own checks
   (`make own-checks`: four-state reset simulation, flat timing across the
   levels, the top on the partition's views against flat timing, scan shift
-  through every chain with the `scan_en` hold asserted); `make pin-order`
+  through every chain with the `scan_en` hold asserted, and the chain check
+  on the top's final database); `make hold-report` counts the top's hold
+  buffers by class and the scan hops that carry one, and fails above release
+  1.2's targets; `make pin-order`
   renews `doc/pin_order_*.csv`; `make vectors` regenerates the bench vectors
   from the reference model. The run of record (`make -j 2 signoff THREADS=8`)
-  took 216 minutes on 15 cores from an empty build folder, beside the
-  release runs of release 1.0 for its first half hour and a trial of the top
-  for its first two hours; 61 minutes of it in the top's detailed route and 67
-  in the partition's route and ECO.
+  took 133 minutes on 15 cores from an empty build folder, beside a trial's
+  detailed route for its first hour and a second build of the top from its
+  floorplan on.
   `make top-eco` adds the top's routed ECO.
 - `build/` holds every result and is not part of the repository.
 
@@ -203,9 +260,9 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbenches of the top and the partition, and the SRAM models |
-| `tests/` | the bench cases that `model/` generates, and the tests of the ECO stages' route check, of the view check's fixed reference register and of the partition model's writing |
+| `tests/` | the bench cases that `model/` generates, and the tests of the scan order along the clock tree, of the ECO stages' route check, of the view check's fixed reference register and of the partition model's writing |
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks, the hold-buffer count of `runs/clean_run.rst` and `runs/grt_hold_run.rst` (`hold_buffers.tcl`), the view check's path probe (`pin_paths.tcl`, `pin_paths.py`) and the generator of `runs/view_table_1_1.rst` (`view_table.py`) |
+| `scripts/` | the project's own checks, the hold-buffer count (`hold_buffers.tcl`) and the hold path probe of `runs/hold_causes.rst` (`hold_paths.tcl`, `hold_causes.py`, which also writes `runs/hold_chain_20.csv`), the view check's path probe (`pin_paths.tcl`, `pin_paths.py`), and the generators of `runs/view_table_1_1.rst` (`view_table.py`) and `runs/hold_table_1_2.rst` (`release_table.py`) |
 | `runs/` | run records and layout pictures |
