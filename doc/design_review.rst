@@ -8,7 +8,9 @@ their plusargs (``test=NAME``), and their vectors are in ``tests/cases/NAME``.
 Rows C1 to C7 are faults that the sign-off and flat timing of the first full
 pass showed, and that the closure run was built to cover. Rows C8 and C9 are
 faults that the closure run showed, covered by the final run. Rows C10 and C11
-are faults that the final run showed (``runs/margins.rst``).
+are faults that the final run showed (``runs/margins.rst``). Rows C19 to C23
+are the causes that the count and trace of release 1.1's hold buffers found
+(``runs/hold_causes.rst``).
 
 .. list-table::
    :header-rows: 1
