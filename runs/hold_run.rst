@@ -66,7 +66,8 @@ On the run's databases, in the run's checkout, after ``make`` ended:
   antenna, rebuilt, faults``, with ``record`` passing against the renewed file.
 
 In all three of the top's runs the mutant check set survivors 15 and 31 aside (26 of 30). In the runs of releases
-1.0 and 1.1 that ``runs/mutants.rst`` lists, and in CI, it left #31 neither set aside nor proved. So the ``tool:`` row
+1.0 and 1.1 that ``runs/mutants.rst`` lists, and in CI at ``5208fe3`` (25 of 30), it left #31 neither set aside nor
+proved. So the ``tool:`` row
 ``trig_top:mutants:all`` stays in ``signoff/pending``, though nothing fails under it in these runs and sign-off asks
 for its removal.
 

@@ -59,3 +59,9 @@ Runs
    * - ``signoff run signoff/trig_top.toml --record`` on that run's databases, 719 s for the check
      - 26 of 30
      - set aside by rule, with #15
+   * - ``signoff run signoff/trig_top.toml --release`` on that run's databases, 794 s for the check
+     - 26 of 30
+     - set aside by rule, with #15
+   * - CI at commit ``5208fe3`` (``--only lock,design,bench,coverage,mutants -j 8``), 249 s
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither
