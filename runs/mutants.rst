@@ -65,3 +65,6 @@ Runs
    * - CI at commit ``5208fe3`` (``--only lock,design,bench,coverage,mutants -j 8``), 249 s
      - 25 of 30, 1 proved equivalent, 1 set aside
      - neither
+   * - CI at commit ``aa49f99``, 232 s
+     - 26 of 30
+     - set aside by rule
