@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Causes of the top's hold misses, from what scripts/hold_paths.tcl wrote for one database and corner.
+"""Causes of a level's hold misses, from what scripts/hold_paths.tcl wrote for one database and corner.
 
 Each path under the flow's hold margin is split into the parts of its hold check: the launch and capture clock leaves,
 their nominal skew, the share of the 5% early and late derates on the clock paths below the common point (what
@@ -79,21 +79,39 @@ def launch_clock_pin(start, clock):
     if "/" not in start:
         return None
     inst, pin = start.rsplit("/", 1)
+    if pin.startswith("rdata_out"):
+        # An SRAM's read data counts from its read clock
+        return f"{inst}/rclk"
     if PARTITION.match(start):
         # A model output starts its path; its arc counts from the partition's clock pin
         return f"{inst}/{'ring_clk' if clock == 'ring_clk' else 'clk'}"
     return f"{inst}/CLK"
 
 
+SRAM_INPUTS = {"raddr_in", "ren_in", "waddr_in", "wdata_in", "wen_in", "wmask_in"}
+
+
+def group(pin):
+    return re.sub(r"\[.*", "", pin)
+
+
 def classify(start, end):
+    """By endpoint (scan input, partition pin, SRAM pin, clock-gate enable), else by startpoint."""
     if end.endswith("/SI"):
         return "scan input" if "/" in start else "scan input from port"
     if PARTITION.match(end):
         return "partition input"
+    end_pin = end.rsplit("/", 1)[-1]
+    if "/" in end and group(end_pin) in SRAM_INPUTS:
+        return "SRAM pin"
+    if end_pin == "ENA":
+        return "clock-gate enable"
     if PARTITION.match(start):
         return "other logic from partition"
     if "/" not in start:
-        return "other logic from port"
+        return f"port {group(start)}"
+    if start.rsplit("/", 1)[-1].startswith("rdata_out"):
+        return "other logic from SRAM"
     return "other logic"
 
 

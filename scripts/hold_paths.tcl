@@ -1,11 +1,11 @@
-# Hold paths of a top database before or after repair, for the causes of its hold buffers: every endpoint whose worst
+# Hold paths of a level's database before or after repair, for the causes of its hold buffers: every endpoint whose worst
 # hold slack at a corner is under the flow's hold margin, with its launch and capture clock paths, as OpenSTA's JSON
 # report gives them, and every register clock pin's early and late arrival. scripts/hold_causes.py reads them.
 #   HOLD_CHECKPOINT  the stage database in BUILD_DIR (4_1_cts, 4_2_repair, 6_final)
 #   HOLD_PARASITICS  placement, global_routing (the flow's global route is run first when the database has none) or
 #                    spef (HOLD_SPEF_DIR/CORNER.spef, as sign-off extracted them)
 #   HOLD_CORNER      the corner read (FF); HOLD_OUT the folder written
-#   HOLD_UNCERTAINTY when 1, the partitions' clock pins get the global-route stage's extra hold uncertainty
+#   HOLD_UNCERTAINTY when 1, the partitions' clock pins get the top's global-route stage's extra hold uncertainty
 set checkpoint $::env(HOLD_CHECKPOINT)
 set ::clock_tree_built 1
 source flow/openroad/load.tcl
@@ -59,12 +59,13 @@ report_checks -path_delay min -corner $corner -format json -group_path_count 100
   -slack_max $limit > $out/paths_$corner.json
 
 # CLOCK PINS
-# Early and late rise arrival at every register's and partition's clock pin at the corner, and the net that clocks it.
+# Early and late rise arrival at every register's, SRAM's and partition's clock pin at the corner, and the net that
+# clocks it.
 set file [open $out/clock_$corner.csv w]
 puts $file "pin,net,early,late"
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  foreach pinname {CLK clk ring_clk} {
+  foreach pinname {CLK clk ring_clk rclk wclk} {
     set iterm [$inst findITerm $pinname]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     if {$pinname eq "CLK" && ![string match *DF* $master]} continue

@@ -10,6 +10,7 @@ own-checks:
 	$(PYTHON) scripts/flat_timing.py || status=1; \
 	$(PYTHON) scripts/view_check.py || status=1; \
 	$(PYTHON) scripts/scan_shift.py || status=1; \
+	$(PYTHON) scripts/check_floorplan.py trig_channel build/flow/trig_channel/6_final.odb --chains || status=1; \
 	$(PYTHON) scripts/check_floorplan.py trig_top build/flow/trig_top/6_final.odb --chains || status=1; \
 	exit $$status
 
@@ -31,33 +32,54 @@ view-check:
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py
 
-# The top's chains on its final database, since the tree stage stitches them again
+# Both levels' chains on their final databases, since their tree stages stitch them again
 scan-chains:
+	$(PYTHON) scripts/check_floorplan.py trig_channel build/flow/trig_channel/6_final.odb --chains
 	$(PYTHON) scripts/check_floorplan.py trig_top build/flow/trig_top/6_final.odb --chains
 
 scan-shift-placed:
 	$(PYTHON) scripts/scan_shift.py --placed
 
 # HOLD BUFFERS
-# The top's hold buffers by class after the tree's repair, at global route and on the final database, and the share
-# of its scan hops that carry one on the final database with sign-off's parasitics, against release 1.2's targets: at
-# most half of release 1.1's 4,264 buffers, and at most 10% of the hops.
+# Each level's hold buffers by class and by the stage that inserted them (the tree's repair, global route, and the
+# final database, which takes the partition's routed ECO), and the share of its scan hops that carry one on the final
+# database with sign-off's parasitics at FF, against release 1.3's targets: in the partition at most half of release
+# 1.2's 3,013, at the top no more than release 1.2's 851, at most 10% of the hops at either level, and the top's
+# setup at SS, as sign-off measured it, no less than release 1.1's +26.7 ps.
 HOLD_OUT := build/hold
-TOP_DIR := build/flow/trig_top
+HOLD_MAX_trig_channel := 1506
+HOLD_MAX_trig_top := 851
+HOLD_CHAINS_trig_channel := 0 1 2 3 4
+HOLD_CHAINS_trig_top := 20 21 22
+HOLD_JSON_trig_channel := designs/trig_channel.json
+HOLD_JSON_trig_top := design.json
+SETUP_MIN_NS := 0.0267
+HOLD_TCL := openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
 .PHONY: hold-report
 hold-report:
-	mkdir -p $(HOLD_OUT)
 	status=0; \
-	for stage in 4_2_repair 5_1_grt; do \
-	  HOLD_ODB=$(TOP_DIR)/$$stage.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
-	    > $(HOLD_OUT)/buffers_$$stage.log 2>&1 || status=1; grep '^HOLD' $(HOLD_OUT)/buffers_$$stage.log | sed "s/^/$$stage /"; \
-	done; \
-	HOLD_MAX=2132 HOLD_ODB=$(TOP_DIR)/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
-	  > $(HOLD_OUT)/buffers_6_final.log 2>&1 || status=1; grep '^HOLD' $(HOLD_OUT)/buffers_6_final.log | sed "s/^/6_final /"; \
-	LEVEL=trig_top BUILD_DIR=$(TOP_DIR) DESIGN_JSON=design.json SIGNOFF_MODE=flow CORNERS="SS FF" HOLD_CORNER=FF \
-	  HOLD_CHECKPOINT=6_final HOLD_PARASITICS=spef HOLD_SPEF_DIR=build/signoff/trig_top/parasitics \
-	  HOLD_CHAINS="20 21 22" HOLD_OUT=$(HOLD_OUT)/final openroad -no_init -no_splash -exit scripts/hold_paths.tcl \
-	  > $(HOLD_OUT)/paths_final.log 2>&1 || status=1; \
-	$(PYTHON) scripts/hold_causes.py $(HOLD_OUT)/final --chain 20 --chain 21 --chain 22 --max-hop-pct 10 \
-	  --csv $(HOLD_OUT)/final.csv || status=1; \
+	$(MAKE) --no-print-directory hold-report-trig_channel || status=1; \
+	$(MAKE) --no-print-directory hold-report-trig_top || status=1; \
+	$(PYTHON) -c 'import json, sys; s = json.load(open("build/signoff/trig_top/report.json"))["figures"]["setup_slack_func_SS_ns"]; \
+	  print(f"SETUP trig_top SS {s * 1000:+.1f} ps"); sys.exit(0 if s >= $(SETUP_MIN_NS) else f"SETUP FAIL: under {$(SETUP_MIN_NS) * 1000:+.1f} ps")' \
+	  || status=1; \
+	exit $$status
+
+hold-report-%: FORCE
+	mkdir -p $(HOLD_OUT)/$*
+	status=0; dir=build/flow/$*; out=$(HOLD_OUT)/$*; \
+	HOLD_ODB=$$dir/4_2_repair.odb HOLD_STAGE=tree HOLD_LIST=$$out/tree.txt $(HOLD_TCL) > $$out/buffers_4_2_repair.log 2>&1 \
+	  || status=1; \
+	HOLD_ODB=$$dir/5_1_grt.odb HOLD_STAGES="tree=$$out/tree.txt" HOLD_STAGE=grt HOLD_LIST=$$out/grt.txt $(HOLD_TCL) \
+	  > $$out/buffers_5_1_grt.log 2>&1 || status=1; \
+	HOLD_MAX=$(HOLD_MAX_$*) HOLD_ODB=$$dir/6_final.odb HOLD_STAGES="tree=$$out/tree.txt grt=$$out/grt.txt" HOLD_STAGE=eco \
+	  HOLD_LIST=$$out/final.txt $(HOLD_TCL) > $$out/buffers_6_final.log 2>&1 || status=1; \
+	grep '^HOLD' $$out/buffers_6_final.log | sed "s/^/$* 6_final /"; \
+	LEVEL=$* BUILD_DIR=$$dir DESIGN_JSON=$(HOLD_JSON_$*) SIGNOFF_MODE=flow CORNERS="SS FF" HOLD_CORNER=FF \
+	  HOLD_CHECKPOINT=6_final HOLD_PARASITICS=spef HOLD_SPEF_DIR=build/signoff/$*/parasitics \
+	  HOLD_CHAINS="$(HOLD_CHAINS_$*)" HOLD_OUT=$$out/final openroad -no_init -no_splash -exit scripts/hold_paths.tcl \
+	  > $$out/paths_final.log 2>&1 || status=1; \
+	$(PYTHON) scripts/hold_causes.py $$out/final $(foreach bit,$(HOLD_CHAINS_$*),--chain $(bit)) --max-hop-pct 10 \
+	  --csv $$out/final.csv > $$out/causes_final.log 2>&1 || status=1; \
+	grep -v '^ ' $$out/causes_final.log | sed "s/^/$* /"; \
 	exit $$status
