@@ -88,7 +88,7 @@ $(eval $(call openroad_stage,CHANNEL,timing,3_3_timing.odb,3_2_repair.odb,timing
 $(eval $(call openroad_stage,CHANNEL,legalize,3_4_legal.odb,3_3_timing.odb,legalize))
 $(eval $(call openroad_stage,CHANNEL,detail,3_place.odb,3_4_legal.odb,detail_place))
 $(eval $(call openroad_stage,CHANNEL,report,3_place.json,3_place.odb,report_placed))
-$(eval $(call openroad_stage,CHANNEL,cts,4_1_cts.odb,3_place.odb,cts))
+$(eval $(call openroad_stage,CHANNEL,cts,4_1_cts.odb,3_place.odb,cts,flow/openroad/scan_order.tcl))
 $(eval $(call openroad_stage,CHANNEL,cts-repair,4_2_repair.odb,4_1_cts.odb,cts_repair,,,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,grt,5_1_grt.odb,4_2_repair.odb,global_route,,$(CHANNEL)/5_1_route.guide,$(REPAIR_CORNERS)))
 # Files that a stage writes beside its checkpoint are made by that stage's rule, also under make -j.

@@ -150,6 +150,9 @@ if {[dict size $partition_pins]} {
 if {[info exists scan_order_after_tree] && $scan_order_after_tree} {
   source flow/openroad/scan_order.tcl
   reorder_scan_chains
+  if {[info exists scan_isolate_slack]} {
+    isolate_scan_loads $scan_isolate_slack $scan_isolate_buffer
+  }
 }
 
 # LEGALIZATION

@@ -2,6 +2,7 @@ set checkpoint 5_2_route
 set ::clock_tree_built 1
 source flow/openroad/load.tcl
 source flow/openroad/timing.tcl
+source flow/openroad/hold_cells.tcl
 
 # NETS TO BUFFER
 # Listed from the extracted wires in a session of its own, since extraction drops the router's patches.
@@ -100,7 +101,7 @@ if {$repair} {
   source constraints/$level.sdc
   report_corners eco_before
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
   report_corners eco_after
 }
 

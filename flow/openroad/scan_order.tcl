@@ -301,3 +301,49 @@ proc reorder_scan_chains {} {
   }
   puts "SCAN ORDER removed $removed buffers left without a load"
 }
+
+# SCAN LOADS ON NEAR-CRITICAL FLOPS
+# Stitched along the tree, a chain's hop can leave a flop for the next leaf, and that scan input and its wire load the
+# flop's QN ahead of its functional loads. In release 1.2 the top's worst setup path at SS started at a flop whose QN
+# carried 4.1 fF in place of release 1.1's 1.6 fF, for 16 ps. A flop whose QN worst setup slack lies under the limit
+# (ps, placement estimate, before repair) therefore has its next scan input behind a buffer of its own beside it, so
+# that its QN sees only that buffer's input. Each hop stays where it is, and every flop stays on its chain.
+proc isolate_scan_loads {limit buffer} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} continue
+    set scan {}
+    set functional 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan $iterm
+      } else {
+        incr functional
+      }
+    }
+    if {![llength $scan] || !$functional} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/QN"] slack_max]
+    if {$slack < $limit} {
+      lappend candidates [list $inst $scan $slack]
+    }
+  }
+  # In name order, so that the buffers' names repeat from build to build
+  foreach candidate [lsort -index 0 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $candidates] {
+    lassign $candidate inst scan slack
+    lassign [$inst getLocation] x y
+    set pins [lmap iterm $scan {sta::find_pin "[[$iterm getInst] getName]/SI"}]
+    insert_buffer -buffer_cell $buffer -load_pins $pins \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name scan_iso_$count -net_name scan_iso_net_$count
+    puts [format "SCAN LOAD %s (QN slack %.1f ps) drives its scan input through scan_iso_%d" [$inst getName] $slack $count]
+    incr count
+  }
+  puts "SCAN LOAD $count flops under $limit ps have their scan load behind a buffer"
+}

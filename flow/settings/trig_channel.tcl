@@ -18,6 +18,7 @@ set tap_distance 25                ;# under the 30 um tap rule
 set scan_chains {clk {0 1 2 3} ring_clk {4}}    ;# scan_in and scan_out bits by clock
 set scan_port_edge east
 set scan_column 2.0                ;# serpentine column width, um
+set scan_order_after_tree 1        ;# chains stitched again along the clock tree once it is built
 
 # POWER
 set pin_layer M6
@@ -40,6 +41,8 @@ set gate_tolerance 8.0               ;# ps, gated registers' mean against the fr
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+# Delay cells for hold repair alone: one HB4xp67 gives 28 ps at FF in 0.10 um2, where a BUFx2 gives 11 ps in 0.07.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 set layer_adjustment 0.25

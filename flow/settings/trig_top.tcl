@@ -18,6 +18,12 @@ set scan_chains {clk {20 21} ring_clk {22}}    ;# scan_in and scan_out bits by c
 set scan_port_edge north
 set scan_column 2.0                ;# serpentine column width, um
 set scan_order_after_tree 1        ;# chains stitched again along the clock tree once it is built
+# A flop whose QN setup slack at SS lies under this once the tree is built (placement estimate, before repair) drives
+# its next scan input through a buffer of its own (scan_order.tcl). The two worst setup paths of release 1.2 start at
+# flops at -16 and -33 ps there. On release 1.2's placement 44 flops lie under the limit, 30 ps above the repair's
+# setup margin.
+set scan_isolate_slack 80
+set scan_isolate_buffer BUFx2_ASAP7_75t_L
 
 # POWER
 set pin_layer M9
@@ -48,7 +54,12 @@ set gate_tolerance 8.0               ;# ps, gated registers' mean against the fr
 # TIMING REPAIR
 # The corridor's long nets run at minimum pitch beside their neighbours. Their extracted capacitance came out up to
 # 45% above the global-route estimate, and their slew up to 1.6 times it.
-set setup_margin 30
+#
+# Against sign-off's extraction, global route read release 1.2's two worst setup paths at SS 18 and 21 ps too good
+# (+36.1 against +17.9 ps, +42.1 against +21.1 ps): about 1 ps on each of their 18 stages, from the wires of every net
+# on them rather than from one load. The repair before routing keeps 50 ps, release 1.2's 30 and those 21, so that
+# sign-off keeps release 1.1's +26.7 ps at SS.
+set setup_margin 50
 set hold_margin 5
 # The global-route estimate reads the clock late at FF against the extracted wires, by a different amount at each
 # clock pin. In release 1.1's run of record (midpoints of early and late arrival, FF, global route before its repair
