@@ -83,3 +83,17 @@ hold-report-%: FORCE
 	  --csv $$out/final.csv > $$out/causes_final.log 2>&1 || status=1; \
 	grep -v '^ ' $$out/causes_final.log | sed "s/^/$* /"; \
 	exit $$status
+
+# PINS
+# The partition's pins against a released abstract (LEF_BEFORE=path) and its committed pin order: the abstract's
+# outline and pin shapes, and the pin order as written from the final database, must come out unchanged.
+PIN_OUT := build/pins
+.PHONY: pin-check
+pin-check:
+	@test -n "$(LEF_BEFORE)" || { echo "PIN CHECK FAIL: LEF_BEFORE names no released abstract"; exit 1; }
+	mkdir -p $(PIN_OUT)
+	$(PYTHON) scripts/lef_pins.py $(LEF_BEFORE) build/flow/trig_channel/trig_channel.lef
+	$(PYTHON) scripts/pin_order.py build/flow/trig_channel/6_final.odb $(PIN_OUT)/pin_order_trig_channel.csv
+	tail -n +2 doc/pin_order_trig_channel.csv > $(PIN_OUT)/committed.csv
+	tail -n +2 $(PIN_OUT)/pin_order_trig_channel.csv > $(PIN_OUT)/built.csv
+	diff $(PIN_OUT)/committed.csv $(PIN_OUT)/built.csv && echo "PIN ORDER UNCHANGED: doc/pin_order_trig_channel.csv"
