@@ -164,30 +164,13 @@ puts "ECO [expr {[llength [$block getInsts]] - $cells_before}] cells added, $cha
 
 # ROUTING
 global_route -end_incremental
-# A pin left without an access point (DRT-1231) stops the router, also on a net that was not changed. The nets of
-# that pin's cell and of every cell within 1 um of it are then routed again from scratch, up to three times.
-# Routing every net beside each changed cell from the start took 4,244 nets and stopped the same way after 73
-# minutes.
-proc neighbour_nets {inst} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set reach [$block getDbUnitsPerMicron]
-  set nets {}
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach || \
-        [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
+# A pin left without an access point (DRT-1231) stops the router, also on a net that was not changed, and a route
+# that ends with violations left cannot be used either. In both cases the wires of every signal and clock net are
+# destroyed and the whole block is routed again from its guides, once, as the detailed route stage routed it. Release
+# 1.3's trial stopped on DRT-1231 at a scan input that the ECO had not touched; routing the nets of the cells within
+# 1 um of it again, on top of the first attempt's wires, then ended with 307 spacing violations between clock nets
+# and the rails after 64 iterations.
+source flow/openroad/route_check.tcl
 # Each attempt's router log goes to a file of its own, so that a stop that is routed round leaves no error line in
 # the stage's log. The last attempt's log is copied there.
 for {set attempt 1} {1} {incr attempt} {
@@ -199,31 +182,36 @@ for {set attempt 1} {1} {incr attempt} {
   set text [read $file]
   close $file
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {!$failed || ![llength $pins] || $attempt == 3} {
+  set left [expr {$failed ? -1 : [route_violations $build_dir/5_3_eco_drc.rpt]}]
+  if {$left == 0 || $attempt == 2 || ($failed && ![llength $pins])} {
     puts $text
   }
-  if {!$failed} {
+  if {$left == 0 || $attempt == 2} {
     break
   }
-  if {![llength $pins] || $attempt == 3} {
+  if {$failed && ![llength $pins]} {
     error $message
   }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "cannot find the cell of $pin"
-    }
-    foreach net [neighbour_nets $inst] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "ECO attempt $attempt stopped on DRT-1231: $pin without an access point, its neighbours' nets routed again"
+  if {$failed} {
+    puts "ECO attempt $attempt stopped on DRT-1231 ([lindex $pins 1] without an access point): every net routed again"
+  } else {
+    puts "ECO attempt $attempt left $left violations: every net routed again"
   }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO wires of $destroyed nets destroyed"
+}
+if {$failed} {
+  error $message
 }
 # A route with violations left stops the stage, so that no later stage reads it.
-source flow/openroad/route_check.tcl
 require_clean_route $build_dir/5_3_eco_drc.rpt
 check_antennas -report_file $build_dir/5_3_antenna.rpt
 
