@@ -68,3 +68,6 @@ Runs
    * - CI at commit ``aa49f99``, 232 s
      - 26 of 30
      - set aside by rule
+   * - CI at commit ``2094509`` (release 1.3's flow; the RTL and bench as before), 227 s
+     - 25 of 30, 1 proved equivalent, 1 set aside (#15)
+     - neither
