@@ -95,9 +95,11 @@ $(eval $(call openroad_stage,CHANNEL,grt,5_1_grt.odb,4_2_repair.odb,global_route
 $(CHANNEL)/5_1_route.guide: $(CHANNEL)/5_1_grt.odb ;
 $(eval $(call openroad_stage,CHANNEL,route,5_2_route.odb,5_1_grt.odb,detail_route,$(CHANNEL)/5_1_route.guide))
 # ECO on the routed database: a buffer beside each driver within 5% of a capacitance or slew limit on the extracted
-# wires. Its detailed route is pinned to four threads, so that its result repeats whatever THREADS the flow runs at.
-$(eval $(call openroad_stage,CHANNEL,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,flow/openroad/limits.tcl))
-$(eval $(call openroad_stage,CHANNEL,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL)/5_3_eco_nets.txt $(CHANNEL)/5_1_route.guide flow/openroad/route_check.tcl,,THREADS=4))
+# wires, then setup and hold repair on those wires at both corners. Its detailed route is pinned to four threads, so
+# that its result repeats whatever THREADS the flow runs at.
+$(eval $(call openroad_stage,CHANNEL,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,flow/openroad/limits.tcl,$(CHANNEL)/5_3_eco_nets.spef))
+$(CHANNEL)/5_3_eco_nets.spef: $(CHANNEL)/5_3_eco_nets.txt ;
+$(eval $(call openroad_stage,CHANNEL,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL)/5_3_eco_nets.txt $(CHANNEL)/5_3_eco_nets.spef $(CHANNEL)/5_1_route.guide flow/openroad/route_check.tcl,,$(REPAIR_CORNERS) THREADS=4))
 $(eval $(call openroad_stage,CHANNEL,final,6_final.odb,5_3_eco.odb,finish,flow/openroad/limits.tcl,$(CHANNEL)/6_final.def $(CHANNEL)/6_final.v $(CHANNEL)/6_final.spef,$(REPAIR_CORNERS)))
 $(eval $(call openroad_stage,CHANNEL,abstract,trig_channel.lef,6_final.odb,abstract))
 

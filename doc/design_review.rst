@@ -322,12 +322,12 @@ release 1.2's partition hold buffers and of its top's setup found
      - The partition's scan chains were stitched by location before its tree, so 43.5% of its hops stayed on one leaf. 605 flop-to-flop hops crossed leaves whose common point lies six to nine levels up (the gate tree's root, or only the ``clk`` pin), where the derates leave 8.1 to 22.1 ps on the hold check at FF; 987 hold buffers served them, and 659 of the 3,127 hops carried one at sign-off. No hop failed from the hop itself.
      - medium
      - The partition's tree stage stitches its chains again along its tree, as the top's has since release 1.2 (C19; ``flow/settings/trig_channel.tcl``), and the chain check reads the partition's final database too.
-     - ``runs/hold_causes_1_3.rst`` (every hop of chain 1 before repair, ``runs/hold_chain_1_partition.csv``); run of record of release 1.3 (``runs/release_1_3.rst``, ``make hold-report``); scan shift simulation and ``check_floorplan.py --chains`` on both final databases
+     - ``runs/hold_causes_1_3.rst`` (every hop of chain 1 before repair, ``runs/hold_chain_1_partition.csv``); trial of release 1.3 (``runs/trial_1_3.rst``, ``make hold-report``); scan shift simulation and ``check_floorplan.py --chains`` on both final databases
    * - C25
      - The budget's minimum input delay at the sample inputs, 10 ps before the registers' mean arrival, needs 43.5 ps of delay inside the partition at FF with the capture clock's late derate, the hold time, the uncertainty and the flow's margin; the partition's repair met it in BUFx2 steps of 11 ps, 928 cells over 192 inputs.
      - low
      - The partition's hold repair takes the HB delay cells (C23): about 1.9 cells an input. The budget stays as the chip's floorplan and budgets rest on it.
-     - ``runs/hold_causes_1_3.rst``; run of record of release 1.3 (``runs/release_1_3.rst``, ``make hold-report``), with flat timing positive at every sample input in all four instances
+     - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``, ``make hold-report``), with flat timing positive at every sample input in all four instances
    * - C26
      - The SRAMs' clock buffers share only the ``clk`` pin with the registers that write them. The SRAM is clocked 32.5 ps after its launch flop (median), the derates leave 21.8 ps, and its typical-only view asks 50 ps of hold time, so 246 SRAM inputs were under the margin before repair and took 300 hold buffers.
      - low
@@ -342,4 +342,4 @@ release 1.2's partition hold buffers and of its top's setup found
      - The top's repair before routing kept 30 ps of setup margin on the global-route estimate, which reads long logic paths about 1 ps a stage fast against the extraction: release 1.2's two worst paths read +36.1 and +42.1 ps there and +17.9 and +21.1 ps at sign-off. Release 1.2's chain order also gave the first path's launch flop a farther scan input (4.1 fF on its QN in place of 1.6 fF).
      - medium
      - 50 ps of setup margin in the top's repairs before routing, and the scan input after a flop within 80 ps of a setup miss at the tree stage behind a buffer of its own (``flow/settings/trig_top.tcl``, ``flow/openroad/scan_order.tcl``).
-     - ``runs/hold_causes_1_3.rst``; run of record of release 1.3 (``runs/release_1_3.rst``): setup at SS; ``make hold-report`` fails under +26.7 ps
+     - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``): setup at SS; ``make hold-report`` fails under +26.7 ps

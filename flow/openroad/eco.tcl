@@ -164,6 +164,63 @@ puts "ECO [expr {[llength [$block getInsts]] - $cells_before}] cells added, $cha
 
 # ROUTING
 global_route -end_incremental
+
+# GUIDES OF UNCHANGED NETS
+# Started in this session, the incremental global route routes the whole block again, with other guides than the
+# global route stage's: on release 1.3's trial partition, with no edit and every wire taken off, a detailed route
+# from them had 6,304 violations after its first iteration, against 6,146 from the stage's guides. So every net that
+# was not changed keeps the guides that its wires were routed on, and only the changed and new nets take this
+# session's.
+proc read_guide_file {path} {
+  set guides [dict create]
+  set file [open $path]
+  set name ""
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {$line eq ""} continue
+    if {$inside} {
+      if {$line eq ")"} {
+        dict set guides $name $lines
+        set inside 0
+      } else {
+        lappend lines $line
+      }
+    } elseif {$line eq "("} {
+      set inside 1
+      set lines {}
+    } else {
+      set name $line
+    }
+  }
+  close $file
+  if {![dict size $guides]} {
+    error "no guides in $path"
+  }
+  return $guides
+}
+write_guides $build_dir/5_3_eco_incremental.guide
+set stage_guides [read_guide_file $build_dir/5_1_route.guide]
+set session_guides [read_guide_file $build_dir/5_3_eco_incremental.guide]
+set file [open $build_dir/5_3_eco.guide w]
+set kept 0
+set taken 0
+dict for {name lines} $session_guides {
+  if {![dict exists $rerouted $name] && [dict exists $stage_guides $name]} {
+    set lines [dict get $stage_guides $name]
+    incr kept
+  } else {
+    incr taken
+  }
+  puts $file $name
+  puts $file "("
+  foreach line $lines {
+    puts $file $line
+  }
+  puts $file ")"
+}
+close $file
+read_guides $build_dir/5_3_eco.guide
+puts "ECO guides: $kept nets keep the global route stage's, $taken take this session's"
 # A pin left without an access point (DRT-1231) stops the router, also on a net that was not changed, and a route
 # that ends with violations left cannot be used either. In both cases the wires of every signal and clock net are
 # destroyed and the whole block is routed again from its guides, once, as the detailed route stage routed it. Release
@@ -171,6 +228,21 @@ global_route -end_incremental
 # 1 um of it again, on top of the first attempt's wires, then ended with 307 spacing violations between clock nets
 # and the rails after 64 iterations.
 source flow/openroad/route_check.tcl
+# NON-DEFAULT RULES
+# The tree's nets carry the tree builder's non-default rules (double spacing). Routed around the changed nets, the
+# router then flagged hundreds of those nets' wires against the rails on M1 and M2, wires that the detailed route
+# stage had left clean: in release 1.3's trial 390 after the first iteration and 307 that no later iteration removed,
+# from this session's guides or the stage's, and in a session of its own. With the rules taken off, the same edit
+# routed clean in four iterations (85, 2, 2, 0). The tree's wires keep the spacing that they were routed with, and
+# a changed clock net is routed at the default rule.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO non-default rules taken off $ndr_nets nets"
 # Each attempt's router log goes to a file of its own, so that a stop that is routed round leaves no error line in
 # the stage's log. The last attempt's log is copied there.
 for {set attempt 1} {1} {incr attempt} {
