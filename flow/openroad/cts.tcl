@@ -149,10 +149,12 @@ if {[dict size $partition_pins]} {
 # A level whose settings ask for it has its chains stitched again along its clock tree (scan_order.tcl).
 if {[info exists scan_order_after_tree] && $scan_order_after_tree} {
   source flow/openroad/scan_order.tcl
+  set loads_before [functional_loads]
   reorder_scan_chains
   if {[info exists scan_isolate_slack]} {
     isolate_scan_loads $scan_isolate_slack $scan_isolate_buffer
   }
+  require_same_loads $loads_before [functional_loads]
 }
 
 # LEGALIZATION

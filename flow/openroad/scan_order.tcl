@@ -144,11 +144,17 @@ proc scan_chain_of {bit} {
   return [list $first_net $order]
 }
 
-# The load on a chain's last QN net, through buffers, that leads to scan_out[bit]
+# The input pin, on the way from a chain's last QN net to scan_out[bit] through buffers, that the chain's new last flop
+# takes over: that of the buffer nearest the flop whose input net serves the way to the port alone. A buffer whose
+# output net has other loads too (the repair buffers a QN net with functional loads) stays with the old flop, so no
+# functional load changes its driver. Release 1.3's trial moved such a buffer, and a functional input of the spine
+# read another flop (u_spine.u_event.armed_quiet_q, found by sign-off's equivalence check).
 proc scan_out_load {bit last} {
   set block [ord::get_db_block]
-  set port_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-  set net $port_net
+  set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+  set qn [[$last findITerm QN] getNet]
+  # The buffers from the port back to the QN net, port first
+  set inputs {}
   for {set depth 0} {$depth < 12} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -160,15 +166,34 @@ proc scan_out_load {bit last} {
       error "scan_out\[$bit\] has no driver"
     }
     set input [$driver findITerm A]
-    if {$input eq "NULL"} {
+    if {$input eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       error "scan_out\[$bit\] is driven by [$driver getName], which is no buffer"
     }
-    if {[$input getNet] eq [[$last findITerm QN] getNet]} {
-      return $input
-    }
+    lappend inputs $input
     set net [$input getNet]
+    if {$net eq $qn} {
+      break
+    }
   }
-  error "scan_out\[$bit\] does not lead back to its chain's last flop [$last getName]"
+  if {$net ne $qn} {
+    error "scan_out\[$bit\] does not lead back to its chain's last flop [$last getName]"
+  }
+  # From the port towards the flop, as long as each buffer's input net feeds that one buffer alone
+  set chosen [lindex $inputs 0]
+  foreach input $inputs {
+    set chosen $input
+    set in_net [$input getNet]
+    set sinks [llength [$in_net getBTerms]]
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 1} {
+      break
+    }
+  }
+  return $chosen
 }
 
 proc port_location {name} {
@@ -346,4 +371,56 @@ proc isolate_scan_loads {limit buffer} {
     incr count
   }
   puts "SCAN LOAD $count flops under $limit ps have their scan load behind a buffer"
+}
+
+# FUNCTIONAL LOADS
+# Every flop's functional loads: each input pin other than a scan input, and each port other than scan_out, that its
+# QN reaches through plain buffers and delay cells, by name. Stitching the chains again must leave this map as it
+# was, since it moves scan inputs and the way to scan_out alone.
+proc functional_loads {} {
+  set block [ord::get_db_block]
+  set map [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set loads {}
+    set pending [list [[$inst findITerm QN] getNet]]
+    for {set guard 0} {[llength $pending] && $guard < 10000} {incr guard} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+          lappend loads [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master] || [string match HB* $master]} {
+          lappend pending [[$load findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
+          lappend loads "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    dict set map [$inst getName] [lsort $loads]
+  }
+  return $map
+}
+
+proc require_same_loads {before after} {
+  set changed {}
+  dict for {name loads} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $loads} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed]} {
+    set first [lindex $changed 0]
+    set now [expr {[dict exists $after $first] ? [dict get $after $first] : "none"}]
+    error "SCAN ORDER: [llength $changed] flops' functional loads changed, first $first: [dict get $before $first]\
+      became $now"
+  }
+  puts "SCAN ORDER functional loads of [dict size $before] flops unchanged"
 }
