@@ -542,3 +542,14 @@ hold 2,304 storage flops (four channels of an input register and eight
 allow for. ``K = 2`` is already the largest accepted value, and no logic is
 added to reach a size, so the design stands at about 78,000 cells as placed.
 Scan, hold repair and the clock trees will add to this.
+
+Scan, the clock trees and hold repair then took the design to 96,594 cells
+as placed in release 1.2's run of record (``runs/hold_run.rst``). Of those,
+12,903 were hold buffers (13.4%): 851 in the top and 3,013 in each partition
+instance. Release 1.3 removes most of the partition's hold buffers at their
+cause (``runs/hold_causes_1_3.rst``). Its routed trial (``runs/trial_1_3.rst``)
+placed 88,646 cells, 91.4% of the 97,000 planned: 23,490 in the top and
+16,289 in each partition, with 4,908 hold buffers (5.5%). The shortfall
+comes from the logic itself, which synthesizes to about 74,000 cells at
+``K = 2``, and from hold buffers that no longer stand in for skew and
+derates. Nothing is added to reach a size.

@@ -215,3 +215,6 @@ Not chosen in this release:
   below the common point. It was not tried, since the first fix alone meets the target.
 - One delay cell at each sample input's first flop in place of the repair's choice: the repair with HB cells already
   gives 1.85 cells an input against the 43.5 ps it needs, and one HB4 gives 28 ps.
+
+The routed trial of these fixes, the three faults that it found (the partition's ECO route, an SRAM input's hold at
+sign-off, and a functional load that the top's chain order moved) and their fixes are in ``runs/trial_1_3.rst``.

@@ -70,3 +70,52 @@ What changed after it:
   taken off, the same edit (the 36 ECO cells) routed clean in four iterations: 85, 2, 2, 0 violations.
 - **The ECO keeps the stage's guides for every unchanged net**, since the session's incremental global route routes
   the whole block again with other guides.
+
+The partition's ECO as now committed was run on the trial's routed database (``flow/openroad/eco.tcl`` at
+``7ab6d34``'s content, four threads, SS and FF), then its final stage and GDS, and ``signoff run
+signoff/trig_channel.toml`` on the result, in a scratch build: the ECO routed clean (2 violations after its second
+and third iterations, 0 after its fourth), and sign-off gave ``SIGNOFF FAIL trig_channel (not signed off): 28
+passed; failed: record``, only since the figures moved: hold at FF +4.9 ps, setup at SS +57.8 ps, 16,325 cells,
+2,523.9 um2, 60.1%, 83,978 um of wire, 28.27 mW, 1,123 hold buffers (1,034 at the tree's repair, 54 at global route,
+35 at the ECO).
+
+Top
+---
+
+Built on the trial's partition views (final stage from the routed partition, as above), from the floorplan on.
+
+- **Hold buffers**: 556 (305 at the tree's repair, 251 at global route), against release 1.2's 851: partition sample
+  pins 245 (``u_ch3`` 199, ``u_ch0`` 26, ``u_ch2`` 16, ``u_ch1`` 4), partition outputs 128 (``u_ch1`` and ``u_ch2``
+  ``rec_data``), other logic 138, ports 26, scan inputs 19. Before its repair, global route read hold at FF at
+  -32.9 ps and -1,253.4 ps in all, where release 1.2's trial on release 1.2's partition views read -29.7 and -6,513.7:
+  the partition's new repair leaves its sample pins more hold slack, since one HB cell is coarser than a BUFx2.
+- **Scan loads**: 42 flops drive their next scan input through a buffer of their own.
+- **Setup at SS** at global route after repair +50.6 ps; the final stage's own extraction +40.9 ps.
+- **Sign-off** (``signoff run signoff/trig_top.toml``): ``SIGNOFF FAIL trig_top (not signed off): 25 passed; failed:
+  equiv, rtl, levels, record; open: mutants``.
+
+  - **equiv, rtl**: one register's next state differs from the synthesized netlist and from the RTL,
+    ``u_spine.u_event.armed_quiet_q``. The tree stage's new chain order had given chain 21 a new last flop
+    (``u_spine.g_input[3].u_input.entry_data[80]``) and moved to it the buffer on the way to ``scan_out[21]``, which
+    the repair before the tree had shared with a functional load of the old last flop
+    (``u_spine.u_event.last_cycles_q[0]``, into ``_28935_/A1``). Fixed in ``7ab6d34``: the new last flop takes over
+    only the buffers that serve the way to the port alone, and the tree stage now checks every flop's functional
+    loads before and after it stitches the chains, and stops on a change. On the trial's placement the check stops
+    with the old code (2 flops) and passes with the new (4,028 flops).
+  - **levels**: the partition's sign-off had failed (above).
+  - **record**: setup moved from +17.9 to +40.9 ps.
+  - **mutants**: 25 of 30, #31 neither set aside nor proved (the tool row).
+  - Figures: setup +40.9 ps at SS, +235.2 at TT, +309.9 at FF; hold +2.8 ps at FF, +16.7 at SS, +8.5 at TT; shift
+    setup +5,497.7 ps; 23,490 cells, 3,589.3 um2, 71.4%, 203,594 um of wire, 121.9 mW at TT, clock skew 34.6 ps,
+    port skew 13.5 ps, TT clock slew 26.2 ps, IR 1.31%; DRC and router clean.
+
+The whole design as the trial placed it: 23,490 + 4 x 16,289 = 88,646 cells (91.4% of the plan's 97,000), of which
+4,908 hold buffers (5.5%), against release 1.2's 96,594 and 12,903 (13.4%).
+
+What the trial leaves for the clean run
+---------------------------------------
+
+The flow at ``7ab6d34`` differs from the trial's in the partition's ECO (repair on the extracted wires, the tree's
+non-default rules off, the stage's guides kept) and in the top's chain end. Both levels are therefore built again in
+the clean run. The partition then carries the ECO's hold cells (1,123 in the scratch run above), and the top its
+chains as the fixed code stitches them.

@@ -31,6 +31,31 @@ removes the top's hold buffers at their cause: 851 in place of release 1.1's
 4,264, and 13 of 4,028 scan hops with one in place of 1,455
 (`runs/hold_causes.rst`).
 
+**Release 1.3, in progress.** It removes the partition's hold buffers at
+their cause and wins the top's setup back at its cause. The count and trace
+on release 1.2's build are in `runs/hold_causes_1_3.rst`: 3,013 hold buffers
+in each partition instance, 987 of them at scan inputs. The flow now
+stitches the partition's chains along its tree and repairs hold with the HB
+delay cells, as the top's flow has done since release 1.2. The top isolates
+the scan load of its near-critical flops and repairs setup with 50 ps of
+margin. The partition's routed ECO now also repairs setup and hold on the
+extracted wires.
+
+A routed trial of both levels (`runs/trial_1_3.rst`) measured:
+
+- 1,088 partition hold buffers in place of 3,013; 1,123 with the ECO's repair.
+- 556 top hold buffers in place of 851.
+- Top setup at SS of +40.9 ps (release 1.1: +26.7 ps).
+
+It also found three faults, each fixed since:
+
+- The partition's ECO did not route clean.
+- An SRAM input missed hold by 0.7 ps.
+- The new chain order moved a functional load at the top.
+
+So release 1.3 has no run of record yet. Until one lands, release 1.2
+(below) is the signed-off release.
+
 ## Releases
 
 | Release | Commit | What changed | Run of record | Verdicts |
@@ -146,17 +171,29 @@ Weaknesses found and not yet removed:
   the worst setup path (`u_spine.u_event.remaining_low_q[0]` to
   `trg_event[0]`) the launch flop's output carries 4.1 fF in place of 1.6 fF
   and is 16 ps slower at SS, which takes setup from +26.7 to +17.9 ps.
+  Release 1.3 traced most of the loss to the global-route estimate, which
+  read both worst paths about 20 ps too good. Its flow repairs with 50 ps of
+  margin and isolates such scan loads, and the trial read +40.9 ps
+  (`runs/hold_causes_1_3.rst`, `runs/trial_1_3.rst`).
 - The partition keeps release 1.1's chain order and hold repair: 3,013 hold
   buffers in each instance. A trial of this release's fixes on its placement
-  took 1,037 (`runs/hold_causes.rst`); that waits for a later release, since
-  the partition stays as released.
+  took 1,037 (`runs/hold_causes.rst`). Release 1.3's flow applies them, and
+  its trial took 1,088 (1,123 with the ECO's repair).
+- In the partition, 606 hold cells remain at flop-to-flop paths between the
+  lane datapath's clock gates. Those flops share only the gate tree's root or
+  one of its leaves, and they miss the 5 ps margin by 2 to 4 ps (review row
+  C27). 99 more remain at SRAM inputs, whose clock shares no buffer with the
+  registers that write them (C26). Neither cause is removed yet.
 - The top's routed ECO (`make top-eco`) is not part of `make signoff`. In the
   clean run (`runs/clean_run.rst`) it routed with 470 violations on nets that
   it did not change, and the stage then exited 0. The ECO stages of both
   levels now stop when the router leaves a violation
   (`flow/openroad/route_check.tcl`, tested in CI on a report with violations,
   an empty one and a missing one). The run of record closes hold at global
-  route instead.
+  route instead. Release 1.3 found what made the partition's ECO route
+  unclean: the tree's non-default rules. With them the router flagged the
+  tree's clean wires against the rails. The ECO now takes those rules off
+  before it routes. The top's ECO has not been run with that change.
 
 ## Hand-off views
 
@@ -233,9 +270,12 @@ runs first and alone. On the top it gives 25 or 26 of 30 against a bar of
   (`make own-checks`: four-state reset simulation, flat timing across the
   levels, the top on the partition's views against flat timing, scan shift
   through every chain with the `scan_en` hold asserted, and the chain check
-  on the top's final database); `make hold-report` counts the top's hold
-  buffers by class and the scan hops that carry one, and fails above release
-  1.2's targets; `make pin-order`
+  on both levels' final databases); `make hold-report` counts both levels'
+  hold buffers by class and by stage and the scan hops that carry one, and
+  fails above release 1.3's targets (partition at most 1,506 an instance, top
+  at most 851, at most 10% of hops, top setup at SS at least +26.7 ps);
+  `make pin-check LEF_BEFORE=...` compares the partition's abstract and pin
+  order with a released one; `make pin-order`
   renews `doc/pin_order_*.csv`; `make vectors` regenerates the bench vectors
   from the reference model. The run of record (`make -j 2 signoff THREADS=8`)
   took 133 minutes on 15 cores from an empty build folder, beside a trial's
@@ -264,5 +304,5 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `scripts/` | the project's own checks, the hold-buffer count (`hold_buffers.tcl`) and the hold path probe of `runs/hold_causes.rst` (`hold_paths.tcl`, `hold_causes.py`, which also writes `runs/hold_chain_20.csv`), the view check's path probe (`pin_paths.tcl`, `pin_paths.py`), and the generators of `runs/view_table_1_1.rst` (`view_table.py`) and `runs/hold_table_1_2.rst` (`release_table.py`) |
+| `scripts/` | the project's own checks, the hold-buffer count by class and stage (`hold_buffers.tcl`) and the hold path probe of `runs/hold_causes.rst` and `runs/hold_causes_1_3.rst` (`hold_paths.tcl`, `hold_causes.py`, which also writes `runs/hold_chain_20.csv` and `runs/hold_chain_1_partition.csv`), the view check's path probe (`pin_paths.tcl`, `pin_paths.py`), the abstract's pin comparison (`lef_pins.py`), the timing model comparison (`liberty_diff.py`), and the generators of `runs/view_table_1_1.rst` (`view_table.py`), `runs/hold_table_1_2.rst` (`release_table.py`) and the before-and-after tables of both levels (`level_table.py`) |
 | `runs/` | run records and layout pictures |
