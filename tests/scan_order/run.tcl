@@ -1,8 +1,9 @@
 # The scan order along the clock tree (flow/openroad/scan_order.tcl), on the partition's database after global
 # placement and scan stitching: a tree is built, the chains are stitched again, and the test asks that every chain
 # keeps its clock, its ports and its share of the flops (counts within one), that every scan flop stays on exactly one
-# chain, and that at least 75% of hops stay on one clock leaf. The same leaf measure is read on the chains as
-# stitched by location before the tree, and must fail there, which shows that it can.
+# chain, that every flop keeps its functional loads (with a buffer at chain 0's end that serves both a functional
+# load and the way to scan_out), and that at least 75% of hops stay on one clock leaf. The same leaf measure is read
+# on the chains as stitched by location before the tree, and must fail there, which shows that it can.
 #   LEVEL=trig_channel BUILD_DIR=build/flow/trig_channel LIB_DIR=build/flow/lib THREADS=4 \
 #     openroad -no_init -no_splash -exit tests/scan_order/run.tcl
 set checkpoint 3_1_stitch
@@ -61,9 +62,33 @@ if {$share_before >= 75.0} {
   fail "the chains stitched by location already keep $share_before% of hops on one leaf, so the measure shows nothing"
 }
 
+# A buffer that serves a functional load and the way to scan_out at once, as the repair before the tree can leave one
+# at a chain's last flop: the new order must leave it, and every other functional load, on the flop it had.
+set last0 [$block findInst [lindex [lindex [dict get $before 0] 1] end]]
+set qn [[$last0 findITerm QN] getNet]
+set functional ""
+foreach iterm [$qn getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && \
+      ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set functional "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    break
+  }
+}
+if {$functional eq ""} {
+  fail "chain 0's last flop [$last0 getName] has no functional load to share a buffer with"
+} else {
+  set way [scan_out_load 0 $last0]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta::find_pin $functional] \
+    [sta::find_pin "[[$way getInst] getName]/[[$way getMTerm] getName]"]] -buffer_name shared_end -net_name shared_end_net
+}
+set loads_before [functional_loads]
+
 set build_dir [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] scan_order_[pid]]
 file mkdir $build_dir
 reorder_scan_chains
+if {[catch {require_same_loads $loads_before [functional_loads]} message]} {
+  fail $message
+}
 set after [chains]
 set share_after [leaf_share $all_bits]
 puts [format "SCAN ORDER TEST: %.1f%% of hops on one leaf along the tree" $share_after]
