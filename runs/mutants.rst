@@ -71,3 +71,6 @@ Runs
    * - CI at commit ``2094509`` (release 1.3's flow; the RTL and bench as before), 227 s
      - 25 of 30, 1 proved equivalent, 1 set aside (#15)
      - neither
+   * - the sign-off of release 1.3's routed trial (``runs/trial_1_3.rst``), 944 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside (#15)
+     - neither

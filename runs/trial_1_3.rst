@@ -109,11 +109,26 @@ Built on the trial's partition views (final stage from the routed partition, as 
     setup +5,497.7 ps; 23,490 cells, 3,589.3 um2, 71.4%, 203,594 um of wire, 121.9 mW at TT, clock skew 34.6 ps,
     port skew 13.5 ps, TT clock slew 26.2 ps, IR 1.31%; DRC and router clean.
 
+Own checks of the trial (``make own-checks`` in its make):
+
+- RESET XCHECK PASS at both levels.
+- FLAT TIMING PASS in both modes. Every boundary port is positive in all four instances; the least hold at FF is
+  +12 ps (``u_ch2/smp_data``).
+- **VIEW CHECK FAIL**: the top on the partition's views read hold at FF at ``u_ch3/smp_data[2]`` 2.1 ps better than
+  flat timing (+59.2 against +57.1 ps, in both modes), over the 2 ps margin; the other instances' sample inputs read
+  +1.2 ps, and every other group at most +1.4 ps. Release 1.2's model read at most +0.8 ps. The sample inputs now pass
+  the partition's HB cells, and at the top ``u_ch3``'s sample pins are driven through the top's own hold cells. The
+  cause has not been read yet; the calibration of the sample inputs' check arcs against the input transitions that
+  the top gives them is where it will be looked for first.
+- SCAN SHIFT PASS for the partition's five chains.
+
 The whole design as the trial placed it: 23,490 + 4 x 16,289 = 88,646 cells (91.4% of the plan's 97,000), of which
 4,908 hold buffers (5.5%), against release 1.2's 96,594 and 12,903 (13.4%).
 
 What the trial leaves for the clean run
 ---------------------------------------
+
+The view check's miss at ``u_ch3/smp_data`` is open: it must be traced before the clean run.
 
 The flow at ``7ab6d34`` differs from the trial's in the partition's ECO (repair on the extracted wires, the tree's
 non-default rules off, the stage's guides kept) and in the top's chain end. Both levels are therefore built again in

@@ -53,7 +53,9 @@ It also found three faults, each fixed since:
 - An SRAM input missed hold by 0.7 ps.
 - The new chain order moved a functional load at the top.
 
-So release 1.3 has no run of record yet. Until one lands, release 1.2
+One more is still open: the view check read `u_ch3/smp_data` 2.1 ps
+optimistic against flat timing, over its 2 ps margin. So release 1.3 has no
+run of record yet. Until one lands, release 1.2
 (below) is the signed-off release.
 
 ## Releases
