@@ -43,6 +43,7 @@ set setup_margin 10
 set hold_margin 5
 # Delay cells for hold repair alone: one HB4xp67 gives 28 ps at FF in 0.10 um2, where a BUFx2 gives 11 ps in 0.07.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_keep_input_nets 1           ;# each input pin drives its port buffer alone (hold_cells.tcl)
 
 # The repair before routing ran on global-route estimates. In release 1.3's trial an SRAM's write clock, a BUFx8 on
 # 50 fF of wire, came out later than estimated, and an SRAM input missed hold at FF by 0.7 ps at sign-off. The routed
