@@ -116,11 +116,17 @@ Own checks of the trial (``make own-checks`` in its make):
   +12 ps (``u_ch2/smp_data``).
 - **VIEW CHECK FAIL**: the top on the partition's views read hold at FF at ``u_ch3/smp_data[2]`` 2.1 ps better than
   flat timing (+59.2 against +57.1 ps, in both modes), over the 2 ps margin; the other instances' sample inputs read
-  +1.2 ps, and every other group at most +1.4 ps. Release 1.2's model read at most +0.8 ps. The sample inputs now pass
-  the partition's HB cells, and at the top ``u_ch3``'s sample pins are driven through the top's own hold cells. The
-  cause has not been read yet; the calibration of the sample inputs' check arcs against the input transitions that
-  the top gives them is where it will be looked for first.
-- SCAN SHIFT PASS for the partition's five chains.
+  +1.2 ps, and every other group at most +1.4 ps. Release 1.2's model read at most +0.8 ps.
+
+  Cause, read from the path through the pin in both of the check's sessions at FF (its own ``TIMING_PROBE`` hook):
+  the partition's hold repair had put an HB4 cell (``u_ch3/hold1440``) between the pin and its port buffer, so the
+  pin drove a delay cell in place of the port buffer that the model's pin capacitance and arcs stand for. The top's
+  own HB4 driver (``hold5765``) saw 2.52 fF on the views and 2.23 fF flat, and arrived 1.3 ps later on the views
+  (36.7 against 35.4 ps, slew 27.9 against 25.8 ps). The partition kept 199 input nets with a hold cell on them at its
+  tree's repair. Fixed in ``f0f0c3d``: the partition's hold repair keeps its input ports' nets as they are, so that
+  the hold cells come after the port buffer. On the trial's tree that left no input net with a hold cell, for 1,054
+  hold buffers at the tree's repair in place of 1,034.
+- SCAN SHIFT PASS for the partition's five chains and the top's 23; the chain check passes on both final databases.
 
 The whole design as the trial placed it: 23,490 + 4 x 16,289 = 88,646 cells (91.4% of the plan's 97,000), of which
 4,908 hold buffers (5.5%), against release 1.2's 96,594 and 12,903 (13.4%).
@@ -128,9 +134,11 @@ The whole design as the trial placed it: 23,490 + 4 x 16,289 = 88,646 cells (91.
 What the trial leaves for the clean run
 ---------------------------------------
 
-The view check's miss at ``u_ch3/smp_data`` is open: it must be traced before the clean run.
+The view check's miss at ``u_ch3/smp_data`` is traced and its fix committed (``f0f0c3d``), but no view check has
+read a build with the fix yet.
 
-The flow at ``7ab6d34`` differs from the trial's in the partition's ECO (repair on the extracted wires, the tree's
-non-default rules off, the stage's guides kept) and in the top's chain end. Both levels are therefore built again in
+The flow at ``f0f0c3d`` differs from the trial's in the partition's ECO (repair on the extracted wires, the tree's
+non-default rules off, the stage's guides kept), in the partition's hold repair at its input nets, and in the top's
+chain end. Both levels are therefore built again in
 the clean run. The partition then carries the ECO's hold cells (1,123 in the scratch run above), and the top its
 chains as the fixed code stitches them.

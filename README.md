@@ -53,9 +53,11 @@ It also found three faults, each fixed since:
 - An SRAM input missed hold by 0.7 ps.
 - The new chain order moved a functional load at the top.
 
-One more is still open: the view check read `u_ch3/smp_data` 2.1 ps
-optimistic against flat timing, over its 2 ps margin. So release 1.3 has no
-run of record yet. Until one lands, release 1.2
+A fourth fault is traced and fixed, but no build with the fix has been
+checked yet. The view check read `u_ch3/smp_data` 2.1 ps optimistic against
+flat timing, over its 2 ps margin. The cause was a hold cell between the
+partition's pin and its port buffer. So release 1.3 has no run of record
+yet. Until one lands, release 1.2
 (below) is the signed-off release.
 
 ## Releases
