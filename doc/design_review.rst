@@ -12,7 +12,8 @@ are faults that the final run showed (``runs/margins.rst``). Rows C19 to C23
 are the causes that the count and trace of release 1.1's hold buffers found
 (``runs/hold_causes.rst``), and rows C24 to C28 those that the count and trace of
 release 1.2's partition hold buffers and of its top's setup found
-(``runs/hold_causes_1_3.rst``).
+(``runs/hold_causes_1_3.rst``). Rows C29 to C31 are faults that release 1.3's
+routed trial showed (``runs/trial_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +344,18 @@ release 1.2's partition hold buffers and of its top's setup found
      - medium
      - 50 ps of setup margin in the top's repairs before routing, and the scan input after a flop within 80 ps of a setup miss at the tree stage behind a buffer of its own (``flow/settings/trig_top.tcl``, ``flow/openroad/scan_order.tcl``).
      - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``): setup at SS; ``make hold-report`` fails under +26.7 ps
+   * - C29
+     - Stitching the chains again along the tree gave a chain a new last flop and moved to it the buffer on the way to ``scan_out``, which the repair before the tree had shared with a functional load of the old last flop: in release 1.3's trial ``_28935_/A1`` read ``u_spine.g_input[3].u_input.entry_data[80]`` in place of ``u_spine.u_event.last_cycles_q[0]``, and sign-off's equivalence found ``u_spine.u_event.armed_quiet_q`` changed.
+     - high
+     - The new last flop takes over only the buffers that serve the way to the port alone (``scan_out_load`` in ``flow/openroad/scan_order.tcl``), and the tree stage compares every flop's functional loads before and after and stops on a change.
+     - ``runs/trial_1_3.rst``; ``tests/scan_order/run.tcl`` (CI) with a shared buffer at a chain's end, which fails with release 1.2's chain end; the tree stage's own comparison, which stops on the trial's placement with the old code
+   * - C30
+     - The partition's hold repair put delay cells between input pins and their port buffers (199 input nets at its tree's repair), so a pin drove an HB4 cell where the model stands for a port buffer, and the view check read ``u_ch3/smp_data[2]`` hold 2.1 ps better on the views than flat.
+     - low
+     - The partition's hold repair keeps its input ports' nets as they are (``hold_keep_input_nets``, ``flow/openroad/hold_cells.tcl``).
+     - ``runs/trial_1_3.rst`` (the path through the pin in both of the check's sessions); on the trial's tree no input net keeps a hold cell
+   * - C31
+     - The routed ECO's detailed route flagged hundreds of the tree's clean wires against the rails while the tree's nets carried the tree builder's non-default rules, and kept 307 of them through 64 iterations, so the partition's ECO stopped on its route check.
+     - medium
+     - The ECO takes the non-default rules off before it routes, and keeps the global route stage's guides for every unchanged net (``flow/openroad/eco.tcl``).
+     - ``runs/trial_1_3.rst``: the same edit then routed clean in four iterations, and the partition signed off but for its moved record figures
