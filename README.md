@@ -69,10 +69,11 @@ yet. Until one lands, release 1.2
 | 1.2 | `ebe1825` | the top's hold buffers removed at their cause: scan chains stitched again along the clock tree, HB delay cells for hold repair alone, the partitions' extra hold uncertainty at global route re-derived per partition, the tree stage ordering the partitions by name; the partition unchanged | `runs/hold_run.rst`, causes in `runs/hold_causes.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: record` (the moved figures), then `--record`: `SIGNOFF PASS trig_top: 29 passed`; VIEW CHECK PASS (at most +0.8 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF PASS trig_top: 30 passed` |
 
 Each release builds from its commit with `make signoff`. The commits after
-`ebe1825` change the documents, the run records, the pending list,
-`runs/signoff.csv` (written by the `--record` run), the CI test of the scan
-order and the project's hold-buffer report (`make hold-report`), which no stage
-reads.
+`ebe1825` up to `fe79af8` change the documents, the run records, the pending
+list, `runs/signoff.csv` (written by the `--record` run), the CI test of the
+scan order and the project's hold-buffer report (`make hold-report`), which no
+stage reads. The commits after `fe79af8` are release 1.3's work and change
+the flow.
 
 ## Targets and results
 
