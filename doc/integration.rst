@@ -201,11 +201,12 @@ both clocks. ``scan_en`` must hold each value for at least ten ``clk`` cycles, w
 it assumes and the scan shift simulation asserts. Chain lengths: 768, 767, 767 and 767 flops on ``clk`` and 58 on
 ``ring_clk`` in each partition, and 1,985, 1,985 and 58 in the spine, 16,536 scan flops in all.
 
-The partition's chains are stitched by location after placement. The spine's are stitched again once its clock tree
-is built, in the order of a walk down the tree: each leaf's flops in a row, then the nearest leaf under the same
+Both levels' chains are stitched by location after placement, and stitched again once the level's clock tree is
+built, in the order of a walk down the tree: each leaf's flops in a row, then the nearest leaf under the same
 buffer. So nearly every hop stays on one leaf or moves to a sibling, where the derates leave little on its hold
-check. The order is thus the tree's, not the RTL's or the floorplan's. Test programs take it from the final netlist,
-as the scan shift simulation does.
+check. The spine's chains follow its tree since release 1.2, the partition's since release 1.3. The order is thus
+the tree's, not the RTL's or the floorplan's: each chain keeps its ports, its clock and its length, and test
+programs take the order from the final netlist, as the scan shift simulation does.
 
 Budgets
 -------

@@ -27,7 +27,11 @@ set m6_pitch 5.4
 set macro_m5_pitch 2.16              ;# four straps a net over each register file
 
 # PLACEMENT
-set fixed_port_buffers {}            ;# input buffers fixed below their ports
+# The sample inputs' port buffers stand in the first row beside their pins on the south edge, so that each sample pin
+# sees its buffer's input and a short wire, as the timing model's pin capacitance stands for. Placed freely, they moved
+# up to 28 um towards the sample registers (release 1.3's run at f15b389: 6.6 fF at smp_data[39] in place of 0.7 fF), and
+# the top's view of those pins then read hold at FF 2.5 to 2.8 ps better than flat timing.
+set fixed_port_buffers smp_*         ;# input buffers fixed below their ports
 set place_density 0.62
 set slvt_max_pct 25
 
