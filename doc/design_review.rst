@@ -13,7 +13,8 @@ are the causes that the count and trace of release 1.1's hold buffers found
 (``runs/hold_causes.rst``), and rows C24 to C28 those that the count and trace of
 release 1.2's partition hold buffers and of its top's setup found
 (``runs/hold_causes_1_3.rst``). Rows C29 to C31 are faults that release 1.3's
-routed trial showed (``runs/trial_1_3.rst``).
+routed trial showed (``runs/trial_1_3.rst``), and rows C32 and C33 those that its
+first two clean runs showed (``runs/release_1_3.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +360,13 @@ routed trial showed (``runs/trial_1_3.rst``).
      - medium
      - The ECO takes the non-default rules off before it routes, and keeps the global route stage's guides for every unchanged net (``flow/openroad/eco.tcl``).
      - ``runs/trial_1_3.rst``: the same edit then routed clean in four iterations, and the partition signed off but for its moved record figures
+   * - C32
+     - With hold repair kept off the input nets (C30), each sample pin's net was the wire to its port buffer, and the placer had moved those buffers up to 29.6 um towards the sample registers. ``smp_data[39]``'s model pin carried 6.6 fF (2.0 fF in release 1.2). The top's driver sees that wire as one lumped capacitance on the views and behind its resistance flat, so in the first clean run of release 1.3 the view check read ``smp_data`` hold at FF 2.5 to 2.8 ps better on the views than flat, in all four instances.
+     - medium
+     - The sample inputs' port buffers are fixed in the first row beside their pins (``fixed_port_buffers smp_*`` in ``flow/settings/trig_channel.tcl``), as the top's own sample ports' buffers are.
+     - ``runs/release_1_3.rst``: the first run at ``f15b389`` (the miss and its trace) and the view check of the run of record
+   * - C33
+     - In release 1.3's second clean run the partition's routed ECO (77 hold cells among routed ones) stopped on DRT-1231 at a flop that it had not changed, and a route of every net again kept 16 violations on M2 and M3 through 64 iterations. Fifteen lie within 2 um of the ECO's HB4xp67 cells, most of which stand between a flop's ``QN`` net and the inverter that it drives, and 10 around four such cells within 3 um of each other among the sample registers. The ECO stage stopped on its route check, and ``make`` with it.
+     - high
+     - Partly fixed: after a stop or a miss the ECO repairs the route locally (new cells near the named ones moved apart, their nets' wires destroyed, those nets on the ECO session's guides) before it routes every net again, which removed the DRT-1231 stop in a scratch run of the same edit. The 16 violations stayed through both later attempts; their cause is open.
+     - ``runs/release_1_3.rst`` (the second run and the scratch runs of its ECO); listed as a weakness in the README

@@ -74,3 +74,6 @@ Runs
    * - the sign-off of release 1.3's routed trial (``runs/trial_1_3.rst``), 944 s for the check
      - 25 of 30, 1 proved equivalent, 1 set aside (#15)
      - neither
+   * - the sign-off of release 1.3's first clean run at ``f15b389`` (``runs/release_1_3.rst``), done 1,045 s into the sign-off run
+     - 25 of 30, 1 proved equivalent, 1 set aside (#15)
+     - neither

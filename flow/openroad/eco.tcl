@@ -201,26 +201,30 @@ proc read_guide_file {path} {
 write_guides $build_dir/5_3_eco_incremental.guide
 set stage_guides [read_guide_file $build_dir/5_1_route.guide]
 set session_guides [read_guide_file $build_dir/5_3_eco_incremental.guide]
-set file [open $build_dir/5_3_eco.guide w]
-set kept 0
-set taken 0
-dict for {name lines} $session_guides {
-  if {![dict exists $rerouted $name] && [dict exists $stage_guides $name]} {
-    set lines [dict get $stage_guides $name]
-    incr kept
-  } else {
-    incr taken
+# Nets in 'rerouted' take this session's guides, which know the new cells; the rest keep the stage's.
+proc merge_guides {path stage_guides session_guides rerouted} {
+  set file [open $path w]
+  set kept 0
+  set taken 0
+  dict for {name lines} $session_guides {
+    if {![dict exists $rerouted $name] && [dict exists $stage_guides $name]} {
+      set lines [dict get $stage_guides $name]
+      incr kept
+    } else {
+      incr taken
+    }
+    puts $file $name
+    puts $file "("
+    foreach line $lines {
+      puts $file $line
+    }
+    puts $file ")"
   }
-  puts $file $name
-  puts $file "("
-  foreach line $lines {
-    puts $file $line
-  }
-  puts $file ")"
+  close $file
+  read_guides $path
+  puts "ECO guides: $kept nets keep the global route stage's, $taken take this session's"
 }
-close $file
-read_guides $build_dir/5_3_eco.guide
-puts "ECO guides: $kept nets keep the global route stage's, $taken take this session's"
+merge_guides $build_dir/5_3_eco.guide $stage_guides $session_guides $rerouted
 # A pin left without an access point (DRT-1231) stops the router, also on a net that was not changed, and a route
 # that ends with violations left cannot be used either. In both cases the wires of every signal and clock net are
 # destroyed and the whole block is routed again from its guides, once, as the detailed route stage routed it. Release
@@ -243,8 +247,105 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO non-default rules taken off $ndr_nets nets"
+# LOCAL REPAIR OF THE ROUTE
+# The cells named by a stop (DRT-1231) or by the violations left, the new cells among them or within 2 um of them
+# moved apart (two sites clear on each side, every other cell locked), and the wires of every net of those cells and
+# of their neighbours within 1 um destroyed. In the first clean run of release 1.3 at c84d282 the partition's route
+# stopped on DRT-1231 at a flop that the ECO had not changed, and a route of every net again from the guides then kept
+# 16 violations through 64 iterations, 14 of them among the sample registers and 8 on nets of the ECO's new cells.
+proc named_insts {block text units} {
+  set insts {}
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [list [expr {($x0 - 2) * $units}] [expr {($y0 - 2) * $units}] [expr {($x1 + 2) * $units}] \
+      [expr {($y1 + 2) * $units}]]
+    foreach {item kind name} [regexp -all -inline {(net|inst):(\S+)} $sources] {
+      if {$kind eq "inst"} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+          dict set insts $name $inst
+        }
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [$inst getBBox]
+        if {[$cell xMin] <= [lindex $box 2] && [lindex $box 0] <= [$cell xMax] && \
+            [$cell yMin] <= [lindex $box 3] && [lindex $box 1] <= [$cell yMax]} {
+          dict set insts [$inst getName] $inst
+        }
+      }
+    }
+  }
+  return $insts
+}
+proc near {a b distance} {
+  set p [$a getBBox]
+  set q [$b getBBox]
+  expr {[$p xMin] - $distance <= [$q xMax] && [$q xMin] - $distance <= [$p xMax] && \
+        [$p yMin] - $distance <= [$q yMax] && [$q yMin] - $distance <= [$p yMax]}
+}
+proc repair_locally {block placed named units} {
+  set moved {}
+  foreach inst $placed {
+    foreach culprit [dict values $named] {
+      if {[near $inst $culprit [expr {2 * $units}]]} {
+        lappend moved $inst
+        break
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $moved]} {
+    set cells {}
+    foreach inst $moved {
+      lappend cells {*}[get_cells -quiet [$inst getName]]
+    }
+    set_placement_padding -instances $cells -left 2 -right 2
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set insts [dict values $named]
+  foreach inst [$block getInsts] {
+    if {$inst in $insts} continue
+    foreach culprit [dict values $named] {
+      if {[near $inst $culprit $units]} {
+        lappend insts $inst
+        break
+      }
+    }
+  }
+  set destroyed 0
+  set nets {}
+  foreach inst [concat $insts $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  puts "ECO [dict size $named] cells named, [llength $moved] new cells moved apart, wires of $destroyed nets destroyed"
+  return $nets
+}
+
 # Each attempt's router log goes to a file of its own, so that a stop that is routed round leaves no error line in
-# the stage's log. The last attempt's log is copied there.
+# the stage's log. The last attempt's log is copied there. After the first attempt the route is repaired locally, and
+# after the second every net is routed again from the guides.
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build_dir/logs/5_3_eco_route_$attempt.log
   utl::redirectFileBegin $route_log
@@ -255,19 +356,35 @@ for {set attempt 1} {1} {incr attempt} {
   close $file
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   set left [expr {$failed ? -1 : [route_violations $build_dir/5_3_eco_drc.rpt]}]
-  if {$left == 0 || $attempt == 2 || ($failed && ![llength $pins])} {
+  if {$left == 0 || $attempt == 3 || ($failed && ![llength $pins])} {
     puts $text
   }
-  if {$left == 0 || $attempt == 2} {
+  if {$left == 0 || $attempt == 3} {
     break
   }
   if {$failed && ![llength $pins]} {
     error $message
   }
   if {$failed} {
-    puts "ECO attempt $attempt stopped on DRT-1231 ([lindex $pins 1] without an access point): every net routed again"
+    puts "ECO attempt $attempt stopped on DRT-1231 ([lindex $pins 1] without an access point)"
+    set named {}
+    foreach {all pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "ECO: no cell for the pin $pin"
+      }
+      dict set named [$inst getName] $inst
+    }
   } else {
-    puts "ECO attempt $attempt left $left violations: every net routed again"
+    puts "ECO attempt $attempt left $left violations"
+    set file [open $build_dir/5_3_eco_drc.rpt]
+    set named [named_insts $block [read $file] $units]
+    close $file
+  }
+  set rerouted [dict merge $rerouted [repair_locally $block $placed $named $units]]
+  merge_guides $build_dir/5_3_eco.guide $stage_guides $session_guides $rerouted
+  if {$attempt == 1} {
+    continue
   }
   set destroyed 0
   foreach net [$block getNets] {
@@ -278,12 +395,16 @@ for {set attempt 1} {1} {incr attempt} {
       incr destroyed
     }
   }
-  puts "ECO wires of $destroyed nets destroyed"
+  puts "ECO every net routed again: wires of $destroyed nets destroyed"
 }
 if {$failed} {
   error $message
 }
-# A route with violations left stops the stage, so that no later stage reads it.
+# A route with violations left stops the stage, so that no later stage reads it. The database is written beside the
+# report first, under a name that no stage reads, so that the violations can be read in their layout.
+if {[route_violations $build_dir/5_3_eco_drc.rpt]} {
+  write_db $build_dir/5_3_eco_unrouted.odb
+}
 require_clean_route $build_dir/5_3_eco_drc.rpt
 check_antennas -report_file $build_dir/5_3_antenna.rpt
 

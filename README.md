@@ -39,26 +39,29 @@ stitches the partition's chains along its tree and repairs hold with the HB
 delay cells, as the top's flow has done since release 1.2. The top isolates
 the scan load of its near-critical flops and repairs setup with 50 ps of
 margin. The partition's routed ECO now also repairs setup and hold on the
-extracted wires.
+extracted wires. The routed trial is in `runs/trial_1_3.rst`, and the clean
+runs in `runs/release_1_3.rst`.
 
-A routed trial of both levels (`runs/trial_1_3.rst`) measured:
+The first clean run (at `f15b389`) met the release's count targets:
 
-- 1,088 partition hold buffers in place of 3,013; 1,123 with the ECO's repair.
-- 556 top hold buffers in place of 851.
-- Top setup at SS of +40.9 ps (release 1.1: +26.7 ps).
+- 1,135 hold buffers in each partition instance, in place of 3,013, with
+  20 of 3,127 scan hops carrying one (0.6%).
+- 488 hold buffers in the top, in place of 851.
+- Top setup at SS of +41.8 ps (release 1.1: +26.7 ps).
+- The partition's pins, pin order and obstructions unchanged.
 
-It also found three faults, each fixed since:
+Flat timing, the reset and scan checks, and both levels' sign-off passed,
+except for `record` (the moved figures) and the mutant tool row. But the
+view check failed: it read `smp_data` hold at FF 2.5 to 2.8 ps better on
+the views than flat, in all four instances. The cause was the sample
+inputs' port buffers, which the placer had moved up to 29.6 um from their
+pins. Those buffers are now fixed beside their pins (`c84d282`).
 
-- The partition's ECO did not route clean.
-- An SRAM input missed hold by 0.7 ps.
-- The new chain order moved a functional load at the top.
-
-A fourth fault is traced and fixed, but no build with the fix has been
-checked yet. The view check read `u_ch3/smp_data` 2.1 ps optimistic against
-flat timing, over its 2 ps margin. The cause was a hold cell between the
-partition's pin and its port buffer. So release 1.3 has no run of record
-yet. Until one lands, release 1.2
-(below) is the signed-off release.
+The second clean run (at `c84d282`) stopped in the partition's routed ECO:
+its route stopped on a pin without an access point, and its reroute kept 16
+violations. The ECO now repairs such a route locally before it routes every
+net again. So release 1.3 has no run of record yet. Until one lands,
+release 1.2 (below) is the signed-off release.
 
 ## Releases
 
@@ -148,7 +151,7 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
-| `trig_top:mutants:all` | 26 of 30 (86.7%) with survivor #31 set aside in both sign-off runs of release 1.2; 25 of 30 (83.3%) against 85% in runs that leave it | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
+| `trig_top:mutants:all` | 26 of 30 (86.7%) with survivor #31 set aside in both sign-off runs of release 1.2; 25 of 30 (83.3%) against 85% in runs that leave it, among them release 1.3's first clean run at `f15b389` | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
 
 The view check's pending row of release 1.0 is gone: in the run of record the
 top on the partition's views reads at most 0.7 ps more slack than flat timing
@@ -189,6 +192,13 @@ Weaknesses found and not yet removed:
   one of its leaves, and they miss the 5 ps margin by 2 to 4 ps (review row
   C27). 99 more remain at SRAM inputs, whose clock shares no buffer with the
   registers that write them (C26). Neither cause is removed yet.
+- The partition's routed ECO did not route clean in release 1.3's second
+  clean run: 16 violations on M2 and M3 among the sample registers stayed
+  through a local repair and a route of every net again (review row C33,
+  `runs/release_1_3.rst`). The ECO now removes a DRT-1231 stop locally; the
+  16 violations' cause is open. Repairing hold with more margin at global
+  route, where global route read hold 3.8 to 5.0 ps better than the routed
+  wires, would leave the ECO fewer cells to place.
 - The top's routed ECO (`make top-eco`) is not part of `make signoff`. In the
   clean run (`runs/clean_run.rst`) it routed with 470 violations on nets that
   it did not change, and the stage then exited 0. The ECO stages of both
