@@ -368,5 +368,5 @@ first two clean runs showed (``runs/release_1_3.rst``).
    * - C33
      - In release 1.3's second clean run the partition's routed ECO (77 hold cells among routed ones) stopped on DRT-1231 at a flop that it had not changed, and a route of every net again kept 16 violations on M2 and M3 through 64 iterations. Fifteen lie within 2 um of the ECO's HB4xp67 cells, most of which stand between a flop's ``QN`` net and the inverter that it drives, and 10 around four such cells within 3 um of each other among the sample registers. The ECO stage stopped on its route check, and ``make`` with it.
      - high
-     - Partly fixed: after a stop or a miss the ECO repairs the route locally (new cells near the named ones moved apart, their nets' wires destroyed, those nets on the ECO session's guides) before it routes every net again, which removed the DRT-1231 stop in a scratch run of the same edit. The 16 violations stayed through both later attempts; their cause is open.
-     - ``runs/release_1_3.rst`` (the second run and the scratch runs of its ECO); listed as a weakness in the README
+     - After a stop or a miss the ECO repairs the route locally (new cells near the named ones moved apart, their nets' wires destroyed, those nets on the ECO session's guides) before it routes every net again; that removed the DRT-1231 stop in a scratch run of the same edit, and the 16 violations stayed. The partition's global route now repairs hold with 10 ps of margin (``grt_hold_margin``), since it read hold 3.8 to 5.0 ps better than the routed wires; on the same placement the routed wires then read +7.0 ps, and the ECO placed no cell.
+     - ``runs/release_1_3.rst`` (the second run and the scratch runs of its ECO and of the partition with the new margin); the next clean run

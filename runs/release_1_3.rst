@@ -119,7 +119,18 @@ each turns one short net beside the flop into two. Fifteen of the 16 violations 
 ``hold1976``, ``hold1994``). Why the router finds no way round them there, when it did in the first run's ECO (37
 cells), has not been read.
 
-The candidate fix, not yet measured past global route: the partition's global route repairs hold with 10 ps of margin
-in place of 5 (``grt_hold_margin``), since global route read hold at FF 3.8 and 5.0 ps better than the routed wires in
-the two runs (+5.2 and +5.0 ps after its repair, +1.4 and 0.0 ps at the ECO). On the second run's placement that
-repair inserted 303 hold cells in place of 63, 1,257 with the tree's, against the release's limit of 1,506.
+The fix (review row C33): the partition's global route repairs hold with 10 ps of margin in place of 5
+(``grt_hold_margin`` in ``flow/settings/trig_channel.tcl``). Global route read hold at FF 3.8 and 5.0 ps better than
+the routed wires in the two runs (+5.2 and +5.0 ps after its repair, +1.4 and 0.0 ps at the ECO), so the ECO had to
+place those cells among routed ones. The flow's hold margin stays 5 ps everywhere else.
+
+Measured in a scratch build of the partition at ``c84d282`` with both ECO changes, from the tree's repair on (the
+same placement as the second run, 954 hold cells at the tree's repair):
+
+- Global route inserted 303 hold cells (63 in the second run), 1,257 with the tree's, against the release's limit of
+  1,506. Setup +86.7 ps at SS, hold +10.0 ps at FF after the repair.
+- Detailed route: 0 violations, 1,542 s beside other jobs.
+- ECO: hold at FF on the routed wires +7.0 ps, setup +110.6 ps at SS; the ECO placed no cell and its route check
+  passed (356 s).
+
+The top, the views and the sign-off of that partition have not been run. The next clean run carries this change.

@@ -32,7 +32,13 @@ if {[info exists grt_hold_uncertainty]} {
     set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
   }
 }
-repair_hold -hold_margin $hold_margin
+# A level may repair hold here with more margin than elsewhere (grt_hold_margin in its settings), where the estimate
+# reads hold better than the extracted wires, so that the routed ECO has few cells to place among routed ones.
+set margin $hold_margin
+if {[info exists grt_hold_margin]} {
+  set margin $grt_hold_margin
+}
+repair_hold -hold_margin $margin
 if {[info exists grt_hold_uncertainty]} {
   foreach {pattern uncertainty} $grt_hold_uncertainty {
     unset_clock_uncertainty -hold [get_pins $pattern]

@@ -45,6 +45,12 @@ set gate_tolerance 8.0               ;# ps, gated registers' mean against the fr
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+# Global route read hold at FF 3.8 and 5.0 ps better than the routed wires' extraction in release 1.3's two clean runs
+# (+5.2 and +5.0 ps after its repair, +1.4 and 0.0 ps at the ECO). The ECO then placed 37 and 77 HB4 cells among routed
+# ones, and the second time its route kept 16 violations around them. Global route's repair keeps 5 ps more: on the
+# second run's placement it inserted 303 hold cells in place of 63, the routed wires read hold at FF +7.0 ps, and the
+# ECO placed none.
+set grt_hold_margin 10
 # Delay cells for hold repair alone: one HB4xp67 gives 28 ps at FF in 0.10 um2, where a BUFx2 gives 11 ps in 0.07.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_keep_input_nets 1           ;# each input pin drives its port buffer alone (hold_cells.tcl)

@@ -59,8 +59,10 @@ pins. Those buffers are now fixed beside their pins (`c84d282`).
 
 The second clean run (at `c84d282`) stopped in the partition's routed ECO:
 its route stopped on a pin without an access point, and its reroute kept 16
-violations. The ECO now repairs such a route locally before it routes every
-net again. So release 1.3 has no run of record yet. Until one lands,
+violations around the 77 hold cells that it had placed among routed ones.
+The partition's global route now repairs hold with 5 ps more margin, and on
+the same placement the ECO then had nothing to place. So release 1.3 has no
+run of record yet. Until one lands,
 release 1.2 (below) is the signed-off release.
 
 ## Releases
@@ -193,12 +195,13 @@ Weaknesses found and not yet removed:
   C27). 99 more remain at SRAM inputs, whose clock shares no buffer with the
   registers that write them (C26). Neither cause is removed yet.
 - The partition's routed ECO did not route clean in release 1.3's second
-  clean run: 16 violations on M2 and M3 among the sample registers stayed
-  through a local repair and a route of every net again (review row C33,
-  `runs/release_1_3.rst`). The ECO now removes a DRT-1231 stop locally; the
-  16 violations' cause is open. Repairing hold with more margin at global
-  route, where global route read hold 3.8 to 5.0 ps better than the routed
-  wires, would leave the ECO fewer cells to place.
+  clean run: 16 violations on M2 and M3 around its HB4 cells among the
+  sample registers stayed through a local repair and a route of every net
+  again (review row C33, `runs/release_1_3.rst`). The ECO now removes a
+  DRT-1231 stop locally, and the partition's global route repairs hold with
+  10 ps of margin, where it read hold 3.8 to 5.0 ps better than the routed
+  wires. On the same placement the ECO then had no cell to place. Why the
+  router found no way round the 16 has not been read.
 - The top's routed ECO (`make top-eco`) is not part of `make signoff`. In the
   clean run (`runs/clean_run.rst`) it routed with 470 violations on nets that
   it did not change, and the stage then exited 0. The ECO stages of both
