@@ -99,7 +99,7 @@ again; only after a second miss is every net routed again. It measured:
 - The first attempt stopped on DRT-1231 at the same pin. The local repair moved 2 new cells apart and destroyed 78
   nets' wires, and the second attempt then passed pin access: the stop is removed.
 - The second attempt kept the same 16 violations, identical in type, nets and place, from its ninth iteration on. The
-  local repair named 83 cells, moved 32 new cells apart and gave 1,285 nets this session's guides; the third attempt,
+  local repair named 83 cells, moved 32 new cells apart and gave 1,285 nets the ECO session's guides; the third attempt,
   every net routed again, kept 16 again.
 
 So the 16 do not come from the ECO's new cells crowding their neighbours, nor from the stage's guides. Read against
