@@ -77,3 +77,12 @@ Runs
    * - the sign-off of release 1.3's first clean run at ``f15b389`` (``runs/release_1_3.rst``), done 1,045 s into the sign-off run
      - 25 of 30, 1 proved equivalent, 1 set aside (#15)
      - neither
+   * - the sign-off of release 1.3's run of record at ``c0953f9`` (``runs/release_1_3.rst``), 1,201 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside (#15)
+     - neither
+   * - ``signoff run signoff/trig_top.toml --record`` on that run's databases, 1,214 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside (#15)
+     - neither
+   * - ``signoff run signoff/trig_top.toml --release`` on that run's databases, 1,058 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside (#15)
+     - neither

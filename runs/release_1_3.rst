@@ -3,7 +3,8 @@ Release 1.3: clean runs
 
 The clean runs of release 1.3, each ``make -j 2 signoff THREADS=8`` from a new clone with an empty build folder and
 no change to the checkout during the run. The causes and the flow changes are in ``runs/hold_causes_1_3.rst``, the
-routed trial in ``runs/trial_1_3.rst``. No run of record has passed yet, so release 1.2 stays the signed-off release.
+routed trial in ``runs/trial_1_3.rst``. The third run, at ``c0953f9``, is release 1.3's run of record (its section
+closes this record); the first two are kept for what they found.
 
 The first run, at ``f15b389``
 -----------------------------
@@ -133,4 +134,136 @@ same placement as the second run, 954 hold cells at the tree's repair):
 - ECO: hold at FF on the routed wires +7.0 ps, setup +110.6 ps at SS; the ECO placed no cell and its route check
   passed (356 s).
 
-The top, the views and the sign-off of that partition have not been run. The next clean run carries this change.
+The top, the views and the sign-off of that partition were not run in the scratch build. The third clean run below
+carries this change.
+
+The run of record, at ``c0953f9``
+---------------------------------
+
+``make -j 2 signoff THREADS=8`` at commit ``c0953f9`` (``0004a96``'s flow; the commit after it changes a run record
+only), from a new clone with an empty build folder and no change to the checkout during the run, started at 06:12 and
+ended at 09:20 (188 minutes, own checks included, with no other job on the machine). The longest stages: the top's
+detailed route 4,400 s, the partition's 1,666 s, the top's tree 467 s and the partition's ECO 428 s.
+
+Partition (``trig_channel``):
+
+- The tree's repair inserted 954 hold cells and global route 303, with no overflow; global route read hold +10.0 ps at
+  FF and setup +86.7 ps at SS after its repair. Both counts equal the scratch build's.
+- Detailed route: 0 violations. The ECO read hold +7.0 ps at FF and setup +110.6 ps at SS on the extracted wires,
+  placed no cell, and its route check passed.
+- Sign-off of the run: ``SIGNOFF FAIL trig_channel (not signed off): 28 passed; failed: record``. ``record`` failed on
+  two of 18 figures, both moved by this release: ``cell_area_um2`` 2,538.9 against 2,629.1 recorded (within 52.6),
+  and ``setup_slack_ns`` 0.11045 against 0.16566 (within 0.02).
+- ``signoff run signoff/trig_channel.toml --record --out build/signoff/trig_channel -j 6`` on the same databases:
+  ``SIGNOFF PASS trig_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. It
+  wrote the partition's 16 figures to ``runs/signoff.csv``, five of which changed (cell area, hold, power, setup,
+  wire length).
+- ``signoff run signoff/trig_channel.toml --release --out build/signoff_release/trig_channel -j 6``: ``SIGNOFF PASS
+  trig_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+- Figures: 16,471 cells, 2,538.9 um2 (60.4%), 84,185 um of wire, 28.3 mW at TT, IR drop 0.53%, clock skew 29.9 ps,
+  clock slew 26.2 ps, SLVT 0.7% of cells after the tree's repair; setup +110.4 ps at SS, hold +7.0 ps at FF, +24.0 ps
+  at SS, +15.6 ps at TT; in ``shift`` +3,710.4 ps setup at SS. Mutants 28 of 30 (93.3%), control 18 of 20 (90%);
+  coverage 100% of lines and branches; DRC 0 beyond the stock markers, LVS pass, router 0.
+
+Top (``trig_top``):
+
+- The tree's repair inserted 238 hold cells and global route 232. Setup at SS after global route's repair +50.5 ps.
+- Detailed route: 0 violations after seven passes (10,256 after the first, 7 before the last).
+- Sign-off of the run: ``SIGNOFF FAIL trig_top (not signed off): 27 passed; failed: levels, record; open: mutants``.
+  ``levels`` failed because the partition's report in ``build/signoff/trig_channel`` then said FAIL (on its
+  ``record``), ``record`` on ``setup_slack_ns`` (0.042715 against 0.017892, within 0.02), and the mutant check gave
+  25 of 30 (83.3%), with #31 neither set aside nor proved (the ``tool:`` row).
+- ``signoff run signoff/trig_top.toml --record --out build/signoff_record/trig_top -j 8`` on the same databases, with
+  the partition's passing report in ``build/signoff/trig_channel``: ``SIGNOFF OPEN trig_top (not signed off): 28
+  passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record``. ``levels`` passed. It wrote the
+  top's figures to ``runs/signoff.csv``, five of which changed (cell area, hold, power, setup, wire length). The
+  mutant check gave 25 of 30 again (1,214 s), with #31 neither set aside nor proved.
+- ``signoff run signoff/trig_top.toml --release --out build/signoff_release/trig_top -j 8``: ``SIGNOFF FAIL trig_top
+  (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults``. Every check but
+  the mutant check passed; it gave 25 of 30 (1,058 s), #31 neither set aside nor proved, and the release run reads
+  the row that the other runs left open as failed, as in releases 1.0 and 1.1.
+- Figures: 23,400 cells, 3,580.5 um2 (71.4%), 202,560 um of wire, 122.1 mW at TT (the partitions included), IR drop
+  1.31%, clock skew 33.3 ps, port skew 9.9 ps, clock slew 29.8 ps, SLVT 0.5% of cells after the tree's repair; setup
+  +42.7 ps at SS, hold +4.2 ps at FF, +20.5 ps at SS, +9.4 ps at TT; in ``shift`` +5,471.6 ps setup at SS. Control
+  mutants 17 of 20 (85%); coverage 98.5% of lines, 95.5% of branches; DRC 0 beyond the stock markers, LVS pass,
+  router 0.
+
+The project's checks, in the same ``make``:
+
+- ``FLAT TIMING PASS``: setup +43 ps at SS and hold +4 ps at FF in ``func``, +5,471 ps and +4 ps in ``shift``, every
+  boundary port positive in all four instances (``runs/boundary_release_1_3.rst``, generated in this run).
+- ``VIEW CHECK PASS``: the largest optimism of the views is +0.7 ps, at ``u_ch1/rec_credit`` hold at FF (views +54.9
+  ps, flat +54.2 ps); ``smp_data`` reads +0.4 ps at FF hold in all four instances, where the first run read +2.5 to
+  +2.8 ps (``runs/view_check_1_3.rst``, generated in this run). The port-buffer fix (C32) is so measured on the
+  routed views.
+- ``RESET XCHECK PASS`` on both levels; ``SCAN SHIFT PASS trig_channel: 5 chains`` and ``SCAN SHIFT PASS trig_top:
+  23 chains``; the chain check passed on both final databases (25 and 17 checks).
+
+On the run's build, after it:
+
+- ``make hold-report`` passed (output below, cut). Log kept beside the build as ``records/hold_report_rec13c.log``.
+- ``make pin-check LEF_BEFORE=`` release 1.2's abstract: ``LEF OBSTRUCTIONS unchanged on 12 layers``, ``LEF PINS
+  UNCHANGED: trig_channel, 312 pins, 324 shapes, outline 149.526 BY 39.96``, ``PIN ORDER UNCHANGED:
+  doc/pin_order_trig_channel.csv``.
+- ``scripts/level_table.py`` wrote ``runs/hold_table_1_3.rst`` from both runs of record's sign-off reports and
+  hold-report outputs, and ``make pictures`` the four layout pictures.
+
+::
+
+    trig_channel 6_final HOLD BUFFERS 1257 (tree 954, grt 303, eco 0)
+    trig_channel 6_final HOLD other logic: 752 (tree 475, grt 277, eco 0)
+    trig_channel 6_final HOLD port smp_data: 373 (tree 367, grt 6, eco 0)
+    trig_channel 6_final HOLD SRAM wdata_in: 67 (tree 67, grt 0, eco 0)
+    trig_channel 6_final HOLD scan input: 33 (tree 13, grt 20, eco 0)
+    (SRAM waddr_in 14, raddr_in 8, ren_in 3, wmask_in 3; one each at rec_credit, scan_en, smp_valid,
+    timebase_align)
+    trig_channel SCAN HOPS 3127, 33 with a hold buffer (1.1%)
+    trig_top 6_final HOLD BUFFERS 470 (tree 238, grt 232, eco 0)
+    trig_top 6_final HOLD u_ch3 smp_data: 187 (tree 0, grt 187, eco 0)
+    trig_top 6_final HOLD other logic: 71 (tree 69, grt 2, eco 0)
+    trig_top 6_final HOLD from u_ch1 rec_data: 64 (tree 64, grt 0, eco 0)
+    trig_top 6_final HOLD from u_ch2 rec_data: 64 (tree 64, grt 0, eco 0)
+    trig_top 6_final HOLD u_ch0 smp_data: 25 (tree 1, grt 24, eco 0)
+    trig_top 6_final HOLD scan input: 24 (tree 19, grt 5, eco 0)
+    (ring_in_data 16, u_ch2 smp_data 11, timebase_sync 2; one each at ring_in_valid, scan_in, u_ch2 scan_en and the
+    smp_valid of u_ch0, u_ch2 and u_ch3)
+    trig_top SCAN HOPS 4028, 23 with a hold buffer (0.6%)
+    SETUP trig_top SS +42.7 ps
+
+Against the release's targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Run of record
+   * - Hold buffers in each partition instance
+     - at most 1,506 (half of release 1.2's 3,013)
+     - 1,257 (tree 954, global route 303, ECO 0)
+   * - Partition scan hops with a hold buffer
+     - at most 10%
+     - 33 of 3,127 (1.1%)
+   * - Top hold buffers
+     - at most 851
+     - 470 (tree 238, global route 232)
+   * - Top setup at SS
+     - at least +26.7 ps
+     - +42.7 ps
+   * - Partition's pins, pin order, outline, obstructions
+     - unchanged
+     - unchanged (``make pin-check``)
+   * - View check
+     - within 2 ps at every boundary path, both modes
+     - at most +0.7 ps
+   * - Flat timing
+     - both modes, every boundary port positive in all four instances
+     - pass; smallest port slack +17 ps (``u_ch1/smp_data`` hold at FF)
+
+The whole design: 89,284 cells placed (23,400 in the top and 16,471 in each partition), 92.0% of the plan's estimate
+of about 97,000, with 5,498 hold buffers among them (6.2%; release 1.2: 96,594 with 12,903, 13.4%). The fall comes
+from the 7,405 hold buffers that this release removed; nothing was added to reach a size (see the plan's Sizes).
+
+Against the first run, the partition keeps 122 more hold cells (1,257 against 1,135): global route's larger margin
+places 303 where 44 stood, most of them at other logic (277), and the ECO none where 37 stood. Its setup at SS
+rose from +54.5 to +110.4 ps, and the top's from +41.8 to +42.7 ps.

@@ -2,32 +2,32 @@ name,figure,value
 trig_channel,bench_cycles,5594
 trig_channel,bench_latency_cycles,14
 trig_channel,bench_samples_per_cycle,16
-trig_channel,cell_area_um2,2629.05
+trig_channel,cell_area_um2,2538.89
 trig_channel,core_area_um2,5570.43
 trig_channel,die_area_um2,5975.06
 trig_channel,excepted_endpoints,2022
 trig_channel,exceptions,11
-trig_channel,hold_slack_ns,0.000529
+trig_channel,hold_slack_ns,0.007025
 trig_channel,max_delays_ns,11
 trig_channel,period_ns,1
-trig_channel,power_mw,28.5694
-trig_channel,setup_slack_ns,0.165658
+trig_channel,power_mw,28.2953
+trig_channel,setup_slack_ns,0.110448
 trig_channel,synth_cells,13838
 trig_channel,timed_endpoints,13502
-trig_channel,wire_length_um,83051.9
+trig_channel,wire_length_um,84184.7
 trig_top,bench_cycles,6410
 trig_top,bench_latency_cycles,20
 trig_top,bench_samples_per_cycle,64
-trig_top,cell_area_um2,3618.01
+trig_top,cell_area_um2,3580.5
 trig_top,core_area_um2,38602.8
 trig_top,die_area_um2,39441.6
 trig_top,excepted_endpoints,2158
 trig_top,exceptions,11
-trig_top,hold_slack_ns,0.004509
+trig_top,hold_slack_ns,0.004154
 trig_top,max_delays_ns,11
 trig_top,period_ns,1
-trig_top,power_mw,123.186
-trig_top,setup_slack_ns,0.017892
+trig_top,power_mw,122.124
+trig_top,setup_slack_ns,0.042715
 trig_top,synth_cells,18827
 trig_top,timed_endpoints,18196
-trig_top,wire_length_um,203251
+trig_top,wire_length_um,202560

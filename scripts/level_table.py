@@ -133,7 +133,8 @@ def main():
         rows = [("hold buffers", [f"{total:,}" for total, _, _, _ in holds[level]]),
                 ("hold buffers by stage", [stages for _, stages, _, _ in holds[level]])]
         for kind in CLASSES[level]:
-            rows.append((f"hold buffers at {kind}", [f"{classes[kind]:,}" for _, _, classes, _ in holds[level]]))
+            where = kind if kind.startswith("from ") else f"at {kind}"
+            rows.append((f"hold buffers {where}", [f"{classes[kind]:,}" for _, _, classes, _ in holds[level]]))
         rows.append(("scan hops with a hold buffer",
                      [f"{h[1]:,} of {h[0]:,} ({h[2]:.1f}%)" for _, _, _, h in holds[level]]))
         for name, key, show in ROWS:
