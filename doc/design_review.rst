@@ -324,12 +324,12 @@ first two clean runs showed (``runs/release_1_3.rst``).
      - The partition's scan chains were stitched by location before its tree, so 43.5% of its hops stayed on one leaf. 605 flop-to-flop hops crossed leaves whose common point lies six to nine levels up (the gate tree's root, or only the ``clk`` pin), where the derates leave 8.1 to 22.1 ps on the hold check at FF; 987 hold buffers served them, and 659 of the 3,127 hops carried one at sign-off. No hop failed from the hop itself.
      - medium
      - The partition's tree stage stitches its chains again along its tree, as the top's has since release 1.2 (C19; ``flow/settings/trig_channel.tcl``), and the chain check reads the partition's final database too.
-     - ``runs/hold_causes_1_3.rst`` (every hop of chain 1 before repair, ``runs/hold_chain_1_partition.csv``); trial of release 1.3 (``runs/trial_1_3.rst``, ``make hold-report``); scan shift simulation and ``check_floorplan.py --chains`` on both final databases
+     - ``runs/hold_causes_1_3.rst`` (every hop of chain 1 before repair, ``runs/hold_chain_1_partition.csv``); trial of release 1.3 (``runs/trial_1_3.rst``, ``make hold-report``); release 1.3's run of record (``runs/release_1_3.rst``: 33 of 3,127 hops with a hold cell); scan shift simulation and ``check_floorplan.py --chains`` on both final databases
    * - C25
      - The budget's minimum input delay at the sample inputs, 10 ps before the registers' mean arrival, needs 43.5 ps of delay inside the partition at FF with the capture clock's late derate, the hold time, the uncertainty and the flow's margin; the partition's repair met it in BUFx2 steps of 11 ps, 928 cells over 192 inputs.
      - low
      - The partition's hold repair takes the HB delay cells (C23): about 1.9 cells an input. The budget stays as the chip's floorplan and budgets rest on it.
-     - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``, ``make hold-report``), with flat timing positive at every sample input in all four instances
+     - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``, ``make hold-report``) and its run of record (``runs/release_1_3.rst``: 374 hold cells at the sample inputs, 931 in release 1.2), with flat timing positive at every sample input in all four instances
    * - C26
      - The SRAMs' clock buffers share only the ``clk`` pin with the registers that write them. The SRAM is clocked 32.5 ps after its launch flop (median), the derates leave 21.8 ps, and its typical-only view asks 50 ps of hold time, so 246 SRAM inputs were under the margin before repair and took 300 hold buffers.
      - low
@@ -344,7 +344,7 @@ first two clean runs showed (``runs/release_1_3.rst``).
      - The top's repair before routing kept 30 ps of setup margin on the global-route estimate, which reads long logic paths about 1 ps a stage fast against the extraction: release 1.2's two worst paths read +36.1 and +42.1 ps there and +17.9 and +21.1 ps at sign-off. Release 1.2's chain order also gave the first path's launch flop a farther scan input (4.1 fF on its QN in place of 1.6 fF).
      - medium
      - 50 ps of setup margin in the top's repairs before routing, and the scan input after a flop within 80 ps of a setup miss at the tree stage behind a buffer of its own (``flow/settings/trig_top.tcl``, ``flow/openroad/scan_order.tcl``).
-     - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``): setup at SS; ``make hold-report`` fails under +26.7 ps
+     - ``runs/hold_causes_1_3.rst``; trial of release 1.3 (``runs/trial_1_3.rst``) and its run of record (``runs/release_1_3.rst``): setup at SS +42.7 ps; ``make hold-report`` fails under +26.7 ps
    * - C29
      - Stitching the chains again along the tree gave a chain a new last flop and moved to it the buffer on the way to ``scan_out``, which the repair before the tree had shared with a functional load of the old last flop: in release 1.3's trial ``_28935_/A1`` read ``u_spine.g_input[3].u_input.entry_data[80]`` in place of ``u_spine.u_event.last_cycles_q[0]``, and sign-off's equivalence found ``u_spine.u_event.armed_quiet_q`` changed.
      - high
@@ -364,9 +364,9 @@ first two clean runs showed (``runs/release_1_3.rst``).
      - With hold repair kept off the input nets (C30), each sample pin's net was the wire to its port buffer, and the placer had moved those buffers up to 29.6 um towards the sample registers. ``smp_data[39]``'s model pin carried 6.6 fF (2.0 fF in release 1.2). The top's driver sees that wire as one lumped capacitance on the views and behind its resistance flat, so in the first clean run of release 1.3 the view check read ``smp_data`` hold at FF 2.5 to 2.8 ps better on the views than flat, in all four instances.
      - medium
      - The sample inputs' port buffers are fixed in the first row beside their pins (``fixed_port_buffers smp_*`` in ``flow/settings/trig_channel.tcl``), as the top's own sample ports' buffers are.
-     - ``runs/release_1_3.rst``: the first run at ``f15b389`` (the miss and its trace) and the view check of the run of record
+     - ``runs/release_1_3.rst``: the first run at ``f15b389`` (the miss and its trace); the run of record at ``c0953f9``, whose view check reads ``smp_data`` hold at FF +0.4 ps in all four instances (``runs/view_check_1_3.rst``)
    * - C33
      - In release 1.3's second clean run the partition's routed ECO (77 hold cells among routed ones) stopped on DRT-1231 at a flop that it had not changed, and a route of every net again kept 16 violations on M2 and M3 through 64 iterations. Fifteen lie within 2 um of the ECO's HB4xp67 cells, most of which stand between a flop's ``QN`` net and the inverter that it drives, and 10 around four such cells within 3 um of each other among the sample registers. The ECO stage stopped on its route check, and ``make`` with it.
      - high
      - After a stop or a miss the ECO repairs the route locally (new cells near the named ones moved apart, their nets' wires destroyed, those nets on the ECO session's guides) before it routes every net again; that removed the DRT-1231 stop in a scratch run of the same edit, and the 16 violations stayed. The partition's global route now repairs hold with 10 ps of margin (``grt_hold_margin``), since it read hold 3.8 to 5.0 ps better than the routed wires; on the same placement the routed wires then read +7.0 ps, and the ECO placed no cell.
-     - ``runs/release_1_3.rst`` (the second run and the scratch runs of its ECO and of the partition with the new margin); the next clean run
+     - ``runs/release_1_3.rst`` (the second run and the scratch runs of its ECO and of the partition with the new margin); the run of record at ``c0953f9``, whose ECO read hold +7.0 ps at FF, placed no cell and routed clean. The 16 violations' cause in the router is not removed: an ECO that places cells among routed ones there is not covered

@@ -281,3 +281,34 @@ is at most 0.7 ps optimistic and 7.4 ps pessimistic (``u_ch0/scan_out[0]`` hold 
 (``runs/view_paths_1_1.rst``); the timer's pin slack, which the check reads, shows more pessimism behind some pins
 (up to 62 ps at ``rec_credit`` setup), which is the reading's and not the model's. The chip can time the boundary
 paths on the model alone, with ``test_mode`` held in each mode and the model's derates above.
+
+
+What release 1.3 changes in the partition's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 rebuilt the partition with its scan chains along its clock tree and with fewer hold buffers (1,257 in
+place of 3,013 an instance). The RTL, the outline, the pins, the pin order and the budget are release 1.2's. Read on
+the views of both runs of record (release 1.2 at ``ebe1825``, release 1.3 at ``c0953f9``, ``runs/release_1_3.rst``):
+
+- **LEF.** ``make pin-check`` against release 1.2's abstract: the outline (149.526 by 39.96 um), all 312 pins and
+  their 324 shapes, and the obstructions on all 12 layers are unchanged, and the pin order equals
+  ``doc/pin_order_trig_channel.csv``.
+- **Liberty area.** The cell's area in the models falls from 3,409.2 to 3,318.7 um2.
+- **Liberty power.** The models carry no power tables, in either release; the chip takes the partition's power
+  from its sign-off (28.3 mW at TT in release 1.3, 28.6 mW in release 1.2).
+- **Pin capacitance.** It changed on 223 of the 312 pins. The sample inputs' port buffers now stand beside their
+  pins, so ``smp_data`` reads 0.79 fF on average and at most 1.01 fF (1.14 and 2.35 fF in release 1.2).
+  ``ring_in_data`` reads 1.66 fF on average and up to 7.02 fF at bit 10 (1.04 and 1.34 fF); those inputs are timed
+  on ``ring_clk`` with 4 ns outside.
+- **Check arcs** (the largest table entry at FF, release 1.2 to 1.3; SS and TT move alike): ``smp_data`` hold 116.8
+  to 114.6 ps and setup -20.9 to +7.8 ps; ``scan_in`` hold 121.6 to 108.6 ps and setup -32.2 to +13.1 ps;
+  ``rec_credit`` hold 124.1 to 119.4 ps; ``timebase_align`` hold 115.7 to 97.0 ps and setup -35.7 to -12.7 ps.
+- **Output arcs** (clock to output, the largest entry at FF): ``scan_out`` 361.6 to 386.2 ps (669.3 to 738.5 ps at
+  SS), since each chain now ends where the tree puts its last flop; ``rec_data`` 326.4 to 329.0 ps, ``rec_valid``
+  330.7 to 333.3 ps.
+- **Clock tree arcs** move by at most 4.7 ps (``clk`` longest path 187.4 to 183.5 ps at FF).
+
+The figures are from ``scripts/liberty_diff.py`` on both runs' models. In flat timing of release 1.3's run of record
+every boundary port is positive in all four instances against the unchanged budget (``runs/boundary_release_1_3.rst``;
+the smallest, ``u_ch1/smp_data`` hold at FF, +17 ps), and the view check reads the model at most 0.7 ps optimistic
+(``u_ch1/rec_credit`` hold at FF) and ``smp_*`` 0.4 ps optimistic at FF hold (``runs/view_check_1_3.rst``).

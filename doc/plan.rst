@@ -547,9 +547,11 @@ Scan, the clock trees and hold repair then took the design to 96,594 cells
 as placed in release 1.2's run of record (``runs/hold_run.rst``). Of those,
 12,903 were hold buffers (13.4%): 851 in the top and 3,013 in each partition
 instance. Release 1.3 removes most of the partition's hold buffers at their
-cause (``runs/hold_causes_1_3.rst``). Its routed trial (``runs/trial_1_3.rst``)
-placed 88,646 cells, 91.4% of the 97,000 planned: 23,490 in the top and
-16,289 in each partition, with 4,908 hold buffers (5.5%). The shortfall
-comes from the logic itself, which synthesizes to about 74,000 cells at
-``K = 2``, and from hold buffers that no longer stand in for skew and
-derates. Nothing is added to reach a size.
+cause (``runs/hold_causes_1_3.rst``). Its run of record (``runs/release_1_3.rst``,
+commit ``c0953f9``) placed 89,284 cells, 92.0% of the 97,000 planned: 23,400
+in the top and 16,471 in each partition instance, with 5,498 hold buffers
+among them (6.2%): 470 in the top and 1,257 in each instance. The design so
+falls about 7,700 cells short of the estimate. The shortfall comes from the
+logic itself, which synthesizes to about 74,000 cells at ``K = 2``, and from
+the 7,405 hold buffers that no longer stand in for the chain order, the skew
+and the derates. Nothing is added to reach a size.

@@ -13,57 +13,44 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: release 1.2.** Both levels are signed off on the databases of the
-run of record of release 1.2 (`runs/hold_run.rst`): `make -j 2 signoff THREADS=8` at commit `ebe1825`,
-from a clean checkout with an empty build folder, with no change to the
-checkout during the run. The partition `trig_channel` gives `SIGNOFF PASS` (29
-passed), and its databases equal release 1.1's, byte for byte. The top
-`trig_top` failed there on `record` alone, since this release moves its cell
-area and wire length. The `--record` run on the same databases then gave
-`SIGNOFF PASS trig_top: 29 passed`, and its release run `SIGNOFF PASS
-trig_top: 30 passed`. In these runs the mutant check set aside the survivor
-that changes no output. In most earlier runs it did not, so its `tool:` row
-stays in `signoff/pending` (see the open items). Flat timing across both
+**Status: release 1.3.** The run of record of release 1.3
+(`runs/release_1_3.rst`) is `make -j 2 signoff THREADS=8` at commit
+`c0953f9`, from a clean checkout with an empty build folder, with no change
+to the checkout during the run. Both levels failed there on `record`, since
+this release moves their figures (the partition's cell area and setup, the
+top's setup), and the top also on `levels`, which reads the partition's
+verdict. The `--record` runs on the same databases then gave `SIGNOFF PASS
+trig_channel: 28 passed` and `SIGNOFF OPEN trig_top (not signed off): 28
+passed; open: mutants`, and the release runs `SIGNOFF PASS trig_channel: 29
+passed` and `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed:
+mutants`. So the partition is signed off, and the top passes every check but
+the mutant check, which gave 25 of 30 in all three of its runs with survivor
+#31 neither set aside nor proved; its `tool:` row stays in `signoff/pending`
+(see the open items), as in releases 1.0 and 1.1. Flat timing across both
 levels passes in both modes, with every boundary port positive in all four
-instances. The project's view check finds the partition's timing model within
-2 ps of flat timing at every boundary path (at most +0.8 ps). Release 1.2
-removes the top's hold buffers at their cause: 851 in place of release 1.1's
-4,264, and 13 of 4,028 scan hops with one in place of 1,455
-(`runs/hold_causes.rst`).
+instances. The project's view check finds the partition's timing model
+within 2 ps of flat timing at every boundary path (at most +0.7 ps).
 
-**Release 1.3, in progress.** It removes the partition's hold buffers at
-their cause and wins the top's setup back at its cause. The count and trace
-on release 1.2's build are in `runs/hold_causes_1_3.rst`: 3,013 hold buffers
-in each partition instance, 987 of them at scan inputs. The flow now
-stitches the partition's chains along its tree and repairs hold with the HB
-delay cells, as the top's flow has done since release 1.2. The top isolates
-the scan load of its near-critical flops and repairs setup with 50 ps of
-margin. The partition's routed ECO now also repairs setup and hold on the
-extracted wires. The routed trial is in `runs/trial_1_3.rst`, and the clean
-runs in `runs/release_1_3.rst`.
+Release 1.3 removes the partition's hold buffers at their cause and wins the
+top's setup back at its cause (`runs/hold_causes_1_3.rst`):
 
-The first clean run (at `f15b389`) met the release's count targets:
+- 1,257 hold buffers in each partition instance, in place of 3,013, with 33
+  of 3,127 scan hops carrying one (1.1%, release 1.2: 21.1%). The partition's
+  chains now follow its clock tree and its hold repair uses the HB delay
+  cells, as the top's has since release 1.2.
+- 470 hold buffers in the top, in place of 851.
+- Top setup at SS of +42.7 ps, in place of +17.9 ps (release 1.1: +26.7 ps):
+  the top isolates the scan load of its near-critical flops and repairs setup
+  with 50 ps of margin.
+- The whole design places 89,284 cells, 92.0% of the plan's estimate of about
+  97,000, with 5,498 hold buffers among them (6.2%, release 1.2: 13.4%).
+- The partition's outline, pins, pin order, obstructions and budget are
+  release 1.2's (`make pin-check`).
 
-- 1,135 hold buffers in each partition instance, in place of 3,013, with
-  20 of 3,127 scan hops carrying one (0.6%).
-- 488 hold buffers in the top, in place of 851.
-- Top setup at SS of +41.8 ps (release 1.1: +26.7 ps).
-- The partition's pins, pin order and obstructions unchanged.
-
-Flat timing, the reset and scan checks, and both levels' sign-off passed,
-except for `record` (the moved figures) and the mutant tool row. But the
-view check failed: it read `smp_data` hold at FF 2.5 to 2.8 ps better on
-the views than flat, in all four instances. The cause was the sample
-inputs' port buffers, which the placer had moved up to 29.6 um from their
-pins. Those buffers are now fixed beside their pins (`c84d282`).
-
-The second clean run (at `c84d282`) stopped in the partition's routed ECO:
-its route stopped on a pin without an access point, and its reroute kept 16
-violations around the 77 hold cells that it had placed among routed ones.
-The partition's global route now repairs hold with 5 ps more margin, and on
-the same placement the ECO then had nothing to place. So release 1.3 has no
-run of record yet. Until one lands,
-release 1.2 (below) is the signed-off release.
+Three clean runs were made; the first two found the causes of review rows C32
+(port buffers far from the sample pins, which made the view check fail) and
+C33 (the routed ECO's hold cells among routed ones). Their records are in
+`runs/release_1_3.rst`.
 
 ## Releases
 
@@ -72,13 +59,16 @@ release 1.2 (below) is the signed-off release.
 | 1.0 | `f8b6564` | the first full sign-off run of both levels | `runs/grt_hold_run.rst` (design figures, at `09abac3`); `runs/release_1_0.rst` (release runs on a build of `f8b6564`) | `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`; top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row); view check fails (+17.1 ps in `func`, +520.9 ps at the reset bounds in `shift`) |
 | 1.1 | `e27503d` | the partition's timing model for both modes (arcs under a condition on `test_mode`), its check arcs calibrated per input edge over the input transition and the clock pins' drive, its output arcs from the routed netlist over the clock drive and the load, the top's early derate on it (0.89) from a measurement; the view check counts both readings from one reference register; the top rebuilt on the new model | `runs/model_run.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants`, VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row) |
 | 1.2 | `ebe1825` | the top's hold buffers removed at their cause: scan chains stitched again along the clock tree, HB delay cells for hold repair alone, the partitions' extra hold uncertainty at global route re-derived per partition, the tree stage ordering the partitions by name; the partition unchanged | `runs/hold_run.rst`, causes in `runs/hold_causes.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: record` (the moved figures), then `--record`: `SIGNOFF PASS trig_top: 29 passed`; VIEW CHECK PASS (at most +0.8 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF PASS trig_top: 30 passed` |
+| 1.3 | `c0953f9` | the partition's hold buffers removed at their cause: its chains stitched along its tree, HB delay cells in its tree stage, global route (10 ps margin) and ECO, the sample inputs' port buffers fixed beside their pins; the top's near-critical scan loads isolated and setup repaired with 50 ps of margin; the RTL, pins and budget unchanged | `runs/release_1_3.rst`, causes in `runs/hold_causes_1_3.rst`, trial in `runs/trial_1_3.rst` | `make signoff`: partition `SIGNOFF FAIL trig_channel (not signed off): 28 passed; failed: record`, top `SIGNOFF FAIL trig_top (not signed off): 27 passed; failed: levels, record; open: mutants`, then `--record`: partition `SIGNOFF PASS trig_channel: 28 passed`, top `SIGNOFF OPEN trig_top (not signed off): 28 passed; open: mutants`; VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row, open in the other runs) |
 
 Each release builds from its commit with `make signoff`. The commits after
 `ebe1825` up to `fe79af8` change the documents, the run records, the pending
 list, `runs/signoff.csv` (written by the `--record` run), the CI test of the
 scan order and the project's hold-buffer report (`make hold-report`), which no
-stage reads. The commits after `fe79af8` are release 1.3's work and change
-the flow.
+stage reads; those from `fe79af8` to `c0953f9` are release 1.3's and change
+the flow. The commits after `c0953f9` change the documents, the run records, the pending list,
+`runs/signoff.csv`, the layout pictures and the table generator
+`scripts/level_table.py`, which no stage reads.
 
 ## Targets and results
 
@@ -88,64 +78,123 @@ views, so those figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +165.7 ps; top +17.9 ps; flat +18 ps | `hold_run` (`ebe1825`) |
-| Hold at FF (and SS, TT) | WNS >= 0 | partition +0.5 ps; top +4.5 ps, +18.4 ps at SS, +9.2 ps at TT; flat 0 ps (+10 ps at SS) | `hold_run` (`ebe1825`) |
-| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,796.8 ps setup, +0.5 ps hold; top +5,510.5 ps, +4.5 ps; flat +5,510 ps, 0 ps | `hold_run` (`ebe1825`) |
-| Top hold buffers (release 1.2) | at most half of release 1.1's 4,264 | 851 (288 after the tree's repair, 563 at global route) | `hold_run` (`ebe1825`), `make hold-report` |
-| Scan hops with a hold buffer (release 1.2) | at most 10% of the top's | 13 of 4,028 (0.3%) | `hold_run` (`ebe1825`), `make hold-report` |
-| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `hold_run` (`ebe1825`) |
-| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `hold_run` (`ebe1825`) |
-| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 62.0% routed | `hold_run` (`ebe1825`) |
-| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `hold_run` (`ebe1825`) |
+| Core clock, setup at SS | 1.0 GHz, WNS >= 0 | partition +110.4 ps; top +42.7 ps; flat +43 ps | `release_1_3` (`c0953f9`) |
+| Hold at FF (and SS, TT) | WNS >= 0 | partition +7.0 ps, +24.0 ps at SS, +15.6 ps at TT; top +4.2 ps, +20.5 ps at SS, +9.4 ps at TT; flat +4 ps (+20 ps at SS) | `release_1_3` (`c0953f9`) |
+| Scan shift mode at 100 MHz | WNS >= 0 | partition +3,710.4 ps setup, +7.0 ps hold; top +5,471.6 ps, +4.2 ps; flat +5,471 ps, +4 ps | `release_1_3` (`c0953f9`) |
+| Partition hold buffers (release 1.3) | at most half of release 1.2's 3,013 in each instance | 1,257 (954 after the tree's repair, 303 at global route, 0 in the ECO) | `release_1_3` (`c0953f9`), `make hold-report` |
+| Partition scan hops with a hold buffer (release 1.3) | at most 10% | 33 of 3,127 (1.1%) | `release_1_3` (`c0953f9`), `make hold-report` |
+| Top hold buffers | at most release 1.2's 851 (release 1.3); at most half of release 1.1's 4,264 (release 1.2) | 470 (238 after the tree's repair, 232 at global route) | `release_1_3` (`c0953f9`), `make hold-report` |
+| Top scan hops with a hold buffer | at most 10% | 23 of 4,028 (0.6%) | `release_1_3` (`c0953f9`), `make hold-report` |
+| Top setup at SS (release 1.3) | at least release 1.1's +26.7 ps | +42.7 ps | `release_1_3` (`c0953f9`) |
+| Partition pins | outline, pins, pin order and obstructions as released | unchanged against release 1.2 (`make pin-check`) | `release_1_3` (`c0953f9`) |
+| Throughput | 64 samples a cycle over four channels | 64 (top bench), 16 a channel (partition bench) | `release_1_3` (`c0953f9`) |
+| Latency, pin to `trg_valid` | at most 24 cycles | 20 (14 to the record port) | `release_1_3` (`c0953f9`) |
+| Partition outline | about 4:1, 54% start | 149.526 x 39.96 um (3.74:1), 60.4% routed | `release_1_3` (`c0953f9`) |
+| Top die | about 720 to 740 x 55 um | 723.168 x 54.54 um | `release_1_3` (`c0953f9`) |
 | Channels between partitions | at most 12 um | 8.63 um | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% of cells | top 0.6%, partition 0.6% after the tree's repair (`4_2_repair.log`) | `hold_run` (`ebe1825`) |
-| Cells | about 97,000 and 12 SRAMs | 96,594 placed (23,730 in the top, 18,216 in each partition), 12 SRAMs | `hold_run` (`ebe1825`) |
-| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.33% | `hold_run` (`ebe1825`) |
-| Clock slew at TT | 60 ps | partition 30.8 ps, top 34.0 ps | `hold_run` (`ebe1825`) |
-| Clock skew, insertion | about 25 ps of the common mean | top 551.3 ps at SS, 317.7 ps at FF, skew 28.8 ps, port skew 11.8 ps; level means at FF 318 to 338 ps (the spine 318), at SS 534 to 565 ps | `hold_run` (`ebe1825`), flat timing |
-| Signal slew, capacitance | Liberty limits | both levels clean, with the partition model's 320 ps limit on its input pins | `hold_run` (`ebe1825`) |
-| Power (TT, workload) | | top 123.2 mW, of which the partitions 114.3 mW | `hold_run` (`ebe1825`) |
-| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 26 of 30 with survivor 31 set aside (in other runs 25 of 30, open), 17 of 20 | `hold_run` (`ebe1825`) |
-| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `hold_run` (`ebe1825`) |
-| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `hold_run` (`ebe1825`) |
-| Partition model against flat timing | within 2 ps at every boundary path, both modes | at most +0.8 ps (`u_ch0/rec_credit` hold at FF) | `hold_run` (`ebe1825`) |
+| SLVT share | at most 25% of cells | top 0.5%, partition 0.7% after the tree's repair (`4_2_repair.log`) | `release_1_3` (`c0953f9`) |
+| Cells | about 97,000 and 12 SRAMs | 89,284 placed (23,400 in the top, 16,471 in each partition; 92.0% of the estimate, 5,498 of them hold buffers, 6.2%), 12 SRAMs | `release_1_3` (`c0953f9`) |
+| Static IR drop | 1% partition, 2% top | partition 0.53%; top 1.31% | `release_1_3` (`c0953f9`) |
+| Clock slew at TT | 60 ps | partition 26.2 ps, top 29.8 ps | `release_1_3` (`c0953f9`) |
+| Clock skew, insertion | about 25 ps of the common mean | top 557.8 ps at SS, 321.0 ps at FF, skew 33.3 ps, port skew 9.9 ps; level means at FF 321 to 342 ps (the spine 321), at SS 544 to 574 ps | `release_1_3` (`c0953f9`), flat timing |
+| Signal slew, capacitance | Liberty limits | both levels clean, with the partition model's 320 ps limit on its input pins | `release_1_3` (`c0953f9`) |
+| Power (TT, workload) | | top 122.1 mW, of which the partitions 113.2 mW | `release_1_3` (`c0953f9`) |
+| Mutants | 85% of 30, 70% of 20 (control) | partition 28 of 30, 18 of 20; top 25 of 30 with survivor #31 neither set aside nor proved (open, the `tool:` row), 17 of 20 | `release_1_3` (`c0953f9`) |
+| Coverage | 90% lines and branches | partition bench 100%, 100%; top bench 98.5%, 95.5% | `release_1_3` (`c0953f9`) |
+| DRC, LVS, router | clean | both levels 0 beyond the stock markers, LVS pass, 0 router violations | `release_1_3` (`c0953f9`) |
+| Partition model against flat timing | within 2 ps at every boundary path, both modes | at most +0.7 ps (`u_ch1/rec_credit` hold at FF) | `release_1_3` (`c0953f9`) |
 
-Every figure is from the run of record of release 1.2 at commit `ebe1825`
-(`runs/hold_run.rst`): both levels' `signoff run`, the flow's logs, the
+Every figure is from the run of record of release 1.3 at commit `c0953f9`
+(`runs/release_1_3.rst`): both levels' `signoff run`, the flow's logs, the
 project's own checks in the same `make -j 2 signoff`, and `make hold-report`
-on its build. The partition's figures equal release 1.1's, since its databases
-do.
+and `make pin-check` on its build.
 
-### Release 1.2 against release 1.1
+### Release 1.3 against release 1.2
 
-The top's runs of record side by side (`runs/hold_table_1_2.rst`, generated by
-`scripts/release_table.py` from both runs' sign-off reports and
-`make hold-report`):
+Both levels' runs of record side by side (`runs/hold_table_1_3.rst`,
+generated by `scripts/level_table.py` from both runs' sign-off reports and
+`make hold-report` on both builds; release 1.2's counts by release 1.3's
+script). Release 1.2 against release 1.1, for the top, is in
+`runs/hold_table_1_2.rst`.
 
-| Top | Release 1.1 (`e27503d`) | Release 1.2 (`ebe1825`) |
+| Partition (each instance) | Release 1.2 (`ebe1825`) | Release 1.3 (`c0953f9`) |
 |---|---|---|
-| hold buffers | 4,264 | 851 |
-| at scan inputs | 1,938 | 13 |
-| at sample inputs | 1,930 | 601 |
-| at partition scan pins | 4 | 1 |
-| at other logic | 392 | 236 |
-| scan hops with a hold buffer | 1,455 of 4,028 (36.1%) | 13 of 4,028 (0.3%) |
-| top cells | 27,137 | 23,730 |
-| cell area | 3,844.5 um2 | 3,618.0 um2 |
-| utilization | 72.1% | 71.5% |
-| wire length | 197,780 um | 203,251 um |
-| power at TT | 123.5 mW | 123.2 mW |
-| clock skew | 29.0 ps | 28.8 ps |
-| setup at SS, TT, FF | +26.7, +270.6, +332.7 ps | +17.9, +274.7, +326.4 ps |
-| hold at SS, TT, FF | +12.0, +7.4, +2.5 ps | +18.4, +9.2, +4.5 ps |
+| hold buffers | 3,013 | 1,257 |
+| hold buffers by stage | tree 2804, grt 209, eco 0 | tree 954, grt 303, eco 0 |
+| hold buffers at scan inputs | 987 | 33 |
+| hold buffers at sample inputs | 931 | 374 |
+| hold buffers at other input ports | 6 | 3 |
+| hold buffers at SRAM pins | 300 | 95 |
+| hold buffers at clock-gate enables | 0 | 0 |
+| hold buffers from SRAM outputs | 0 | 0 |
+| hold buffers at other logic, flop to flop | 789 | 752 |
+| scan hops with a hold buffer | 659 of 3,127 (21.1%) | 33 of 3,127 (1.1%) |
+| cells | 18,216 | 16,471 |
+| cell area (um2) | 2,629.1 | 2,538.9 |
+| utilization (%) | 62.0 | 60.4 |
+| wire length (um) | 83,052 | 84,185 |
+| power at TT (mW) | 28.6 | 28.3 |
+| clock skew (ps) | 33.7 | 29.9 |
+| clock insertion delay at SS (ps) | 259.7 | 262.5 |
+| setup, func, SS (ps) | +165.7 | +110.4 |
+| hold, func, SS (ps) | +8.2 | +24.0 |
+| setup, func, TT (ps) | +252.8 | +190.9 |
+| hold, func, TT (ps) | +6.3 | +15.6 |
+| setup, func, FF (ps) | +279.5 | +234.7 |
+| hold, func, FF (ps) | +0.5 | +7.0 |
+| setup, shift, SS (ps) | +3796.8 | +3710.4 |
+| hold, shift, SS (ps) | +8.2 | +24.0 |
+| setup, shift, TT (ps) | +3852.8 | +3790.9 |
+| hold, shift, TT (ps) | +6.3 | +15.6 |
+| setup, shift, FF (ps) | +3879.5 | +3834.7 |
+| hold, shift, FF (ps) | +0.5 | +7.0 |
 
-The scan chains now follow the clock tree, so 88% of hops stay on one clock
-leaf; the hold cells are HB delay cells, one to a path; the sample inputs of
-the outer partitions are no longer repaired for 11 ps of extra uncertainty.
-Setup at SS fell by 8.8 ps, on a launch flop whose output now also drives a
-farther scan input (see the weaknesses), and the chains' longer wires add 2.8%
-of wire. The channels' width comes
-from the floorplan check.
+| Top | Release 1.2 (`ebe1825`) | Release 1.3 (`c0953f9`) |
+|---|---|---|
+| hold buffers | 851 | 470 |
+| hold buffers by stage | tree 288, grt 563, eco 0 | tree 238, grt 232, eco 0 |
+| hold buffers at scan inputs | 13 | 24 |
+| hold buffers at partition sample pins | 601 | 226 |
+| hold buffers at partition scan pins | 1 | 1 |
+| hold buffers from partition outputs | 128 | 128 |
+| hold buffers at input ports | 20 | 20 |
+| hold buffers at other logic, flop to flop | 88 | 71 |
+| scan hops with a hold buffer | 13 of 4,028 (0.3%) | 23 of 4,028 (0.6%) |
+| cells | 23,730 | 23,400 |
+| cell area (um2) | 3,618.0 | 3,580.5 |
+| utilization (%) | 71.5 | 71.4 |
+| wire length (um) | 203,251 | 202,560 |
+| power at TT (mW) | 123.2 | 122.1 |
+| clock skew (ps) | 28.8 | 33.3 |
+| clock insertion delay at SS (ps) | 551.3 | 557.8 |
+| setup, func, SS (ps) | +17.9 | +42.7 |
+| hold, func, SS (ps) | +18.4 | +20.5 |
+| setup, func, TT (ps) | +274.7 | +212.6 |
+| hold, func, TT (ps) | +9.2 | +9.4 |
+| setup, func, FF (ps) | +326.4 | +280.2 |
+| hold, func, FF (ps) | +4.5 | +4.2 |
+| setup, shift, SS (ps) | +5510.5 | +5471.6 |
+| hold, shift, SS (ps) | +18.4 | +20.5 |
+| setup, shift, TT (ps) | +5642.5 | +5598.7 |
+| hold, shift, TT (ps) | +9.2 | +9.4 |
+| setup, shift, FF (ps) | +5700.8 | +5663.4 |
+| hold, shift, FF (ps) | +4.5 | +4.2 |
+
+| Whole design | Release 1.2 (`ebe1825`) | Release 1.3 (`c0953f9`) |
+|---|---|---|
+| cells placed (plan's estimate about 97,000) | 96,594 (99.6% of it) | 89,284 (92.0% of it) |
+| hold buffers among them | 12,903 (13.4%) | 5,498 (6.2%) |
+
+The partition's chains now follow its clock tree, so 33 of its 3,127 scan
+hops carry a hold cell where 659 did, and its hold cells are HB delay cells,
+one to a path: 374 at the sample inputs (931), 95 at SRAM pins (300). Its
+global route repairs hold with 10 ps of margin, so that the routed ECO has no
+cell to place among routed ones (review row C33); that puts 303 cells at
+global route, most of them at other logic. The partition's setup at SS falls
+from +165.7 to +110.4 ps and stays well above the top's. The top's setup at SS
+rises from +17.9 to +42.7 ps; its clock skew rises from 28.8 to 33.3 ps. The
+fall in cells comes from the hold buffers removed (7,405 over the whole
+design); nothing was added to reach a size.
 
 ## Open items
 
@@ -153,7 +202,7 @@ Every row of `signoff/pending`:
 
 | Key | Figure | Cause |
 |---|---|---|
-| `trig_top:mutants:all` | 26 of 30 (86.7%) with survivor #31 set aside in both sign-off runs of release 1.2; 25 of 30 (83.3%) against 85% in runs that leave it, among them release 1.3's first clean run at `f15b389` | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
+| `trig_top:mutants:all` | 26 of 30 (86.7%) with survivor #31 set aside in both sign-off runs of release 1.2; 25 of 30 (83.3%) against 85% in runs that leave it, among them release 1.3's first clean run at `f15b389`, its run of record at `c0953f9` and the `--record` and `--release` runs on it | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
 
 The view check's pending row of release 1.0 is gone: in the run of record the
 top on the partition's views reads at most 0.7 ps more slack than flat timing
@@ -170,38 +219,35 @@ Weaknesses found and not yet removed:
   review row C17) gives the same largest optimism.
 - The trunks to the partitions read about 10% fast at the tree stage and
   about 12% slow at global route against their extracted wires. The levels
-  are balanced on the first, so `u_ch2` and `u_ch3` are clocked 8 and 18 ps
-  late at sign-off. Global route repairs on the second, so each outer
-  partition's sample input still gets one delay cell that it does not need
-  (`u_ch0` keeps +38 ps or more of hold slack; review row C21).
+  are balanced on the first, so in release 1.3 `u_ch2` and `u_ch3` are
+  clocked 14 and 21 ps after the spine at FF (flat timing's level means).
+  Global route repairs on the second, and the top places 187 delay cells at
+  `u_ch3`'s sample pins and 25 at `u_ch0`'s, all at global route, where flat
+  timing then reads hold at FF +28 and +31 ps; how many of them the routed
+  wires need has not been read (review row C21).
 - The partitions' outputs and the spine share no clock buffer below the
-  `clk` port, so the derates leave about 30 ps on those hold checks, and most
-  of the 236 hold cells left at other logic serve them (review row C22).
-- The chains along the tree give some launch flops a farther scan load. On
-  the worst setup path (`u_spine.u_event.remaining_low_q[0]` to
-  `trg_event[0]`) the launch flop's output carries 4.1 fF in place of 1.6 fF
-  and is 16 ps slower at SS, which takes setup from +26.7 to +17.9 ps.
-  Release 1.3 traced most of the loss to the global-route estimate, which
-  read both worst paths about 20 ps too good. Its flow repairs with 50 ps of
-  margin and isolates such scan loads, and the trial read +40.9 ps
-  (`runs/hold_causes_1_3.rst`, `runs/trial_1_3.rst`).
-- The partition keeps release 1.1's chain order and hold repair: 3,013 hold
-  buffers in each instance. A trial of this release's fixes on its placement
-  took 1,037 (`runs/hold_causes.rst`). Release 1.3's flow applies them, and
-  its trial took 1,088 (1,123 with the ECO's repair).
-- In the partition, 606 hold cells remain at flop-to-flop paths between the
-  lane datapath's clock gates. Those flops share only the gate tree's root or
-  one of its leaves, and they miss the 5 ps margin by 2 to 4 ps (review row
-  C27). 99 more remain at SRAM inputs, whose clock shares no buffer with the
-  registers that write them (C26). Neither cause is removed yet.
+  `clk` port, so the derates leave about 30 ps on those hold checks; the 128
+  hold cells behind `rec_data` of `u_ch1` and `u_ch2` serve them (review row
+  C22).
+- In the partition, 752 hold cells remain at flop-to-flop paths (475 at the
+  tree's repair, 277 at global route). The trial traced those of the tree's
+  repair to paths between the lane datapath's clock gates, whose flops share
+  only the gate tree's root or one of its leaves and miss the 5 ps margin by
+  2 to 4 ps (review row C27). 95 more remain at SRAM inputs, whose clock
+  shares no buffer with the registers that write them (C26). Neither cause
+  is removed yet.
+- The partition's global route repairs hold with 10 ps of margin, because it
+  read hold 3.8 to 5.0 ps better than the routed wires. That puts 303 hold
+  cells at global route (44 in the first clean run, whose ECO added 37); the
+  routed ECO removes none that the routed wires do not need.
 - The partition's routed ECO did not route clean in release 1.3's second
   clean run: 16 violations on M2 and M3 around its HB4 cells among the
   sample registers stayed through a local repair and a route of every net
   again (review row C33, `runs/release_1_3.rst`). The ECO now removes a
-  DRT-1231 stop locally, and the partition's global route repairs hold with
-  10 ps of margin, where it read hold 3.8 to 5.0 ps better than the routed
-  wires. On the same placement the ECO then had no cell to place. Why the
-  router found no way round the 16 has not been read.
+  DRT-1231 stop locally, and in the run of record it read hold +7.0 ps at FF
+  and placed no cell. Why the router found no way round the 16 has not been
+  read, so an ECO that must place hold cells among routed ones may still
+  fail there.
 - The top's routed ECO (`make top-eco`) is not part of `make signoff`. In the
   clean run (`runs/clean_run.rst`) it routed with 470 violations on nets that
   it did not change, and the stage then exited 0. The ECO stages of both
@@ -223,35 +269,45 @@ partition:
 
 | View | `trig_channel` | `trig_top` |
 |---|---|---|
-| GDS | 26.7 MB | 87.6 MB |
+| GDS | 26.1 MB | 86.9 MB |
 | LEF abstract | 49 kB | 154 kB |
-| Liberty SS, TT, FF | 2.38 to 2.43 MB: arcs for `func` and `shift` under a condition on `test_mode`, check arcs and output arcs from the routed netlist, input transition limit | 584 to 585 kB |
+| Liberty SS, TT, FF | 2.37 to 2.40 MB: arcs for `func` and `shift` under a condition on `test_mode`, check arcs and output arcs from the routed netlist, input transition limit | 584 to 585 kB |
 | Netlist | 4.9 MB | 17.3 MB |
-| SPEF (one extraction corner in ASAP7) | 26.4 MB | 52.9 MB |
-| SDC `func`, `shift` | 143 kB, 140 kB | 458 kB, 461 kB |
+| SPEF (one extraction corner in ASAP7) | 25.6 MB | 52.5 MB |
+| SDC `func`, `shift` | 150 kB, 140 kB | 440 kB, 430 kB |
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
-The top's release run (`--release`) passes only where the mutant check sets
-survivor #31 aside, as it did in release 1.2's runs; the release runs of both
-levels are in the release table above.
+Against release 1.2 the partition's abstract and pin order are unchanged;
+its models change in area, pin capacitance and arc values, and carry no power
+tables in either release (the integration notes, "What release 1.3 changes in
+the partition's views"). The top's release run (`--release`) passes only
+where the mutant check sets survivor #31 aside, as it did in release 1.2's
+runs; the release runs of both levels are in the release table above.
 
 ## Flat timing and the boundary table
 
 `scripts/flat_timing.py` links both levels' sign-off netlists with all four
 instances and each level's extracted parasitics. Before the rebudget
 (`runs/boundary_before_rebudget.rst`) `rec_data` missed hold by 8 ps at FF in
-`u_ch1`; after it, in the run of record of release 1.2 (`runs/hold_run.rst`),
+`u_ch1`; after it, in the run of record of release 1.3
+(`runs/release_1_3.rst`, the whole table in `runs/boundary_release_1_3.rst`),
 the worst port slacks over the four instances in `func` are:
 
 | Port | Budget outside / inside | SS setup | FF hold |
 |---|---|---|---|
-| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +213 (u_ch0) | +14 (u_ch2) |
-| `timebase_align` | 600 / 400 ps | +406 (u_ch3) | +91 (u_ch1) |
-| `rec_credit` | 600 / 400 ps | +491 (u_ch3) | +35 (u_ch2) |
-| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +528 (u_ch3) | +18 (u_ch1) |
-| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,542 (u_ch3) | +114 (u_ch2) |
-| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +146 (u_ch3) | +17 (u_ch1) |
-| `rst_n`, `ring_rst_n` | one period | +107 (u_ch3) | not timed |
+| `smp_data`, `smp_valid` | 450 / 550 ps, minimum -10 ps | +171 (u_ch3) | +17 (u_ch1) |
+| `timebase_align` | 600 / 400 ps | +349 (u_ch3) | +99 (u_ch1) |
+| `rec_credit` | 600 / 400 ps | +477 (u_ch0) | +36 (u_ch2) |
+| `rec_data`, `rec_valid` | 600 / 400 ps, minimum -15 ps | +529 (u_ch3) | +20 (u_ch1) |
+| `ring_in_*`, `ring_out_*` | 4 / 6 ns | +5,568 (u_ch3) | +117 (u_ch1, u_ch2) |
+| `scan_in`, `scan_out` | 600 / 400 ps (bit 4: 6 / 4 ns) | +71 (u_ch3) | +35 (u_ch1) |
+| `rst_n`, `ring_rst_n` | one period | +100 (u_ch0) | not timed |
+
+Against release 1.2 (+213 and +146 ps) the sample inputs lose 42 ps of setup
+at SS and `scan_in` 75 ps. Inside the partition those inputs now need more of
+the period: the largest setup entries of the model's check arcs at FF rose by
+29 ps at `smp_data` and 45 ps at `scan_in` (the integration notes' view
+changes). Every port stays positive against the unchanged budget.
 
 ## RTL freeze
 
@@ -295,10 +351,9 @@ runs first and alone. On the top it gives 25 or 26 of 30 against a bar of
   `make pin-check LEF_BEFORE=...` compares the partition's abstract and pin
   order with a released one; `make pin-order`
   renews `doc/pin_order_*.csv`; `make vectors` regenerates the bench vectors
-  from the reference model. The run of record (`make -j 2 signoff THREADS=8`)
-  took 133 minutes on 15 cores from an empty build folder, beside a trial's
-  detailed route for its first hour and a second build of the top from its
-  floorplan on.
+  from the reference model. The run of record of release 1.3 (`make -j 2 signoff
+  THREADS=8`) took 188 minutes on 15 cores from an empty build folder, with
+  no other job on the machine; the top's detailed route took 73 of them.
   `make top-eco` adds the top's routed ECO.
 - `build/` holds every result and is not part of the repository.
 
