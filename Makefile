@@ -196,9 +196,10 @@ $(eval $(call openroad_stage,TOP,route,5_2_route.odb,5_1_grt.odb,detail_route,$(
 $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_nets,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/5_3_eco_nets.spef))
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
 $(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide flow/openroad/route_check.tcl,,$(REPAIR_CORNERS) THREADS=8))
-# The top's final stage reads the routed database. The routed ECO (make top-eco) repaired the clean run's one hold
-# miss, but its detailed route left 470 spacing violations between the spine's gated clock nets and the rails
-# (runs/clean_run.rst), so it stays outside make signoff until it routes clean.
+# The top's final stage reads the routed database, which meets setup and hold without the routed ECO (make top-eco).
+# That ECO once left 470 spacing violations between the spine's gated clock nets and the rails (runs/clean_run.rst),
+# the cause of review row C33. Since the ECO takes the tree's non-default rules off and repairs a stopped route
+# locally, it routes clean on release 1.3's database (runs/eco1.rst). It stays outside make signoff.
 top-eco: $(TOP)/5_3_eco.odb
 $(eval $(call openroad_stage,TOP,final,6_final.odb,5_2_route.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS) FINAL_FROM=5_2_route))
 
@@ -229,13 +230,14 @@ runs/%_routed.png: $(BUILD)/%/6_final.odb FORCE
 # SIGN-OFF
 # Every level from its sources to GDS, the hand-off views, then the sign-off command on each level and the
 # project's own checks. A failing level does not stop the others from being judged: each level's run writes its
-# exit status, and the last step fails if either did. With make -j 2 the partition's sign-off runs while the top is
-# built.
+# exit status, and the last step fails if any did. With make -j 2 the partition's sign-off runs while the top is
+# built. The single-shot ECO (eco/eco1.mk) is made on the top's routed database and signed off from its patched copy.
 .PHONY: signoff-channel signoff-top
-signoff: signoff-channel signoff-top
+signoff: signoff-channel signoff-top signoff-eco1
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	for level in trig_channel trig_top; do \
+	$(MAKE) eco1-own-checks || status=1; \
+	for level in trig_channel trig_top trig_top_eco1; do \
 	  code=$$(cat build/signoff/$$level.status); echo "signoff run $$level: exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
@@ -272,3 +274,4 @@ clean-flow:
 FORCE:
 include scripts/own_checks.mk
 include flow/views.mk
+include eco/eco1.mk

@@ -370,3 +370,61 @@ first two clean runs showed (``runs/release_1_3.rst``).
      - high
      - After a stop or a miss the ECO repairs the route locally (new cells near the named ones moved apart, their nets' wires destroyed, those nets on the ECO session's guides) before it routes every net again; that removed the DRT-1231 stop in a scratch run of the same edit, and the 16 violations stayed. The partition's global route now repairs hold with 10 ps of margin (``grt_hold_margin``), since it read hold 3.8 to 5.0 ps better than the routed wires; on the same placement the routed wires then read +7.0 ps, and the ECO placed no cell.
      - ``runs/release_1_3.rst`` (the second run and the scratch runs of its ECO and of the partition with the new margin); the run of record at ``c0953f9``, whose ECO read hold +7.0 ps at FF, placed no cell and routed clean. The 16 violations' cause in the router is not removed: an ECO that places cells among routed ones there is not covered
+
+Release 1.4: single-shot arming
+-------------------------------
+
+Single-shot arming is a functional ECO (``eco1``) on release 1.3's routed top,
+and its change was reviewed in the same way. Its RTL, model, vectors and bench
+changes are one patch that ``make eco1-rtl`` applies to a copy of the
+checkout, so every test below runs on that patched copy. The single-shot cases
+are the phase ``single_shot`` of ``test=resets``, played after that run's own
+checks, with its vectors in ``tests/cases/single_shot``. Its writes land in
+the cycle that each case names, calibrated from the event of the phase's first
+arm write. Row E6 is a fault that working E1 through showed, and row E7 a
+limit of the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``single`` 1, armed, holdoff below one slot and a crossing in every slot. With ``armed`` cleared from the registered event alone it is still 1 in the next cycle, so slot ``s+1`` fires too (two events, ``EVENTS`` 2). With ``armed`` cleared from ``fire`` in the same cycle a gate follows the top's worst endpoint, and setup at SS falls below +37.7 ps.
+     - high
+     - The event stage is open when ``single`` is 0, or when ``armed`` is 1 and the event flop does not hold an event sent while armed. The term is formed from flop outputs alone and joins the stage with the holdoff state's in-slot flag, so no gate follows ``fire``. ``armed`` is cleared from the event flop.
+     - ``test=resets``, phase ``single_shot``: the calibration shot with a crossing in every slot and holdoff 0 gives exactly one event and ``EVENTS`` advances by 1; one shot with a holdoff of 8 samples. The ECO sign-off's setup at SS, at least +37.7 ps
+   * - E2
+     - Any ``CTRL`` write with bit 12 set re-arms. After a shot the driver changes the slope by a read-modify-write of ``CTRL`` with bit 12 still 1, the spine arms again and a second capture overwrites the held one.
+     - medium
+     - Arming is a command bit ``CTRL[13] arm`` that reads 0. ``single`` only selects the mode, and a write with ``arm`` at 0 leaves ``armed`` as it is.
+     - ``test=resets``, phase ``single_shot``: a read-modify-write of ``CTRL`` after the shot (both slopes, ``arm`` 0) with a crossing in every slot sends no event and ``STATUS[1]`` reads 0; one while armed leaves the spine armed for one shot
+   * - E3
+     - The change keeps the latency at 20 cycles, while the channel's 14 cycles and the spine's allowance of 10 add to 24.
+     - rejected
+     - None. 24 cycles is the bound, and the pipeline gives 20, 14 of them to the record port, because the slot wait is shorter than its allowance. The plan's Fixed latency section names both.
+     - ``test=latency`` on the patched copy: ``latency_cycles`` 20, as in release 1.3, and the throughput run's ``samples_per_cycle`` 64
+   * - E4
+     - Five new runs would make seventeen against the bench check's twelve, and an extra bench does not count at a release.
+     - medium
+     - The new cases are a phase of ``test=resets`` after all its own checks, which stay. A ring reset alone while armed is among them.
+     - The patched bench's twelve runs, in the ECO's sign-off and in a sign-off of the patched copy (``--only lock,design,bench``)
+   * - E5
+     - ``single`` cleared while armed left ``STATUS.armed`` at 1. Arm, then write ``single`` 0 before any crossing: ``armed`` stays 1 in free-running mode and drops at a later event.
+     - low
+     - A write with ``single`` at 0 clears ``armed``.
+     - ``test=resets``, phase ``single_shot``: ``single`` cleared while armed, by a write with ``arm`` at 0 and by one with ``arm`` at 1, then ``STATUS[1]`` reads 0 and every slot with a crossing sends an event
+   * - E6
+     - An arm write that lands beside an event of the free-running mode is spent by it when any event on ``trg_valid`` clears ``armed``. A write of ``single`` and ``arm`` that lands in the slot of a free-running event arms the spine, the event flop clears it in the next cycle, and no shot follows.
+     - medium
+     - ``armed`` is cleared only for an event sent while armed, which a third flop (``armed`` one cycle earlier) tells. The outcome of each meeting cycle is given in the interface note, under Single-shot arming.
+     - ``test=resets``, phase ``single_shot``: arm writes landing in the slot of a free-running event and in the slot after it give the shot in the next slot after the landing and no later event; the same in single mode beside the shot. With the third flop left out (``armed`` in place of ``armed`` one cycle earlier) the run fails
+   * - E7
+     - A ``CTRL`` write that arms and also changes a qualification field reaches the qualify stages and the event stage at different slots, because the qualify stages work on later slots in the same cycle. For a few slots after the landing the spine is armed with the old qualification.
+     - low
+     - None. The interface note gives the arming to the cycle and the qualification from the next slot that the spine processes; a driver that changes the qualification writes it before it arms.
+     - Not covered to the slot: the phase's generator keeps every exact write that changes more than ``CTRL[13:12]`` at least 24 slots from any record

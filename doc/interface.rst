@@ -473,6 +473,88 @@ channel wins. At most one event leaves per cycle.
    * - ``[63]``
      - 1 when the event is the B crossing of a sequence
 
+Single-shot arming
+~~~~~~~~~~~~~~~~~~
+
+Single-shot arming is the behaviour of the ``eco1`` design, release 1.4, made
+as an ECO on release 1.3's routed top. In release 1.3, the frozen design,
+``CTRL`` bits ``[15:12]`` are ignored on a write and read 0, ``STATUS[1]``
+reads 0, and every slot may send an event as described above. Ports, pin
+order, latency and throughput are the same in both.
+
+With ``CTRL.single`` at 0 the spine is free-running and behaves exactly as in
+release 1.3. In single-shot mode it sends one event for each arming:
+
+- A write of ``CTRL`` with ``single`` and ``arm`` both 1 arms the spine.
+  ``single`` is stored and read back. ``arm`` is a command bit and reads 0.
+- While armed, candidates are qualified and sent as in free-running mode. The
+  event sent while armed disarms the spine, and the slot after that event
+  already sends none, whatever the holdoff.
+- While ``single`` is 1 and the spine is disarmed, no candidate becomes an
+  event. ``trg_valid`` stays low and ``EVENTS`` does not count. The slot acts
+  as if it had no candidate, so the holdoff and the sequence re-arm still
+  refer to the last event sent. The merge, the credits and the stale check go
+  on as before.
+- ``STATUS[1]`` reads 1 while the spine is armed.
+- A write with ``arm`` at 0 and ``single`` at 1 leaves ``armed`` as it is, so
+  a read-modify-write of the other ``CTRL`` fields neither arms nor disarms.
+  After a shot it sends no event.
+- A write with ``single`` at 0 clears ``armed`` and returns to free-running
+  mode, also when its ``arm`` bit is 1.
+- ``rst_n`` clears ``single`` and ``armed``, so ``CTRL`` reads 0x0011 and the
+  spine is free-running after the reset. ``ring_rst_n`` alone changes
+  neither.
+
+The rules that decide each cycle are below. The cycle of slot ``s`` is the
+cycle in which the event stage takes its decision, and its event makes
+``trg_valid`` high in cycle ``s+1``. A write lands in cycle ``w`` when the
+register takes its value at the end of ``w``, so the slot of cycle ``w+1`` is
+the first to see it. The stage uses flop outputs only: ``armed``, its value
+one cycle earlier ``armed_before``, and the flop behind ``trg_valid``.
+
+- ``spent = trg_valid and armed_before``: the event of the last slot was sent
+  while armed.
+- The slot may send an event when ``single`` is 0, or when ``armed`` is 1 and
+  ``spent`` is 0.
+- At the end of each cycle ``armed`` becomes 1 when an arm write lands in it,
+  0 when a write with ``single`` at 0 lands in it, and otherwise stays as it
+  is unless ``spent`` is 1, which clears it.
+
+The places where a ``CTRL`` write and an event meet follow from these rules.
+The bench phase named in the design review checks each of them against the
+reference model, with the write landing in the cycle given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Armed, event in slot ``s``, arm write lands in ``s``
+     - The event spends the arming and the arm write changes nothing.
+       ``STATUS[1]`` reads 0 from cycle ``s+2``, and no further event leaves.
+   * - Armed, event in slot ``s``, arm write lands in ``s+1``
+     - Armed again. Slot ``s+1`` sends nothing, and the next event can come
+       from slot ``s+2``.
+   * - Free-running, event in slot ``s``, write of ``single`` and ``arm``
+       lands in ``s``
+     - The event does not spend the arming. Armed from cycle ``s+1``, and
+       slot ``s+1`` can send the shot if the holdoff allows it.
+   * - Free-running, event in slot ``s``, write of ``single`` and ``arm``
+       lands in ``s+1``
+     - Slot ``s+1`` is still free-running. Armed from cycle ``s+2``, and an
+       event of slot ``s+1`` does not spend the arming.
+   * - ``single`` cleared while armed, whatever ``arm`` is in the write
+     - ``armed`` is 0 and the spine is free-running from the next cycle.
+   * - Arm write while armed
+     - No change.
+   * - Write with ``single`` 1 and ``arm`` 0, while armed or after the shot
+     - ``armed`` is unchanged, so after the shot no event leaves.
+   * - ``rst_n`` while armed
+     - ``single`` and ``armed`` are cleared. After the reset the spine is
+       free-running with the default ``CTRL``.
+   * - ``ring_rst_n`` alone while armed
+     - No change. The next candidate gives the shot.
+
 Fixed latency
 ~~~~~~~~~~~~~
 
@@ -606,7 +688,9 @@ Spine registers
      - rw
      - 0x0011
      - ``[0] rise``, ``[1] fall``, ``[2] coinc_enable``, ``[3] seq_enable``,
-       ``[7:4] source`` (channel mask), ``[11:8] coinc`` (channel mask)
+       ``[7:4] source`` (channel mask), ``[11:8] coinc`` (channel mask).
+       In the ``eco1`` design also ``[12] single`` (reset 0) and ``[13] arm``
+       (a command that reads 0), see Single-shot arming
    * - 0x01
      - ``HOLDOFF_LO``
      - rw
@@ -637,7 +721,8 @@ Spine registers
      - ``STATUS``
      - ro
      - 0x0000
-     - ``[0] stale`` (a stale record was discarded, sticky until reset)
+     - ``[0] stale`` (a stale record was discarded, sticky until reset).
+       In the ``eco1`` design also ``[1] armed``
    * - 0x09
      - ``EVENTS``
      - ro
@@ -682,6 +767,9 @@ Where requests meet
      - All four records of one slot are taken in the same cycle.
    * - Two candidates with equal time
      - The lowest channel wins.
+   * - ``CTRL`` write and event (``eco1``)
+     - See the table in Single-shot arming. A disarmed slot in single-shot
+       mode leaves the holdoff and the sequence re-arm as with no candidate.
    * - Holdoff and sequence re-arm
      - Both are closed in the event stage, one slot a cycle, so every event
        sees the previous one.

@@ -555,3 +555,97 @@ falls about 7,700 cells short of the estimate. The shortfall comes from the
 logic itself, which synthesizes to about 74,000 cells at ``K = 2``, and from
 the 7,405 hold buffers that no longer stand in for the chain order, the skew
 and the derates. Nothing is added to reach a size.
+
+Release 1.4: single-shot arming
+-------------------------------
+
+Release 1.4 adds single-shot arming to the spine (``CTRL[12] single``,
+``CTRL[13] arm``, ``STATUS[1] armed``, specified in the interface note as the
+behaviour of the ``eco1`` design). It is made as a functional ECO on release
+1.3's routed top. Release 1.3's RTL, benches, constraints, flow scripts and
+databases stay as they are, and ``make`` builds and signs them off first. The
+partitions, their database and their views are not touched.
+
+RTL
+~~~
+
+The change is one patch, ``eco/eco1_single_shot.patch``, with the RTL, the
+reference model, the vectors and the bench. ``make eco1-rtl`` applies it to a
+copy of the checkout in ``build/eco1`` and fails when it does not apply. The
+spine gains three flops:
+
+- ``ctrl_q[12]`` (``single``) on the CTRL register's gated clock, written
+  from bit 12, reset 0.
+- ``armed_q`` on ``clk``. A CTRL write with bits 12 and 13 set sets it, a
+  CTRL write with bit 12 at 0 clears it, and so does the event that it sent.
+- ``armed_before_q`` on ``clk``, ``armed_q`` one cycle later. The event on
+  ``trg_valid`` was sent while armed exactly when this flop is 1, so an arm
+  write that lands beside a free-running event is not spent by that event.
+
+The event stage is open when ``single`` is 0, or when ``armed_q`` is 1 and
+the event on ``trg_valid`` was not sent while armed. Every term is a flop
+output. The term joins the holdoff state's in-slot flag ahead of the 16
+clear terms, so a closed slot acts like a holdoff that covers it: no
+candidate passes, and the holdoff state, the last event and the sequence
+re-arm step as in a slot without a candidate. No gate follows ``fire``, whose
+paths to the event flops are the top's worst (review row E1).
+
+Database ECO
+~~~~~~~~~~~~
+
+``flow/openroad/eco1_edit.tcl`` reads release 1.3's ``6_final.odb`` and
+finds every object by register and net name:
+
+- the CTRL write enable is the named net of the CTRL clock gate's enable, and
+  the core reset is the one input that its driver shares with the next state
+  of ``cfg_fall``;
+- the written data, the address and the event flop are the outputs of their
+  registers;
+- the in-slot flag reaches the clear terms through one buffer and the holdoff
+  state through others. The script takes the load of the flag whose fan-out
+  reaches the event flop and stops when there is not exactly one such
+  buffer.
+
+The new flops are SDFHx1 scan flops named as synthesis names them from the
+patched RTL. ``ctrl_q[12]`` hangs on the CTRL gate's leaf beside
+``ctrl_q[11]`` and follows it in its chain, and ``armed_q`` and
+``armed_before_q`` hang on the event flop's ``clk`` leaf and follow it in its
+chain, so two chains grow by one and two flops and every ``scan_out`` is
+unchanged. No clock buffer is added. An OR2 goes between the in-slot flag and
+its buffer to the clear terms, and an AO21 ahead of each of the two response
+register bits that read back ``armed`` and ``single``. Every start cell is
+locked while the detailed placer puts the new cells on free sites beside
+their anchors, with the fill taken out and placed again at the final stage.
+
+``flow/openroad/eco1_route.tcl`` destroys the wires of the changed nets
+only, gives them the edit session's incremental global route and every
+other net release 1.3's guides, takes the tree's non-default rules off as
+the partition's ECO does (review row C33), and routes. A stop on DRT-1231
+or a route with violations destroys the wires of the nets of the named cells
+and of their neighbours within 1 um and routes again, at most three times.
+The route must end with no violation. The top's final stage and GDS scripts
+then run on ``build/flow/trig_top_eco1``.
+
+``files.synth`` of the ECO is the patched RTL synthesized by the frozen
+synthesis script, so sign-off's ``equiv`` proves the hand-made edit against
+it, and ``rtl`` against the patched RTL.
+
+Targets
+~~~~~~~
+
+The ECO has the top's locked limits and its own targets in
+``signoff/trig_top_eco1.toml``:
+
+- ``[frozen]`` on release 1.3's routed top: ports, pins, pin order, outline,
+  placement (no start cell moved or removed) and the clock tree, with the
+  three new flops as its only new sinks.
+- At most 60 cells added and 30 removed. The edit needs 3 flops and about 20
+  gates, so the bound leaves room for buffers and hold cells.
+- Nets rerouted at most 2% of release 1.3's 23,380 signal nets, 467.
+- Setup at SS at least +37.7 ps, release 1.3's +42.7 ps less 5 ps. The new
+  gate ahead of the clear terms lies on the in-slot flag's path, which had
+  154 ps of setup slack at SS in release 1.3, and no new gate lies after
+  ``fire``.
+- Hold not negative at every corner in both modes, flat timing across both
+  levels with the ECO'd top, every boundary port positive, and the view check
+  within 2 ps.
