@@ -275,3 +275,4 @@ FORCE:
 include scripts/own_checks.mk
 include flow/views.mk
 include eco/eco1.mk
+include scripts/eco1_checks.mk

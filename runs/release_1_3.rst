@@ -78,8 +78,9 @@ doc/pin_order_trig_channel.csv``.
 The second run, at ``c84d282``
 ------------------------------
 
-The same command at ``c84d282``, started at 03:08. The partition's tree repair inserted 954 hold cells (809 in the
-first run; the cause of the difference has not been read), global route 63, with no overflow; setup +100.1 ps at SS at global route. Its detailed route took 1,721 s (1,259 s in the first run, beside
+The same command at ``c84d282``, started at 03:08. The partition's tree repair inserted 954 hold cells (1,054 in the
+first run, counted in its database as above; that run's repair log read ``Inserted 809 hold buffers``, which is not
+the number of cells it left), global route 63, with no overflow; setup +100.1 ps at SS at global route. Its detailed route took 1,721 s (1,259 s in the first run, beside
 fewer other jobs) and ended with 0 violations.
 
 The routed ECO then repaired hold at FF from 0.0 to +5.0 ps with 77 cells, and its route failed:

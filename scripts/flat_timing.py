@@ -48,10 +48,11 @@ def bad_lines(log, marker):
 
 
 # INPUTS
-def routed_inputs(signoff_dir):
+def routed_inputs(signoff_dir, top="trig_top"):
     views = {}
     for level in LEVELS:
-        out = signoff_dir / level
+        # The top may come from another sign-off folder, such as an ECO's, and the partition always from its own
+        out = signoff_dir / (top if level == "trig_top" else level)
         views[level] = {
             "netlist": out / "layout/final.v",
             "spef": {corner: out / f"parasitics/{corner}.spef" for corner in CORNERS},
@@ -274,16 +275,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--placed", action="store_true", help="placed databases with estimated parasitics")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off output folder of both levels")
+    parser.add_argument("--top", default="trig_top", help="folder in it of the top's sign-off, such as an ECO's")
     parser.add_argument("--out", default="build/own/flat_timing")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--table-only", action="store_true",
                         help="write boundary_table.rst from the boundary.csv of an earlier run and time nothing")
     args = parser.parse_args()
+    if args.placed and args.top != "trig_top":
+        parser.error("--top names a routed sign-off folder, and --placed reads the release's placed databases")
 
     out_dir = ROOT / args.out
     if args.table_only:
         try:
-            target = write_table(out_dir)
+            target = write_table(out_dir, args.top)
         except (OSError, ValueError) as error:
             print(f"BOUNDARY TABLE FAIL: {error}")
             return 1
@@ -294,7 +298,7 @@ def main():
     print(f"FLAT TIMING {'placed, estimated parasitics' if args.placed else 'routed, extracted parasitics'}")
 
     # INPUTS
-    views = placed_inputs(out_dir, failures) if args.placed else routed_inputs(ROOT / args.signoff)
+    views = placed_inputs(out_dir, failures) if args.placed else routed_inputs(ROOT / args.signoff, args.top)
     if views is None:
         return finish(failures)
     needed = [views[level]["netlist"] for level in LEVELS]
@@ -406,13 +410,13 @@ def main():
         writer = csv.DictWriter(file, fieldnames=fields)
         writer.writeheader()
         writer.writerows(rows)
-    text = boundary_text(rows, summary, arrivals, args.placed)
+    text = boundary_text(rows, summary, arrivals, args.placed, args.top)
     (out_dir / "boundary.txt").write_text(text)
     print(text)
     print(f"boundary table: {out_dir / 'boundary.csv'}, {out_dir / 'boundary.txt'}")
     # The reStructuredText table is a view of the CSV and does not decide the result
     try:
-        print(f"budget table: {write_table(out_dir)}")
+        print(f"budget table: {write_table(out_dir, args.top)}")
     except ValueError as error:
         print(f"note: no budget table, {error}")
     return finish(failures)
@@ -425,8 +429,9 @@ def worst(values):
     return "unloaded" if all(value == "unloaded" for value in values) else "inf"
 
 
-def boundary_text(rows, summary, arrivals, placed):
-    lines = ["Flat timing, " + ("placed, estimated parasitics, ideal clocks" if placed else "routed, extracted parasitics, propagated clocks"), ""]
+def boundary_text(rows, summary, arrivals, placed, top):
+    title = "Flat timing" if top == "trig_top" else f"Flat timing with the top of {top}"
+    lines = [title + ", " + ("placed, estimated parasitics, ideal clocks" if placed else "routed, extracted parasitics, propagated clocks"), ""]
     lines.append(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10} {'unannotated':>12}")
     for mode, corner, result, loaded, unloaded in summary:
         lines.append(f"{mode:6} {corner:6} {result['setup_wns']:>10} {result['setup_tns']:>10} {result['hold_wns']:>10} "
@@ -645,11 +650,12 @@ def boundary_table(rows, source):
     return "\n".join(lines)
 
 
-def write_table(out_dir):
+def write_table(out_dir, top):
     source = out_dir / "boundary.csv"
     rows = read_boundary(source)
     target = out_dir / "boundary_table.rst"
-    target.write_text(boundary_table(rows, source.name))
+    name = source.name if top == "trig_top" else f"{source.name} with the top of {top}"
+    target.write_text(boundary_table(rows, name))
     return target
 
 

@@ -25,7 +25,7 @@ def sources(design, override):
     return files
 
 
-def check(level, override, out_dir, cycles):
+def check(level, override, out_dir, cycles, read_address):
     design, bench, top = LEVELS[level]
     files = sources(design, override)
     models = sorted((ROOT / "tb/macros").glob("*.sv"))
@@ -46,6 +46,8 @@ def check(level, override, out_dir, cycles):
     command = ["vvp", "-n", str(image)]
     if cycles:
         command.append(f"+cycles={cycles}")
+    if read_address is not None and level == "trig_top":
+        command.append(f"+read_address={read_address:x}")
     try:
         with open(run_log, "w") as log:
             result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, timeout=TIMEOUT)
@@ -64,12 +66,18 @@ def check(level, override, out_dir, cycles):
     return None
 
 
+def hexadecimal(text):
+    return int(text, 16)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["both", *LEVELS], default="both")
     parser.add_argument("--override", help="folder whose RTL files replace those of the same name")
     parser.add_argument("--out", default="build/own/reset_xcheck")
     parser.add_argument("--cycles", type=int, help="clk cycles after reset release")
+    parser.add_argument("--read-address", type=hexadecimal, metavar="HEX",
+                        help="spine register that the top's bench reads over the ring instead of CTRL")
     args = parser.parse_args()
 
     out_dir = ROOT / args.out
@@ -78,7 +86,7 @@ def main():
     levels = list(LEVELS) if args.level == "both" else [args.level]
     failed = 0
     for level in levels:
-        problem = check(level, override, out_dir, args.cycles)
+        problem = check(level, override, out_dir, args.cycles, args.read_address)
         if problem:
             failed += 1
             print(f"RESET XCHECK FAIL {level}: {problem}")

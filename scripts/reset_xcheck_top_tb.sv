@@ -119,11 +119,21 @@ module reset_xcheck_top_tb;
     smp_data <= (core_cycle >= TRAFFIC_START) ? square_word : {16{12'h800}};
   end
 
-  // One read of the spine's CTRL, which passes every node of the ring, once the idle phase is over
+  // One read of the spine's CTRL, which passes every node of the ring, once the idle phase is over. Another register,
+  // such as STATUS, is read instead with +read_address=HEX.
   localparam logic [15:0] READ_CTRL = 16'h0000;  // read, hop 0, address 0x00
+  logic [15:0] read_header = READ_CTRL;
+  int read_address;
+
+  initial begin
+    if ($value$plusargs("read_address=%h", read_address)) begin
+      read_header[7:0] = 8'(read_address);
+    end
+  end
+
   always @(negedge ring_clk) begin
     ring_in_valid <= (ring_cycle == FRAME_CYCLE) || (ring_cycle == FRAME_CYCLE + 1);
-    ring_in_data <= ((ring_cycle == FRAME_CYCLE) || (ring_cycle == FRAME_CYCLE + 1)) ? READ_CTRL : 16'h0000;
+    ring_in_data <= (ring_cycle == FRAME_CYCLE) ? read_header : 16'h0000;
   end
 
   // CHECKS

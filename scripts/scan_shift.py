@@ -539,7 +539,7 @@ def netlists_for(level, args, out_dir):
     signoff = ROOT / args.signoff
     paths = [signoff / "trig_channel/layout/final.v"]
     if level == "trig_top":
-        paths.append(signoff / "trig_top/layout/final.v")
+        paths.append(signoff / f"{args.top}/layout/final.v")
     return paths
 
 
@@ -549,28 +549,33 @@ def main():
     parser.add_argument("--placed", action="store_true", help="netlists that flat_timing.py --placed wrote")
     parser.add_argument("--netlist", nargs="+", help="netlists to read instead, the partition's first")
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--top", default="trig_top", help="folder in it of the top's sign-off, such as an ECO's")
     parser.add_argument("--out", default="build/own/scan_shift")
     parser.add_argument("--bad-scan-en-hold", type=int, metavar="CYCLES",
                         help="hold scan_en low for this many clk cycles at capture instead of its multicycle")
     args = parser.parse_args()
     if args.bad_scan_en_hold is not None and args.bad_scan_en_hold < 1:
         parser.error("--bad-scan-en-hold needs at least one cycle")
+    if args.top != "trig_top" and (args.placed or args.netlist):
+        parser.error("--top names a sign-off folder, so it goes with neither --placed nor --netlist")
 
     out_root = ROOT / args.out
     levels = LEVELS if args.level == "both" else [args.level]
     failed = 0
     for level in levels:
+        # Verdicts name the top's sign-off folder, so an ECO's result reads as its own
+        name = args.top if level == "trig_top" else level
         out_dir = out_root / level
         out_dir.mkdir(parents=True, exist_ok=True)
         try:
             netlists = netlists_for(level, args, out_dir)
         except NetlistError as error:
-            print(f"SCAN SHIFT FAIL {level}: {error}")
+            print(f"SCAN SHIFT FAIL {name}: {error}")
             failed += 1
             continue
         missing = [str(path) for path in netlists if not path.is_file()]
         if missing:
-            print(f"SCAN SHIFT FAIL {level}: missing {', '.join(missing)}")
+            print(f"SCAN SHIFT FAIL {name}: missing {', '.join(missing)}")
             failed += 1
             continue
         try:
@@ -585,9 +590,9 @@ def main():
             failed += 1
             for problem in problems:
                 print(f"FAIL: {problem}")
-            print(f"SCAN SHIFT FAIL {level}")
+            print(f"SCAN SHIFT FAIL {name}")
         else:
-            print(f"SCAN SHIFT PASS {level}: {len(chains)} chains")
+            print(f"SCAN SHIFT PASS {name}: {len(chains)} chains")
     return 1 if failed else 0
 
 

@@ -180,31 +180,67 @@ if {[llength $clear_buffers] != 1 || ![string match BUF* [[[lindex $clear_buffer
 set clear_buffer [lindex $clear_buffers 0]
 puts "ECO1 in-slot buffer to the clear terms: [$clear_buffer getName]"
 
-# SCAN NEIGHBOURS
-# A new flop goes into the chain right after a flop on the same clock leaf. Its successor is the flop whose scan
-# input takes that flop's output, directly or through a scan isolation buffer.
-proc scan_successor {flop} {
-  set net [pin_net $flop QN]
+# SCAN CHAINS
+# A chain runs from a flop's QN to the next flop's SI, directly or through buffers (scan isolation and hold cells).
+proc scan_next {net} {
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [list $net $iterm]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
     }
-    if {[string match scan_iso_* [$inst getName]]} {
-      set isolated [pin_net $inst Y]
-      foreach load [$isolated getITerms] {
-        if {[[$load getMTerm] getName] eq "SI"} {
-          return [list $isolated $load]
-        }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([string match BUF* [$master getName]] || [string match HB* [$master getName]])} {
+      set found [scan_next [pin_net [$iterm getInst] Y]]
+      if {$found ne ""} {
+        return $found
       }
     }
   }
-  error "ECO1: no scan successor after [$flop getName]"
+  return ""
+}
+
+proc chain_flops {bit} {
+  set port [[ord::get_db_block] findBTerm "scan_in\[$bit\]"]
+  if {$port eq "NULL"} {
+    error "ECO1: no port scan_in\[$bit\]"
+  }
+  set flops {}
+  set si [scan_next [$port getNet]]
+  while {$si ne ""} {
+    set flop [$si getInst]
+    lappend flops $flop
+    set si [scan_next [pin_net $flop QN]]
+  }
+  return $flops
+}
+
+# The scan input that a flop's output reaches, and the net that feeds it, which the new flop then takes.
+proc scan_successor {flop} {
+  set si [scan_next [pin_net $flop QN]]
+  if {$si eq ""} {
+    error "ECO1: no scan successor after [$flop getName]"
+  }
+  return [list [$si getNet] $si]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set clock_chains {}
+foreach bit [dict get $scan_chains clk] {
+  dict set clock_chains $bit [chain_flops $bit]
+  puts "ECO1 chain $bit on clk: [llength [dict get $clock_chains $bit]] flops"
 }
 
 # NEW REGISTERS
-# ctrl_q[12] (single) on the CTRL register's gated clock beside ctrl_q[11], armed_q and armed_before_q on the event
-# flop's clk leaf beside it. Named as synthesis names them from the patched RTL.
+# Named as synthesis names them from the patched RTL. ctrl_q[12] (single) hangs on the CTRL register's gated clock
+# beside ctrl_q[11] and follows it in its chain. armed_q and armed_before_q hang on the event flop's clk leaf, and go
+# into the chain on clk that is then the shorter, after its flop nearest to the event flop, so that the chains on clk
+# stay within one flop of each other.
 set single_n [add_net single_n]
 set armed_n [add_net armed_n]
 set before_n [add_net armed_before_n]
@@ -212,6 +248,13 @@ set single_d [add_net single_d]
 set armed_d [add_net armed_d]
 set before_d [add_net armed_before_d]
 
+set lengths {}
+dict for {bit flops} $clock_chains {
+  dict set lengths $bit [llength $flops]
+  if {$ctrl_flop in $flops} {
+    dict incr lengths $bit
+  }
+}
 lassign [scan_successor $ctrl_flop] scan_net successor
 $successor disconnect
 set single_flop [add_cell SDFHx1_ASAP7_75t_L {u_spine.u_regs.ctrl_q[12]$_SDFF_PP0_} $ctrl_flop [dict create \
@@ -219,14 +262,27 @@ set single_flop [add_cell SDFHx1_ASAP7_75t_L {u_spine.u_regs.ctrl_q[12]$_SDFF_PP
 $successor connect $single_n
 puts "ECO1 chain: [$ctrl_flop getName] -> ctrl_q\[12\] -> [[$successor getInst] getName]"
 
-lassign [scan_successor $event_flop] scan_net successor
+set pair_bit [lindex [lsort -integer -stride 2 -index 1 $lengths] 0]
+set neighbour ""
+foreach flop [dict get $clock_chains $pair_bit] {
+  if {$neighbour eq "" || [distance $flop $event_flop] < [distance $neighbour $event_flop]} {
+    set neighbour $flop
+  }
+}
+dict incr lengths $pair_bit 2
+set counts [dict values $lengths]
+if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+  error "ECO1: chains on clk not balanced ($lengths)"
+}
+lassign [scan_successor $neighbour] scan_net successor
 $successor disconnect
 set armed_flop [add_cell SDFHx1_ASAP7_75t_L {u_spine.u_regs.armed_q$_SDFF_PP0_} $event_flop [dict create \
-  CLK [pin_net $event_flop CLK] SE [pin_net $event_flop SE] SI $scan_net D $armed_d QN $armed_n]]
+  CLK [pin_net $event_flop CLK] SE [pin_net $neighbour SE] SI $scan_net D $armed_d QN $armed_n]]
 set before_flop [add_cell SDFHx1_ASAP7_75t_L {u_spine.u_regs.armed_before_q$_SDFF_PP0_} $event_flop [dict create \
-  CLK [pin_net $event_flop CLK] SE [pin_net $event_flop SE] SI $armed_n D $before_d QN $before_n]]
+  CLK [pin_net $event_flop CLK] SE [pin_net $neighbour SE] SI $armed_n D $before_d QN $before_n]]
 $successor connect $before_n
-puts "ECO1 chain: [$event_flop getName] -> armed_q -> armed_before_q -> [[$successor getInst] getName]"
+puts "ECO1 chain $pair_bit: [$neighbour getName] -> armed_q -> armed_before_q -> [[$successor getInst] getName]"
+puts "ECO1 chains on clk after the edit: $lengths"
 
 # NEXT STATE
 # single: written data bit 12, reset 0. armed: set by a CTRL write with bits 12 and 13, cleared by a write with bit
