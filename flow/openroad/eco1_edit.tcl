@@ -277,7 +277,13 @@ if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
 lassign [scan_successor $neighbour] scan_net successor
 $successor disconnect
 set armed_flop [add_cell SDFHx1_ASAP7_75t_L {u_spine.u_regs.armed_q$_SDFF_PP0_} $event_flop [dict create \
-  CLK [pin_net $event_flop CLK] SE [pin_net $neighbour SE] SI $scan_net D $armed_d QN $armed_n]]
+  CLK [pin_net $event_flop CLK] SE [pin_net $neighbour SE] D $armed_d QN $armed_n]]
+# The shorter chain has no flop on the event flop's leaf, so this hop comes from another leaf. Without a delay cell
+# the first routed trial read its hold at FF at -18.2 ps (from u_spine.arm_cycles[1]), so it takes one HB4 cell,
+# 28 ps at FF, as the top's hold repair would.
+set armed_scan [add_net armed_scan]
+add_cell HB4xp67_ASAP7_75t_L eco1_armed_scan_hold $armed_flop [dict create A $scan_net Y $armed_scan]
+[$armed_flop findITerm SI] connect $armed_scan
 set before_flop [add_cell SDFHx1_ASAP7_75t_L {u_spine.u_regs.armed_before_q$_SDFF_PP0_} $event_flop [dict create \
   CLK [pin_net $event_flop CLK] SE [pin_net $neighbour SE] SI $armed_n D $before_d QN $before_n]]
 $successor connect $before_n
