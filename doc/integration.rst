@@ -312,3 +312,23 @@ The figures are from ``scripts/liberty_diff.py`` on both runs' models. In flat t
 every boundary port is positive in all four instances against the unchanged budget (``runs/boundary_release_1_3.rst``;
 the smallest, ``u_ch1/smp_data`` hold at FF, +17 ps), and the view check reads the model at most 0.7 ps optimistic
 (``u_ch1/rec_credit`` hold at FF) and ``smp_*`` 0.4 ps optimistic at FF hold (``runs/view_check_1_3.rst``).
+What release 1.4 delivers
+-------------------------
+
+Release 1.4 is the single-shot ECO ``eco1`` on release 1.3's routed top. ``make views`` writes the ECO'd top's views
+into ``build/views/trig_top_eco1`` beside release 1.3's in ``build/views/trig_top``, with the same file names. The
+chip receives:
+
+- **Changed:** the top's GDS, netlist and SPEF (24 cells added on release 1.3's placement, 234 nets rewired), its
+  constraints by mode as the timer reads them on the new netlist, and its timing models. In the models the cell's
+  area grows from 16,854.2 to 16,857.1 um2, the capacitance changes on 18 of the 926 pins by at most 0.08 fF
+  (``scan_in[4]``) and 0.06 fF (``ring_clk``), and no arc entry moves by more than 0.1 ps at SS or FF
+  (``scripts/liberty_diff.py`` on both releases' models).
+- **Unchanged:** the top's abstract (byte for byte) and pin order (``make eco1-pin-check``), the outline, the ports,
+  the clock tree but for three new sinks, and every view of the partition, whose database, GDS, abstract and models
+  are release 1.3's files (the same checksums in the ECO's build as in release 1.3's run of record).
+- **Scan:** the spine's chains on ``clk`` hold 1,987 (bit 20) and 1,986 (bit 21) flops in place of 1,985 each,
+  16,539 scan flops in all. The ports of each chain are unchanged. Test programs take the order from the ECO's final
+  netlist.
+- **Registers:** ``CTRL[12] single``, ``CTRL[13] arm`` and ``STATUS[1] armed``, as the interface note gives them for
+  the ``eco1`` design. With ``single`` at 0 the top behaves as release 1.3's.

@@ -13,7 +13,26 @@ its own 100 MHz clock. The target is ASAP7 at 1.0 GHz.
 
 ![Routed top level: u_ch0, u_ch1, spine, u_ch2 and u_ch3 (mirrored) from west to east](runs/trig_top_routed.png)
 
-**Status: release 1.3.** The run of record of release 1.3
+**Status: release 1.4.** Release 1.4 adds single-shot arming to the spine
+(`CTRL[12] single`, `CTRL[13] arm`, `STATUS[1] armed`) as a functional ECO,
+`eco1`, on release 1.3's routed top (`runs/eco1.rst`). Release 1.3's RTL,
+benches, constraints and flow are unchanged, `make signoff` builds and signs
+them off first, and the partition's database and views are release 1.3's.
+The RTL, model, vector and bench changes are one patch,
+`eco/eco1_single_shot.patch`, which `make eco1-rtl` applies to a copy of the
+checkout; a script edits the routed top by register and net name (24 cells
+added, none removed or moved, 234 nets rerouted) and routes it clean. Its
+sign-off, `signoff run signoff/trig_top_eco1.toml` from the patched copy,
+passes every check but the mutant check, which keeps release 1.3's five
+survivors (25 of 30, the `tool:` row) and stands open in
+`signoff/pending`; equivalence proves the edited netlist against the patched
+RTL as the frozen synthesis script maps it. Setup at SS stays +42.7 ps
+(target at least +37.7 ps), hold +4.1 ps at FF. The ECO'd top is therefore
+not signed off, for the same single reason as release 1.3's top. The
+figures below are from the ECO's run on release 1.3's run of record build
+(`runs/eco1.rst` names each run).
+
+**Release 1.3.** The run of record of release 1.3
 (`runs/release_1_3.rst`) is `make -j 2 signoff THREADS=8` at commit
 `c0953f9`, from a clean checkout with an empty build folder, with no change
 to the checkout during the run. Both levels failed there on `record`, since
@@ -60,15 +79,22 @@ C33 (the routed ECO's hold cells among routed ones). Their records are in
 | 1.1 | `e27503d` | the partition's timing model for both modes (arcs under a condition on `test_mode`), its check arcs calibrated per input edge over the input transition and the clock pins' drive, its output arcs from the routed netlist over the clock drive and the load, the top's early derate on it (0.89) from a measurement; the view check counts both readings from one reference register; the top rebuilt on the new model | `runs/model_run.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants`, VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row) |
 | 1.2 | `ebe1825` | the top's hold buffers removed at their cause: scan chains stitched again along the clock tree, HB delay cells for hold repair alone, the partitions' extra hold uncertainty at global route re-derived per partition, the tree stage ordering the partitions by name; the partition unchanged | `runs/hold_run.rst`, causes in `runs/hold_causes.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: record` (the moved figures), then `--record`: `SIGNOFF PASS trig_top: 29 passed`; VIEW CHECK PASS (at most +0.8 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF PASS trig_top: 30 passed` |
 | 1.3 | `c0953f9` | the partition's hold buffers removed at their cause: its chains stitched along its tree, HB delay cells in its tree stage, global route (10 ps margin) and ECO, the sample inputs' port buffers fixed beside their pins; the top's near-critical scan loads isolated and setup repaired with 50 ps of margin; the RTL, pins and budget unchanged | `runs/release_1_3.rst`, causes in `runs/hold_causes_1_3.rst`, trial in `runs/trial_1_3.rst` | `make signoff`: partition `SIGNOFF FAIL trig_channel (not signed off): 28 passed; failed: record`, top `SIGNOFF FAIL trig_top (not signed off): 27 passed; failed: levels, record; open: mutants`, then `--record`: partition `SIGNOFF PASS trig_channel: 28 passed`, top `SIGNOFF OPEN trig_top (not signed off): 28 passed; open: mutants`; VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row, open in the other runs) |
+| 1.4 | `8969b49` | single-shot arming as the functional ECO `eco1` on release 1.3's routed top: the patch (RTL, model, vectors, the phase `single_shot` of `test=resets`), the edit by register and net name (3 scan flops, 21 gates), a route of the changed nets with a local repair, `signoff/trig_top_eco1.toml` with `[frozen]` and the ECO's goals; release 1.3's levels unchanged | `runs/eco1.rst` | `signoff run signoff/trig_top_eco1.toml` (the ECO on release 1.3's run of record build): `SIGNOFF FAIL trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants` before its first `--record`; `--record`: see `runs/eco1.rst`; CI at `8969b49`: `CI PASS` with the ECO's function check open on mutants only |
 
 Each release builds from its commit with `make signoff`. The commits after
 `ebe1825` up to `fe79af8` change the documents, the run records, the pending
 list, `runs/signoff.csv` (written by the `--record` run), the CI test of the
 scan order and the project's hold-buffer report (`make hold-report`), which no
 stage reads; those from `fe79af8` to `c0953f9` are release 1.3's and change
-the flow. The commits after `c0953f9` change the documents, the run records, the pending list,
+the flow. The commits after `c0953f9` up to `6a840bf` change the documents, the run records, the pending list,
 `runs/signoff.csv`, the layout pictures and the table generator
-`scripts/level_table.py`, which no stage reads.
+`scripts/level_table.py`, which no stage reads. Those from `6a840bf` to
+`8969b49` are release 1.4's: they add the ECO (`eco/`,
+`flow/openroad/eco1_*.tcl`, `signoff/trig_top_eco1.toml`, its CI step), the
+`--top` option of the own checks and their ECO targets
+(`scripts/eco1_checks.mk`), and leave every file that release 1.3's build
+reads as it was; with the default top the changed own-check scripts give
+release 1.3's outputs byte for byte.
 
 ## Targets and results
 
@@ -196,6 +222,28 @@ rises from +17.9 to +42.7 ps; its clock skew rises from 28.8 to 33.3 ps. The
 fall in cells comes from the hold buffers removed (7,405 over the whole
 design); nothing was added to reach a size.
 
+### Release 1.4: the ECO's targets
+
+`eco1`'s own targets stand in `signoff/trig_top_eco1.toml` beside the top's
+locked limits, which it includes; every limit of the table above holds for
+it as for `trig_top` (IR, slew, DRC, LVS, cells ceiling, die area,
+throughput, latency). Its figures are from its run at `8969b49` on release
+1.3's run of record build (`runs/eco1.rst`).
+
+| Target | Required | Measured |
+|---|---|---|
+| Frozen on release 1.3's routed top | ports, pins, pin order, outline, placement, clock tree (the three new flops excepted) | `frozen` passes: no start cell moved or removed, the tree's only change its 3 new sinks |
+| Cells added, removed | at most 60, at most 30 | 24 added (3 flops, 21 gates and one delay cell), 0 removed, 0 resized, 0 moved |
+| Nets rerouted | at most 2% of 23,380 signal nets (467) | 234 (1.0%) |
+| Setup at SS | at least +37.7 ps (release 1.3's +42.7 ps less 5) | +42.7 ps, the same path as release 1.3's |
+| Hold, every corner and mode | not negative | +4.1 ps at FF, +9.4 ps at TT, +20.2 ps at SS |
+| Bench on the patched RTL, synthesized and final netlists | pass, twelve runs, latency 20 cycles | bench 16 of 16, gatesim 24 of 24, latency 20, 64 samples a cycle |
+| Coverage, mutants | as `trig_top` | 98.5% of lines, 95.5% of branches; mutants 25 of 30 (83.3%), 17 of 20 (open, the `tool:` row) |
+| Equivalence | final netlist against the patched RTL's synthesis | `equiv` and `rtl` pass |
+| Flat timing, view check | every boundary port positive, within 2 ps | see `runs/eco1.rst` |
+| Scan | every chain shifts, chains on `clk` within one flop | see `runs/eco1.rst` |
+| Top LEF pins | release 1.3's | see `runs/eco1.rst` |
+
 ## Open items
 
 Every row of `signoff/pending`:
@@ -248,16 +296,20 @@ Weaknesses found and not yet removed:
   and placed no cell. Why the router found no way round the 16 has not been
   read, so an ECO that must place hold cells among routed ones may still
   fail there.
-- The top's routed ECO (`make top-eco`) is not part of `make signoff`. In the
-  clean run (`runs/clean_run.rst`) it routed with 470 violations on nets that
-  it did not change, and the stage then exited 0. The ECO stages of both
-  levels now stop when the router leaves a violation
-  (`flow/openroad/route_check.tcl`, tested in CI on a report with violations,
-  an empty one and a missing one). The run of record closes hold at global
-  route instead. Release 1.3 found what made the partition's ECO route
-  unclean: the tree's non-default rules. With them the router flagged the
-  tree's clean wires against the rails. The ECO now takes those rules off
-  before it routes. The top's ECO has not been run with that change.
+- The top's routed ECO (`make top-eco`) is not part of `make signoff`, since
+  release 1.3's top meets setup and hold without it. In the clean run of
+  release 1.0 (`runs/clean_run.rst`) it routed with 470 violations between
+  the spine's gated clock nets and the rails, which came from the tree's
+  non-default rules (review row C33). With those rules taken off and the
+  local repair of a stopped route, it routes clean on release 1.3's database
+  (5 hold cells, hold at FF +4.2 to +5.1 ps, 870 s; `runs/eco1.rst`). The
+  ECO stages of both levels stop when the router leaves a violation
+  (`flow/openroad/route_check.tcl`, tested in CI).
+- The routed ECOs of the top (`make top-eco` and eco1's route) stop once on
+  DRT-1231 at `u_spine.crossing_offset[147]`'s SE pin, a flop that neither
+  changes, whenever its scan enable net is routed again; the local repair
+  then routes clean. Why the router finds no access point there has not been
+  read.
 
 ## Hand-off views
 
