@@ -31,3 +31,19 @@ trig_top,setup_slack_ns,0.042715
 trig_top,synth_cells,18827
 trig_top,timed_endpoints,18196
 trig_top,wire_length_um,202560
+trig_top_eco1,bench_cycles,6410
+trig_top_eco1,bench_latency_cycles,20
+trig_top_eco1,bench_samples_per_cycle,64
+trig_top_eco1,cell_area_um2,3583.34
+trig_top_eco1,core_area_um2,38602.8
+trig_top_eco1,die_area_um2,39441.6
+trig_top_eco1,excepted_endpoints,2174
+trig_top_eco1,exceptions,11
+trig_top_eco1,hold_slack_ns,0.004134
+trig_top_eco1,max_delays_ns,11
+trig_top_eco1,period_ns,1
+trig_top_eco1,power_mw,122.128
+trig_top_eco1,setup_slack_ns,0.042653
+trig_top_eco1,synth_cells,18917
+trig_top_eco1,timed_endpoints,18208
+trig_top_eco1,wire_length_um,202805
