@@ -3,8 +3,14 @@ ECO1: single-shot arming on release 1.3's routed top
 
 The ECO adds single-shot arming to the spine (``CTRL[12] single``, ``CTRL[13] arm``, ``STATUS[1] armed``) by a
 script on release 1.3's routed top. The plan's section "Release 1.4: single-shot arming" gives the structure and the
-targets, the interface note the behaviour. This record covers the development run on a copy of release 1.3's run of
-record build (``c0953f9``) with the ECO at ``1543a0b``, and the run of record that follows.
+targets, the interface note the behaviour.
+
+The ECO's runs start from release 1.3's routed top. A clean ``make -j 2 signoff THREADS=8`` from a new clone at
+``1543a0b`` with an empty build folder (started 16:27) rebuilt both levels to databases byte-identical to release
+1.3's run of record (the same MD5 sums of the partition's ``6_final.odb``, abstract and models and of the top's
+``6_final.odb`` and ``6_final.def``; the GDS files differ in their time stamps). The ECO itself changed twice after
+that commit (below), so its figures here come from ``make signoff-eco1`` and the ECO's own checks at ``8969b49`` on a
+copy of release 1.3's run of record build, whose start databases have the same sums.
 
 The edit
 --------
@@ -80,28 +86,161 @@ from the tree's non-default rules, which review row C33 takes off. It stays outs
 Sign-off
 --------
 
-``signoff run signoff/trig_top_eco1.toml`` from the patched copy, every check but the bench, coverage, mutants and
-record (those ran in a sign-off of the patched copy, below), gave 25 checks passed. ``goals`` failed only for the two
-bench figures that the run did not measure:
+``make signoff-eco1`` at ``8969b49`` (edit, route, final stage, GDS, then ``signoff run signoff/trig_top_eco1.toml``
+from the patched copy, 41 minutes) gave every check but two a pass:
 
 ::
 
-   PASS  equiv        6 of 6 items passed, 108 s
-   PASS  frozen       7 of 7 items passed, 179 s
+   PASS  equiv        6 of 6 items passed, 142 s
+   PASS  slack        30 of 30 items passed, 150 s
+   PASS  frozen       7 of 7 items passed, 185 s
            note: clock_tree: frozen.except allows 3 changes
-   PASS  rtl          6 of 6 items passed, 565 s
-   PASS  gatesim      24 of 24 items passed, 603 s
-   PASS  drc          3 of 3 items passed, 964 s
-   figures: cells_added=23 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=234
+   PASS  bench        16 of 16 items passed, 663 s
+   PASS  gatesim      24 of 24 items passed, 733 s
+   PASS  drc          3 of 3 items passed, 1204 s
+   PASS  goals        8 of 8 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants; not applicable: lock,
+   antenna, rebuilt, faults
 
-The router rewired 234 nets (1.0% of 23,380, against the goal of 2%), the 45 changed nets, the 59 around the
-stopped pin and neighbours that it moved.
+``record`` had no rows for the ECO yet. The ``--record`` run on the same database wrote them to
+``runs/signoff.csv`` and gave ``SIGNOFF OPEN trig_top_eco1 (not signed off): 28 passed; open: mutants``. ``lock``
+reads N/A in the patched copy, which has its own bench; the sign-off of ``trig_top`` checks the checkout's bench
+against the lock. The frozen figures: ``cells_added=24 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=234``. The router rewired 234 nets (1.0% of 23,380, against the goal of 2%): the 46 changed nets, the
+59 around the stopped pin, and neighbours that it moved.
 
-The patched copy's function (``--only lock,design,bench,coverage,mutants``): bench 16 of 16 with 64 samples a cycle
-and latency 20 cycles, coverage 98.47% of lines and 95.50% of branches, mutants 25 of 30 (83.3%) and 17 of 20 in
-control logic, the same five survivors as release 1.3 (``signoff/pending``, ``trig_top_eco1:mutants:all``). The draw
-hit the new logic once (#102, ``slot_open`` inverted in a clear term, caught by ``test=timebase``), so eight faults
-were planted in the arming by hand, each caught by the phase ``single_shot`` of ``test=resets``: ``spent`` from
-``armed_q`` in place of ``armed_before_q``, ``event_open`` without ``~spent``, ``arm_write`` without bit 13 and
-without bit 12, the write of ``single`` 0 not clearing, the holdoff state and the last event stepping in closed
-slots, and ``STATUS[1]`` not read back.
+The mutant check gave 25 of 30 (83.3%) and 17 of 20 in control logic, the same five survivors as release 1.3
+(``signoff/pending``, ``trig_top_eco1:mutants:all``). The draw hit the new logic once (#102, ``slot_open`` inverted in
+a clear term, caught by ``test=timebase``), so eight faults were planted in the arming by hand in local Verilator
+builds of the bench, each caught by the phase ``single_shot`` of ``test=resets``: ``spent`` from ``armed_q`` in
+place of ``armed_before_q``, ``event_open`` without ``~spent``, ``arm_write`` without bit 13 and without bit 12, the
+write of ``single`` 0 not clearing, the holdoff state and the last event stepping in closed slots, and ``STATUS[1]``
+not read back. Coverage: 98.47% of lines, 95.50% of branches.
+
+CI at ``8969b49`` on a new clone: ``CI PASS (after 1052 s)``, with ``PASS eco1_patch`` and ``PASS eco1_function
+(480 s)``; the machine ran two other flows meanwhile.
+
+Own checks
+----------
+
+``make eco1-own-checks``, ``make eco1-hold-report`` and ``make eco1-pin-check`` at ``8969b49`` on that build, all
+three with exit 0:
+
+- ``RESET XCHECK PASS`` on the patched RTL at both levels, and again with the top's bench reading ``STATUS`` (0
+  unknown values; ``single`` masks ``armed`` in a read of ``CTRL``).
+- ``FLAT TIMING PASS`` with the ECO'd top: setup +43 ps at SS and hold +4 ps at FF in ``func``, every boundary port
+  positive in all four instances, the smallest ``u_ch1/smp_data`` hold at FF, +17 ps, as in release 1.3.
+- ``VIEW CHECK PASS``: at most +0.7 ps (``u_ch1/rec_credit`` hold at FF), as in release 1.3.
+- ``SCAN SHIFT PASS trig_top_eco1: 23 chains``, the spine's on ``clk`` 1,987 and 1,986 flops, 16,539 scan flops in
+  all; the chain check passes on the ECO's final database.
+- Hold buffers 470 (tree 238, global route 232), release 1.3's; the ECO's HB4 cell is named apart and not among
+  them. 23 of 4,031 scan hops carry a hold buffer (0.6%). ``SETUP trig_top_eco1 SS +42.7 ps``.
+- The ECO'd top's abstract is byte-identical to release 1.3's, and ``PIN ORDER UNCHANGED:
+  doc/pin_order_trig_top.csv``.
+
+Before and after
+----------------
+
+Generated by ``scripts/eco_table.py`` from both runs' ``report.json``, the hold-buffer reports and
+``scripts/event_paths.tcl`` on both databases with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - release 1.3 (``c0953f9``)
+     - eco1 (``8969b49``)
+   * - cells
+     - 23,400
+     - 23,424
+   * - cell area (um2)
+     - 3,580.5
+     - 3,583.3
+   * - utilization (%)
+     - 71.4
+     - 71.4
+   * - wire length (um)
+     - 202,560
+     - 202,805
+   * - power at TT (mW)
+     - 122.1
+     - 122.1
+   * - clock skew (ps)
+     - 33.3
+     - 33.3
+   * - clock insertion delay at SS (ps)
+     - 557.8
+     - 557.9
+   * - setup, func, SS (ps)
+     - +42.7
+     - +42.7
+   * - hold, func, SS (ps)
+     - +20.5
+     - +20.2
+   * - setup, func, TT (ps)
+     - +212.6
+     - +213.4
+   * - hold, func, TT (ps)
+     - +9.4
+     - +9.4
+   * - setup, func, FF (ps)
+     - +280.2
+     - +280.3
+   * - hold, func, FF (ps)
+     - +4.2
+     - +4.1
+   * - setup, shift, SS (ps)
+     - +5471.6
+     - +5471.5
+   * - hold, shift, SS (ps)
+     - +20.5
+     - +20.2
+   * - setup, shift, TT (ps)
+     - +5598.7
+     - +5599.3
+   * - hold, shift, TT (ps)
+     - +9.4
+     - +9.4
+   * - setup, shift, FF (ps)
+     - +5663.4
+     - +5663.8
+   * - hold, shift, FF (ps)
+     - +4.2
+     - +4.1
+   * - hold buffers
+     - 470 (tree 238, grt 232, eco 0)
+     - 470 (tree 238, grt 232, eco 0)
+   * - event stage, worst setup path (ps)
+     - +42.7 (SS, ``u_spine.u_event.remaining_low_q[0]$_SDFFE_PP0P_`` to ``trg_event[2]$_DFF_P_/D``)
+     - +42.7 (SS, ``u_spine.u_event.remaining_low_q[0]$_SDFFE_PP0P_`` to ``trg_event[2]$_DFF_P_/D``)
+   * - event stage, worst hold path (ps)
+     - +6.9 (FF, ``u_spine.event_cycle[6]$_SDFF_PP0_`` to ``trg_event[18]$_DFF_P_/D``)
+     - +7.2 (FF, ``u_spine.event_cycle[6]$_SDFF_PP0_`` to ``trg_event[18]$_DFF_P_/D``)
+   * - cells added
+     - 
+     - 24
+   * - cells removed
+     - 
+     - 0
+   * - cells resized
+     - 
+     - 0
+   * - cells moved
+     - 
+     - 0
+   * - nets rerouted
+     - 
+     - 234
+
+What failed or went unchecked
+-----------------------------
+
+- The mutant check, 25 of 30 against 85%, with release 1.3's five survivors; the ``tool:`` row stands.
+- The clean run's own ECO, at ``1543a0b``, carried the unbalanced chains: its ``signoff run`` gave ``SIGNOFF FAIL
+  trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants`` and its chain check failed. The ECO at
+  ``8969b49`` was not run again on that clean build; its start database is byte-identical to the one used.
+- The pin without an access point (``crossing_offset[147]``'s SE) is routed round, not understood.
+- The reset check does not set ``single`` to 1, so a missing reset of ``armed_before_q`` alone would pass it; the
+  bench's core-reset case covers it.
+- E7 (an arm write that also changes a qualification field) is specified, not tested to the slot.

@@ -63,7 +63,7 @@ def main():
     after, path = figures[1]
     for key in FROZEN:
         rows.append((key.replace("_", " "), ["", f"{value(after, key, path):,.0f}"]))
-    print(table("Top", runs, rows))
+    print(table("Top", [run[:3] for run in runs], rows))
 
 
 if __name__ == "__main__":

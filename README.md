@@ -251,6 +251,7 @@ Every row of `signoff/pending`:
 | Key | Figure | Cause |
 |---|---|---|
 | `trig_top:mutants:all` | 26 of 30 (86.7%) with survivor #31 set aside in both sign-off runs of release 1.2; 25 of 30 (83.3%) against 85% in runs that leave it, among them release 1.3's first clean run at `f15b389`, its run of record at `c0953f9` and the `--record` and `--release` runs on it | tool: the check sets survivor #31, which changes no output, aside in some runs and not in others on the same design and draw; #1, #16, #25 and #28 lie in logic that no sequence at the top's ports reaches (`runs/mutants.rst`) |
+| `trig_top_eco1:mutants:all` | 25 of 30 (83.3%) against 85%, 17 of 20 in control logic, in the ECO's sign-off, `--record` run and CI at `8969b49` | tool: the same five survivors as release 1.3's top, none in the new logic, #31 neither set aside nor proved; the draw hit the new logic once (#102, caught), and eight faults planted in the arming by hand are each caught by the phase `single_shot` (`runs/eco1.rst`) |
 
 The view check's pending row of release 1.0 is gone: in the run of record the
 top on the partition's views reads at most 0.7 ps more slack than flat timing
@@ -385,7 +386,7 @@ clock tree (`tests/scan_order/run.tcl`), the test of the ECO stages' route check
 the test of the view check's fixed reference register and the tests of the
 partition model's writing (`tests/model_views/run.py`: conditional arcs under
 case analysis, the shift Liberty copy, the calibration's tables and its stop on
-too high an early derate), in about 9 minutes on 15 cores. The mutant check
+too high an early derate), in about 9 minutes on 15 cores without the ECO's step (17.5 minutes with it, at `8969b49`, on a loaded machine). The mutant check
 runs first and alone. On the top it gives 25 or 26 of 30 against a bar of
 85%, as it sets survivor #31 aside or not, and stands in `signoff/pending`.
 
@@ -407,6 +408,17 @@ runs first and alone. On the top it gives 25 or 26 of 30 against a bar of
   THREADS=8`) took 188 minutes on 15 cores from an empty build folder, with
   no other job on the machine; the top's detailed route took 73 of them.
   `make top-eco` adds the top's routed ECO.
+- `make eco1-rtl` applies `eco/eco1_single_shot.patch` to a copy of the
+  checkout in `build/eco1` and fails when it does not apply; `make eco1`
+  synthesizes the patched RTL with the frozen script and makes the ECO on
+  the top's routed database (`make eco1-edit`, `eco1-route`, `eco1-final`,
+  in `build/flow/trig_top_eco1`); `make signoff` then signs it off from the
+  copy (`signoff/trig_top_eco1.toml`) and runs `make eco1-own-checks` (the
+  reset check on the patched RTL, flat timing, the view check, scan shift and
+  the chain check on the ECO'd top); `make eco1-hold-report` and
+  `make eco1-pin-check` count its hold buffers and compare its abstract and
+  pin order with release 1.3's. CI runs the patched copy's `lock`, `design`,
+  `bench`, `coverage` and `mutants`.
 - `build/` holds every result and is not part of the repository.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
@@ -428,6 +440,7 @@ Python 3.11, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
 | `tests/` | the bench cases that `model/` generates, and the tests of the scan order along the clock tree, of the ECO stages' route check, of the view check's fixed reference register and of the partition model's writing |
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | Yosys and OpenROAD stage scripts |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `eco/` | the single-shot ECO's patch (RTL, model, vectors, bench) and its make rules |
+| `signoff/` | sign-off configurations (`trig_top_eco1.toml` for the ECO), locked limits, pending list |
 | `scripts/` | the project's own checks, the hold-buffer count by class and stage (`hold_buffers.tcl`) and the hold path probe of `runs/hold_causes.rst` and `runs/hold_causes_1_3.rst` (`hold_paths.tcl`, `hold_causes.py`, which also writes `runs/hold_chain_20.csv` and `runs/hold_chain_1_partition.csv`), the view check's path probe (`pin_paths.tcl`, `pin_paths.py`), the abstract's pin comparison (`lef_pins.py`), the timing model comparison (`liberty_diff.py`), and the generators of `runs/view_table_1_1.rst` (`view_table.py`), `runs/hold_table_1_2.rst` (`release_table.py`) and the before-and-after tables of both levels (`level_table.py`) |
 | `runs/` | run records and layout pictures |
