@@ -608,10 +608,14 @@ finds every object by register and net name:
 
 The new flops are SDFHx1 scan flops named as synthesis names them from the
 patched RTL. ``ctrl_q[12]`` hangs on the CTRL gate's leaf beside
-``ctrl_q[11]`` and follows it in its chain, and ``armed_q`` and
-``armed_before_q`` hang on the event flop's ``clk`` leaf and follow it in its
-chain, so two chains grow by one and two flops and every ``scan_out`` is
-unchanged. No clock buffer is added. An OR2 goes between the in-slot flag and
+``ctrl_q[11]`` and follows it in its chain. ``armed_q`` and
+``armed_before_q`` hang on the event flop's ``clk`` leaf and go into the
+spine's other chain on ``clk``, after its flop nearest the event flop, so
+that the two chains stay within one flop of each other (1,987 and 1,986) and
+every ``scan_out`` is unchanged. That chain has no flop on the event flop's
+leaf, so the hop into ``armed_q`` comes from another leaf and carries one
+HB4 delay cell, since a routed trial read its hold at FF at -18.2 ps. No
+clock buffer is added. An OR2 goes between the in-slot flag and
 its buffer to the clear terms, and an AO21 ahead of each of the two response
 register bits that read back ``armed`` and ``single``. Every start cell is
 locked while the detailed placer puts the new cells on free sites beside
@@ -640,7 +644,7 @@ The ECO has the top's locked limits and its own targets in
   placement (no start cell moved or removed) and the clock tree, with the
   three new flops as its only new sinks.
 - At most 60 cells added and 30 removed. The edit needs 3 flops and about 20
-  gates, so the bound leaves room for buffers and hold cells.
+  gates, so the bound leaves room for buffers and hold cells (it adds 24).
 - Nets rerouted at most 2% of release 1.3's 23,380 signal nets, 467.
 - Setup at SS at least +37.7 ps, release 1.3's +42.7 ps less 5 ps. The new
   gate ahead of the clear terms lies on the in-slot flag's path, which had

@@ -241,6 +241,6 @@ What failed or went unchecked
   trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants`` and its chain check failed. The ECO at
   ``8969b49`` was not run again on that clean build; its start database is byte-identical to the one used.
 - The pin without an access point (``crossing_offset[147]``'s SE) is routed round, not understood.
-- The reset check does not set ``single`` to 1, so a missing reset of ``armed_before_q`` alone would pass it; the
-  bench's core-reset case covers it.
+- The reset check does not set ``single`` to 1, so a missing reset of ``armed_before_q`` alone would pass it, since
+  ``armed_q`` reloads it one cycle after the reset.
 - E7 (an arm write that also changes a qualification field) is specified, not tested to the slot.

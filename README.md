@@ -240,9 +240,10 @@ throughput, latency). Its figures are from its run at `8969b49` on release
 | Bench on the patched RTL, synthesized and final netlists | pass, twelve runs, latency 20 cycles | bench 16 of 16, gatesim 24 of 24, latency 20, 64 samples a cycle |
 | Coverage, mutants | as `trig_top` | 98.5% of lines, 95.5% of branches; mutants 25 of 30 (83.3%), 17 of 20 (open, the `tool:` row) |
 | Equivalence | final netlist against the patched RTL's synthesis | `equiv` and `rtl` pass |
-| Flat timing, view check | every boundary port positive, within 2 ps | see `runs/eco1.rst` |
-| Scan | every chain shifts, chains on `clk` within one flop | see `runs/eco1.rst` |
-| Top LEF pins | release 1.3's | see `runs/eco1.rst` |
+| Flat timing, view check | every boundary port positive, within 2 ps | FLAT TIMING PASS in both modes at both corners, smallest port +17 ps (`u_ch1/smp_data` hold at FF); VIEW CHECK PASS, at most +0.7 ps |
+| Scan | every chain shifts, chains on `clk` within one flop | SCAN SHIFT PASS, 23 chains; the spine's on `clk` 1,987 and 1,986 flops; the chain check passes; reset check passes on the patched RTL |
+| Top LEF pins | release 1.3's | the abstract byte-identical, pin order unchanged (`make eco1-pin-check`) |
+| Hold buffers | | 470, release 1.3's (one HB4 delay cell on a new scan hop besides) (`make eco1-hold-report`) |
 
 ## Open items
 
