@@ -105,3 +105,10 @@ signoff-eco1: eco1-final eco1-synth
 	rm -f build/signoff/trig_top_eco1.status
 	cd $(ECO1_SRC) && signoff run signoff/trig_top_eco1.toml --out build/signoff/trig_top_eco1 -j 8; \
 	  echo $$? > $(CURDIR)/build/signoff/trig_top_eco1.status
+
+# PICTURE
+# The new cells highlighted among the spine's routed cells
+pictures: runs/trig_top_eco1_cells.png
+runs/trig_top_eco1_cells.png: $(ECO1)/6_final.odb FORCE
+	BUILD_DIR=$(ECO1) PICTURE=$@ $(STAGE) picture-eco1 --inputs $< flow/openroad/eco1_picture.tcl --outputs $@ \
+	  --log $(ECO1)/logs/picture.log -- xvfb-run -a $(OPENROAD) -gui flow/openroad/eco1_picture.tcl

@@ -30,6 +30,9 @@ objects by name. At ``8969b49``:
    ECO1 chains on clk after the edit: 20 1987 21 1986
    ECO1 24 cells added, 46 nets changed of 23380 signal nets
 
+.. image:: trig_top_eco1_cells.png
+   :alt: The ECO's 24 cells (highlighted) among the spine's routed cells, x 312 to 360 um, y 40 to 54 um
+
 It adds 3 SDFHx1 scan flops and 21 cells: one OR2 ahead of the in-slot flag's buffer ``place4690``, which feeds the
 three AO31 gates of the clear terms, two AO21 in the read-back, the next-state, disarm and address decode gates, and
 one HB4 delay cell on a scan hop. It removes, resizes and moves no cell and adds no clock buffer. ``ctrl_q[12]``
