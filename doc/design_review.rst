@@ -397,7 +397,7 @@ limit of the phase.
      - ``single`` 1, armed, holdoff below one slot and a crossing in every slot. With ``armed`` cleared from the registered event alone it is still 1 in the next cycle, so slot ``s+1`` fires too (two events, ``EVENTS`` 2). With ``armed`` cleared from ``fire`` in the same cycle a gate follows the top's worst endpoint, and setup at SS falls below +37.7 ps.
      - high
      - The event stage is open when ``single`` is 0, or when ``armed`` is 1 and the event flop does not hold an event sent while armed. The term is formed from flop outputs alone and joins the stage with the holdoff state's in-slot flag, so no gate follows ``fire``. ``armed`` is cleared from the event flop.
-     - ``test=resets``, phase ``single_shot``: the calibration shot with a crossing in every slot and holdoff 0 gives exactly one event and ``EVENTS`` advances by 1; one shot with a holdoff of 8 samples. The ECO sign-off's setup at SS, at least +37.7 ps
+     - ``test=resets``, phase ``single_shot``: the calibration shot with a crossing in every slot and holdoff 0 gives exactly one event and ``EVENTS`` advances by 1; one shot with a holdoff of 8 samples. The ECO sign-off's setup at SS, at least +37.7 ps: +42.7 ps at ``8969b49`` (``runs/eco1.rst``), the same path as release 1.3's, with the new term's path at +73.6 ps
    * - E2
      - Any ``CTRL`` write with bit 12 set re-arms. After a shot the driver changes the slope by a read-modify-write of ``CTRL`` with bit 12 still 1, the spine arms again and a second capture overwrites the held one.
      - medium
