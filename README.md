@@ -331,6 +331,11 @@ partition:
 | SDC `func`, `shift` | 150 kB, 140 kB | 440 kB, 430 kB |
 | Pin order | `doc/pin_order_trig_channel.csv` | `doc/pin_order_trig_top.csv` |
 
+Release 1.4's ECO'd top has the same views in `build/views/trig_top_eco1`
+(GDS 86.9 MB, LEF byte-identical to release 1.3's, Liberty 584 to 585 kB,
+netlist 17.3 MB, SPEF 52.5 MB, SDC 441 kB and 433 kB); the integration notes
+("What release 1.4 delivers") give what changes for the chip.
+
 Against release 1.2 the partition's abstract and pin order are unchanged;
 its models change in area, pin capacitance and arc values, and carry no power
 tables in either release (the integration notes, "What release 1.3 changes in
