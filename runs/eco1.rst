@@ -124,6 +124,28 @@ not read back. Coverage: 98.47% of lines, 95.50% of branches.
 CI at ``8969b49`` on a new clone: ``CI PASS (after 1052 s)``, with ``PASS eco1_patch`` and ``PASS eco1_function
 (480 s)``; the machine ran two other flows meanwhile.
 
+The clean run and the release runs
+----------------------------------
+
+``make -j 2 signoff THREADS=8`` from a new clone at ``1543a0b`` with an empty build folder ran from 16:27 to 19:44
+(197 minutes, beside the ECO's development runs). It rebuilt release 1.3's databases byte for byte, and:
+
+::
+
+   SIGNOFF PASS trig_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants; not applicable: lock,
+   antenna, rebuilt, faults
+   make[1]: *** No rule to make target 'eco1-own-checks'.  Stop.
+
+``record`` passed on both frozen levels against release 1.3's rows, and their own checks passed (reset, flat timing,
+the view check at most +0.7 ps, scan shift, both chain checks). The ECO's own checks did not exist at that commit.
+
+The release runs, each with its own ``--out``: ``SIGNOFF PASS trig_channel: 29 passed`` and ``SIGNOFF FAIL trig_top
+(not signed off): 29 passed; failed: mutants`` on the clean run's build, and ``SIGNOFF FAIL trig_top_eco1 (not
+signed off): 29 passed; failed: mutants`` on the ECO at ``8969b49``. The tops fail on the mutant check alone, whose
+``tool:`` rows a release run does not accept.
+
 Own checks
 ----------
 
@@ -240,9 +262,8 @@ What failed or went unchecked
 -----------------------------
 
 - The mutant check, 25 of 30 against 85%, with release 1.3's five survivors; the ``tool:`` row stands.
-- The clean run's own ECO, at ``1543a0b``, carried the unbalanced chains: its ``signoff run`` gave ``SIGNOFF FAIL
-  trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants`` and its chain check failed. The ECO at
-  ``8969b49`` was not run again on that clean build; its start database is byte-identical to the one used.
+- The clean run's own ECO, at ``1543a0b``, carried the unbalanced chains. The ECO at ``8969b49`` was not run again
+  on that clean build, for lack of time in the session; its start database is byte-identical to the one used.
 - The pin without an access point (``crossing_offset[147]``'s SE) is routed round, not understood.
 - The reset check does not set ``single`` to 1, so a missing reset of ``armed_before_q`` alone would pass it, since
   ``armed_q`` reloads it one cycle after the reset.

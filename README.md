@@ -28,9 +28,21 @@ survivors (25 of 30, the `tool:` row) and stands open in
 `signoff/pending`; equivalence proves the edited netlist against the patched
 RTL as the frozen synthesis script maps it. Setup at SS stays +42.7 ps
 (target at least +37.7 ps), hold +4.1 ps at FF. The ECO'd top is therefore
-not signed off, for the same single reason as release 1.3's top. The
-figures below are from the ECO's run on release 1.3's run of record build
-(`runs/eco1.rst` names each run).
+not signed off, for the same single reason as release 1.3's top.
+
+A clean `make -j 2 signoff THREADS=8` from a new clone at `1543a0b` with an
+empty build folder (197 minutes) rebuilt release 1.3's databases byte for
+byte and gave `SIGNOFF PASS trig_channel: 29 passed` and `SIGNOFF OPEN
+trig_top (not signed off): 29 passed; open: mutants`, with `record` passing
+on release 1.3's figures, and the own checks passed on both frozen levels.
+Its ECO was the first version, whose chains failed the chain check; the ECO
+was fixed twice after it (`runs/eco1.rst`), and its figures here are from
+`make signoff-eco1` and the ECO's own checks at `8969b49` on release 1.3's
+run of record build, whose start databases carry the same checksums. The
+release runs: `SIGNOFF PASS trig_channel: 29 passed`, `SIGNOFF FAIL
+trig_top (not signed off): 29 passed; failed: mutants` and `SIGNOFF FAIL
+trig_top_eco1 (not signed off): 29 passed; failed: mutants`, the `tool:`
+rows in each top.
 
 **Release 1.3.** The run of record of release 1.3
 (`runs/release_1_3.rst`) is `make -j 2 signoff THREADS=8` at commit
@@ -79,7 +91,7 @@ C33 (the routed ECO's hold cells among routed ones). Their records are in
 | 1.1 | `e27503d` | the partition's timing model for both modes (arcs under a condition on `test_mode`), its check arcs calibrated per input edge over the input transition and the clock pins' drive, its output arcs from the routed netlist over the clock drive and the load, the top's early derate on it (0.89) from a measurement; the view check counts both readings from one reference register; the top rebuilt on the new model | `runs/model_run.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants`, VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row) |
 | 1.2 | `ebe1825` | the top's hold buffers removed at their cause: scan chains stitched again along the clock tree, HB delay cells for hold repair alone, the partitions' extra hold uncertainty at global route re-derived per partition, the tree stage ordering the partitions by name; the partition unchanged | `runs/hold_run.rst`, causes in `runs/hold_causes.rst` | `make signoff`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: record` (the moved figures), then `--record`: `SIGNOFF PASS trig_top: 29 passed`; VIEW CHECK PASS (at most +0.8 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF PASS trig_top: 30 passed` |
 | 1.3 | `c0953f9` | the partition's hold buffers removed at their cause: its chains stitched along its tree, HB delay cells in its tree stage, global route (10 ps margin) and ECO, the sample inputs' port buffers fixed beside their pins; the top's near-critical scan loads isolated and setup repaired with 50 ps of margin; the RTL, pins and budget unchanged | `runs/release_1_3.rst`, causes in `runs/hold_causes_1_3.rst`, trial in `runs/trial_1_3.rst` | `make signoff`: partition `SIGNOFF FAIL trig_channel (not signed off): 28 passed; failed: record`, top `SIGNOFF FAIL trig_top (not signed off): 27 passed; failed: levels, record; open: mutants`, then `--record`: partition `SIGNOFF PASS trig_channel: 28 passed`, top `SIGNOFF OPEN trig_top (not signed off): 28 passed; open: mutants`; VIEW CHECK PASS (at most +0.7 ps), flat timing, reset and scan checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF FAIL trig_top (not signed off): 29 passed; failed: mutants` (the tool row, open in the other runs) |
-| 1.4 | `8969b49` | single-shot arming as the functional ECO `eco1` on release 1.3's routed top: the patch (RTL, model, vectors, the phase `single_shot` of `test=resets`), the edit by register and net name (3 scan flops, 21 gates), a route of the changed nets with a local repair, `signoff/trig_top_eco1.toml` with `[frozen]` and the ECO's goals; release 1.3's levels unchanged | `runs/eco1.rst` | `signoff run signoff/trig_top_eco1.toml` (the ECO on release 1.3's run of record build): `SIGNOFF FAIL trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants` before its first `--record`; `--record`: see `runs/eco1.rst`; CI at `8969b49`: `CI PASS` with the ECO's function check open on mutants only |
+| 1.4 | `8969b49` | single-shot arming as the functional ECO `eco1` on release 1.3's routed top: the patch (RTL, model, vectors, the phase `single_shot` of `test=resets`), the edit by register and net name (3 scan flops, 21 gates), a route of the changed nets with a local repair, `signoff/trig_top_eco1.toml` with `[frozen]` and the ECO's goals; release 1.3's levels unchanged | `runs/eco1.rst` (the ECO at `8969b49` on release 1.3's run of record build); the clean run at `1543a0b` for the frozen levels | clean run: partition `SIGNOFF PASS trig_channel: 29 passed`, top `SIGNOFF OPEN trig_top (not signed off): 29 passed; open: mutants`, own checks pass; ECO: `SIGNOFF FAIL trig_top_eco1 (not signed off): 28 passed; failed: record; open: mutants`, then `--record`: `SIGNOFF OPEN trig_top_eco1 (not signed off): 28 passed; open: mutants`, own checks pass; `--release`: partition `SIGNOFF PASS trig_channel: 29 passed`, top and ECO `SIGNOFF FAIL ... 29 passed; failed: mutants` (the tool rows) |
 
 Each release builds from its commit with `make signoff`. The commits after
 `ebe1825` up to `fe79af8` change the documents, the run records, the pending
