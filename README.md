@@ -404,7 +404,7 @@ clock tree (`tests/scan_order/run.tcl`), the test of the ECO stages' route check
 the test of the view check's fixed reference register and the tests of the
 partition model's writing (`tests/model_views/run.py`: conditional arcs under
 case analysis, the shift Liberty copy, the calibration's tables and its stop on
-too high an early derate), in about 9 minutes on 15 cores without the ECO's step (17.5 minutes with it, at `8969b49`, on a loaded machine). The mutant check
+too high an early derate), in about 12 minutes on 15 cores with the ECO's step (734 s at `c1f71e4`, beside one other flow). The mutant check
 runs first and alone. On the top it gives 25 or 26 of 30 against a bar of
 85%, as it sets survivor #31 aside or not, and stands in `signoff/pending`.
 
