@@ -262,8 +262,11 @@ What failed or went unchecked
 -----------------------------
 
 - The mutant check, 25 of 30 against 85%, with release 1.3's five survivors; the ``tool:`` row stands.
-- The clean run's own ECO, at ``1543a0b``, carried the unbalanced chains. The ECO at ``8969b49`` was not run again
-  on that clean build, for lack of time in the session; its start database is byte-identical to the one used.
+- The clean run's own ECO, at ``1543a0b``, carried the unbalanced chains. The final ECO was made again on that
+  build by ``make signoff-eco1`` at ``c1f71e4`` (flow files as at ``8969b49``): its edit and final databases are
+  byte-identical to the development run's (MD5 of ``eco1_1_edit.odb``, ``6_final.odb`` and ``6_final.def``), and its
+  sign-off gave ``SIGNOFF OPEN trig_top_eco1 (not signed off): 29 passed; open: mutants``, with ``record`` passing.
+  The ECO's own checks on that build were still running when this record was written.
 - The pin without an access point (``crossing_offset[147]``'s SE) is routed round, not understood.
 - The reset check does not set ``single`` to 1, so a missing reset of ``armed_before_q`` alone would pass it, since
   ``armed_q`` reloads it one cycle after the reset.

@@ -36,9 +36,12 @@ byte and gave `SIGNOFF PASS trig_channel: 29 passed` and `SIGNOFF OPEN
 trig_top (not signed off): 29 passed; open: mutants`, with `record` passing
 on release 1.3's figures, and the own checks passed on both frozen levels.
 Its ECO was the first version, whose chains failed the chain check; the ECO
-was fixed twice after it (`runs/eco1.rst`), and its figures here are from
-`make signoff-eco1` and the ECO's own checks at `8969b49` on release 1.3's
-run of record build, whose start databases carry the same checksums. The
+was fixed twice after it (`runs/eco1.rst`). `make signoff-eco1` at
+`c1f71e4` on that clean build then made the final ECO again, byte for byte
+the database of its development run, and gave `SIGNOFF OPEN trig_top_eco1
+(not signed off): 29 passed; open: mutants`, `record` passing on the
+figures of the ECO's `--record` run. The ECO's figures here are from that
+development run at `8969b49` on release 1.3's run of record build. The
 release runs: `SIGNOFF PASS trig_channel: 29 passed`, `SIGNOFF FAIL
 trig_top (not signed off): 29 passed; failed: mutants` and `SIGNOFF FAIL
 trig_top_eco1 (not signed off): 29 passed; failed: mutants`, the `tool:`
