@@ -231,13 +231,12 @@ runs/%_routed.png: $(BUILD)/%/6_final.odb FORCE
 # Every level from its sources to GDS, the hand-off views, then the sign-off command on each level and the
 # project's own checks. A failing level does not stop the others from being judged: each level's run writes its
 # exit status, and the last step fails if any did. With make -j 2 the partition's sign-off runs while the top is
-# built. The single-shot ECO (eco/eco1.mk) is made on the top's routed database and signed off from its patched copy.
+# built.
 .PHONY: signoff-channel signoff-top
-signoff: signoff-channel signoff-top signoff-eco1
+signoff: signoff-channel signoff-top
 	status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
-	for level in trig_channel trig_top trig_top_eco1; do \
+	for level in trig_channel trig_top; do \
 	  code=$$(cat build/signoff/$$level.status); echo "signoff run $$level: exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
@@ -274,5 +273,3 @@ clean-flow:
 FORCE:
 include scripts/own_checks.mk
 include flow/views.mk
-include eco/eco1.mk
-include scripts/eco1_checks.mk

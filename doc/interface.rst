@@ -476,11 +476,11 @@ channel wins. At most one event leaves per cycle.
 Single-shot arming
 ~~~~~~~~~~~~~~~~~~
 
-Single-shot arming is the behaviour of the ``eco1`` design, release 1.4, made
-as an ECO on release 1.3's routed top. In release 1.3, the frozen design,
-``CTRL`` bits ``[15:12]`` are ignored on a write and read 0, ``STATUS[1]``
-reads 0, and every slot may send an event as described above. Ports, pin
-order, latency and throughput are the same in both.
+The spine has single-shot arming from release 1.5 on. Release 1.4 had the same
+behaviour as an ECO on release 1.3's routed top. In release 1.3 ``CTRL`` bits
+``[15:12]`` are ignored on a write and read 0, ``STATUS[1]`` reads 0, and every
+slot may send an event as described above. Ports, pin order, latency and
+throughput are the same in all three.
 
 With ``CTRL.single`` at 0 the spine is free-running and behaves exactly as in
 release 1.3. In single-shot mode it sends one event for each arming:
@@ -689,8 +689,8 @@ Spine registers
      - 0x0011
      - ``[0] rise``, ``[1] fall``, ``[2] coinc_enable``, ``[3] seq_enable``,
        ``[7:4] source`` (channel mask), ``[11:8] coinc`` (channel mask).
-       In the ``eco1`` design also ``[12] single`` (reset 0) and ``[13] arm``
-       (a command that reads 0), see Single-shot arming
+       ``[12] single``, ``[13] arm`` (a command that reads 0), see
+       Single-shot arming
    * - 0x01
      - ``HOLDOFF_LO``
      - rw
@@ -721,8 +721,8 @@ Spine registers
      - ``STATUS``
      - ro
      - 0x0000
-     - ``[0] stale`` (a stale record was discarded, sticky until reset).
-       In the ``eco1`` design also ``[1] armed``
+     - ``[0] stale`` (a stale record was discarded, sticky until reset),
+       ``[1] armed``
    * - 0x09
      - ``EVENTS``
      - ro
@@ -767,7 +767,7 @@ Where requests meet
      - All four records of one slot are taken in the same cycle.
    * - Two candidates with equal time
      - The lowest channel wins.
-   * - ``CTRL`` write and event (``eco1``)
+   * - ``CTRL`` write and event
      - See the table in Single-shot arming. A disarmed slot in single-shot
        mode leaves the holdoff and the sequence re-arm as with no candidate.
    * - Holdoff and sequence re-arm

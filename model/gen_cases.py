@@ -4,9 +4,10 @@ import sys
 
 import numpy
 
-from casework import GENERATED, RELEASE, Case, CaseError, write_lines
-from trig_model import (ABOVE, BELOW, FALLING, LANES, RISING, SPINE, STATUS_DONE, STATUS_IN_RESET, STATUS_NO_REGISTER,
-                        ModelError, channel_records, interpolate, update_lane)
+from casework import EXACT_LEAD, GENERATED, RELEASE, Case, CaseError, write_lines
+from trig_model import (ABOVE, BELOW, FALLING, FRAME_AFTER_RESET, FRAME_AT_ISSUE, FRAME_CALIBRATE, FRAME_LANDS, LANES,
+                        RISING, SPINE, STATUS_DONE, STATUS_IN_RESET, STATUS_NO_REGISTER, ModelError, Options,
+                        channel_records, interpolate, update_lane)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -1103,6 +1104,240 @@ def resets():
     return case
 
 
+# SINGLE-SHOT ARMING
+# Played as a phase of the bench's resets run. The calibration write arms the spine in a stretch with a
+# crossing in every slot, and the bench takes the landing of the spine's writes from the slot of its event,
+# so that each write marked as landing exactly lands at the end of the cycle of the slot it names. The
+# bench sends a frame within a ring cycle of its issue edge and a spine write lands 5 to 25 slots after that
+# edge, so the other frames are run with landings from 10 edges before to 60 edges after their issue.
+SINGLE = 1 << 12
+ARM = 1 << 13
+CALIBRATION_SPAN = range(-10, 81)
+SHOT_VARIANTS = [Options(399, 60), Options(5, -10), Options(5, 60), Options(399, -10)]
+SHOT_SPACING = 200
+SHOT_READ_SPAN = 100
+
+
+def single_shot():
+    case = Case("single_shot", 20000)
+    case.calibration_span = CALIBRATION_SPAN
+    case.variants = SHOT_VARIANTS
+    case.frame_spacing = SHOT_SPACING
+    case.read_span = SHOT_READ_SPAN
+    free = spine_control()
+    sequence = spine_control(sequence=1)
+    both = spine_control(rise=1, fall=1)
+    rising = split_word(LOW, HIGH, 8)
+    outcomes = []
+    quiet = []
+    cursor = {"edge": 0}
+    for channel in range(4):
+        case.hold(channel, RELEASE, case.stimulus.edges, LOW)
+
+    def step(edge=None):
+        cursor["edge"] = max(edge or 0, cursor["edge"] + SHOT_SPACING)
+        return cursor["edge"]
+
+    def write(address, value, kind=FRAME_AT_ISSUE):
+        edge = step()
+        case.write(edge, SPINE, address, value, kind=kind)
+        return edge
+
+    def read(address, kind=FRAME_AT_ISSUE, edge=None):
+        case.read(step(edge), SPINE, address, kind=kind)
+
+    def control(value):
+        return write(CTRL, value)
+
+    def crossings(start, count, channel=0, word=rising):
+        case.words(channel, start, [word] * count)
+
+    # The exact write starts EXACT_LEAD edges ahead of the slot it lands in
+    def exact(value, offset=0):
+        landing = cursor["edge"] + SHOT_SPACING + EXACT_LEAD + offset
+        case.write(landing, SPINE, CTRL, value, kind=FRAME_LANDS)
+        cursor["edge"] = landing - EXACT_LEAD
+        return landing - offset
+
+    def landed():
+        return cursor["edge"] + SHOT_SPACING
+
+    def settle(shot, span=100):
+        quiet.append((shot, shot + span))
+        cursor["edge"] = max(cursor["edge"], shot + 100)
+
+    # CALIBRATION: ONE SHOT WITH A CROSSING IN EVERY SLOT, HOLDOFF 0
+    control(SINGLE | free)
+    read(CTRL)
+    read(SPINE_STATUS)
+    read(EVENTS)
+    calibration = write(CTRL, ARM | SINGLE | free, kind=FRAME_CALIBRATE)
+    first, last = calibration + CALIBRATION_SPAN[0] + 1, calibration + CALIBRATION_SPAN[-1] + 1
+    crossings(calibration - 50, last + 150 - (calibration - 50))
+    settle(last + 1, 150)
+    read(EVENTS, edge=last + 100)
+
+    # READ-MODIFY-WRITE AFTER THE SHOT
+    read(CTRL)
+    read(SPINE_STATUS)
+    start = control(SINGLE | both)
+    crossings(start - 100, 300)
+    settle(start - 100, 400)
+    read(EVENTS)
+
+    # ARM WRITE LANDING IN THE SLOT OF THE SHOT
+    control(ARM | SINGLE | free)
+    read(SPINE_STATUS)
+    read(CTRL)
+    shot = exact(ARM | SINGLE | free)
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True)]
+    settle(shot + 1)
+    read(SPINE_STATUS)
+
+    # ARM WRITE LANDING IN THE SLOT AFTER THE SHOT
+    control(ARM | SINGLE | free)
+    shot = exact(ARM | SINGLE | free, 1)
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True), (shot + 1, False), (shot + 2, True)]
+    settle(shot + 3)
+    read(SPINE_STATUS)
+    read(EVENTS)
+
+    # ARM WRITE LANDING IN THE SLOT OF A FREE-RUNNING EVENT
+    control(free)
+    shot = exact(ARM | SINGLE | free)
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True), (shot + 1, True)]
+    settle(shot + 2)
+    read(SPINE_STATUS)
+
+    # ARM WRITE LANDING IN THE SLOT AFTER A FREE-RUNNING EVENT
+    control(free)
+    shot = exact(ARM | SINGLE | free, 1)
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True), (shot + 1, True), (shot + 2, True)]
+    settle(shot + 3)
+    read(SPINE_STATUS)
+
+    # SINGLE CLEARED WHILE ARMED, ALSO WITH THE ARM BIT SET
+    for clear in (free, ARM | free):
+        control(ARM | SINGLE | free)
+        read(SPINE_STATUS)
+        control(clear)
+        read(SPINE_STATUS)
+        read(CTRL)
+        start = landed()
+        crossings(start, 10)
+        outcomes += [(edge, True) for edge in range(start, start + 10)]
+        cursor["edge"] = start + 10
+
+    # ARM WRITE WHILE ARMED
+    control(ARM | SINGLE | free)
+    control(ARM | SINGLE | free)
+    read(SPINE_STATUS)
+    shot = landed()
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True)]
+    settle(shot + 1)
+
+    # READ-MODIFY-WRITE WHILE ARMED
+    control(ARM | SINGLE | free)
+    control(SINGLE | both)
+    read(SPINE_STATUS)
+    read(CTRL)
+    shot = landed()
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True)]
+    settle(shot + 1)
+    read(SPINE_STATUS)
+
+    # HOLDOFF OVER CLOSED SLOTS
+    # 100 samples from a crossing at lane 8 end at lane 12 six slots later. A closed slot that took its
+    # candidate as an event would move the bound and the shot after it.
+    write(HOLDOFF_LO, 100)
+    write(HOLDOFF_HI, 0)
+    control(ARM | SINGLE | free)
+    shot = exact(ARM | SINGLE | free, 1)
+    crossings(shot, 450)
+    outcomes += [(shot - 1, False), (shot, True)] + [(edge, False) for edge in range(shot + 1, shot + 7)]
+    outcomes += [(shot + 7, True)]
+    settle(shot + 8)
+    late = exact(ARM | SINGLE | free)
+    require(late + 1 < shot + 450, "single_shot: holdoff crossings too short")
+    outcomes += [(late, False), (late + 1, True)]
+    settle(late + 2)
+    read(EVENTS)
+
+    # HOLDOFF BELOW ONE SLOT
+    write(HOLDOFF_LO, 8)
+    write(HOLDOFF_HI, 0)
+    control(ARM | SINGLE | free)
+    shot = landed()
+    crossings(shot, 200)
+    outcomes += [(shot - 1, False), (shot, True)]
+    settle(shot + 1)
+    read(EVENTS)
+
+    # SEQUENCE RE-ARM OVER A CLOSED SLOT
+    # A is ch1 rising and B ch0 rising. The B of a closed slot leaves the A before it for the next shot.
+    write(HOLDOFF_LO, 0)
+    write(HOLDOFF_HI, 0)
+    write(SEQ, 0x01)
+    control(SINGLE | sequence)
+    control(ARM | SINGLE | sequence)
+    first_a = landed()
+    cursor["edge"] = first_a + 10
+    shot = exact(ARM | SINGLE | sequence)
+    for start in (first_a, shot - 5):
+        crossings(start, 1, channel=1, word=split_word(LOW, HIGH, 4))
+        crossings(start + 1, 1, channel=1, word=split_word(HIGH, LOW, 8))
+    for start in (first_a + 1, shot - 4, shot + 2):
+        crossings(start, 1)
+    outcomes += [(first_a + 1, True), (shot - 4, False), (shot + 2, True)]
+    settle(shot + 3)
+    read(EVENTS)
+    control(SINGLE | free)
+
+    # RING RESET ALONE WHILE ARMED
+    control(ARM | SINGLE | free)
+    ring_reset = cursor["edge"] + SHOT_SPACING
+    case.stimulus.ring_rst_n[ring_reset:ring_reset + 40] = 0
+    read(SPINE_STATUS, kind=FRAME_AFTER_RESET, edge=ring_reset + 40)
+    shot = landed()
+    crossings(shot, 40)
+    outcomes += [(shot - 1, False), (shot, True)]
+    settle(shot + 1)
+
+    # CORE RESET WHILE ARMED
+    control(ARM | SINGLE | free)
+    read(SPINE_STATUS)
+    core_reset = cursor["edge"] + SHOT_SPACING
+    case.core_reset(core_reset, 80)
+    read(SPINE_STATUS, kind=FRAME_AFTER_RESET, edge=core_reset + 82)
+    read(CTRL)
+    start = landed()
+    crossings(start, 10)
+    outcomes += [(edge, True) for edge in range(start, start + 10)]
+    cursor["edge"] = start + 10
+    read(EVENTS)
+    case.trim(cursor["edge"] + SHOT_SPACING)
+
+    def check(case, result):
+        fired = {edge for edge, _ in result.events}
+        for edge, expected in outcomes:
+            outcome = "gives no" if expected else "gives an"
+            require((edge in fired) == expected, f"single_shot: slot at {edge} {outcome} event")
+        for start, stop in quiet:
+            found = sorted(edge for edge in fired if start <= edge < stop)
+            require(not found, f"single_shot: events at {found[:4]} after a shot")
+        require(result.releases == [RELEASE, core_reset + 80], f"single_shot: releases {result.releases}")
+        shots = sorted(edge for edge, _ in case.calibration_events)
+        require(shots == list(range(first, last + 1)), "single_shot: a calibration landing without its event")
+    case.checks.append(check)
+    return case
+
+
 # CHANNEL CASES
 # Run by the channel testbench alone, on channel 0. credits.hex is the testbench's credit plan: from each
 # listed edge on, whether it withholds rec_credit and how many edges after a record it returns the
@@ -1356,7 +1591,7 @@ def credit_return():
 
 
 CASES = [workload, latency, holdoff, bank_boundary, band_load, lane_lock, core_reset, glitch_triangle,
-         window_change, timebase, qualify, resets, record_queue, credit_return]
+         window_change, timebase, qualify, resets, record_queue, credit_return, single_shot]
 
 
 def main(names):

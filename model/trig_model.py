@@ -21,6 +21,11 @@ STATUS_DONE = 1
 STATUS_IN_RESET = 2
 STATUS_NO_REGISTER = 3
 
+FRAME_AT_ISSUE = 0
+FRAME_LANDS = 1
+FRAME_AFTER_RESET = 2
+FRAME_CALIBRATE = 3
+
 
 # LANE ROTATION
 
@@ -324,11 +329,17 @@ class Spine:
         self.event_count = 0
         self.last_time = None
         self.bound = None
+        self.command = None
+        self.armed = False
+        self.armed_before = False
+        self.fired = False
+        self.spent = False
         self.history = {(channel, slope): [] for channel in range(CHANNELS) for slope in (RISING, FALLING)}
 
     def write(self, address, value):
         if address == 0x00:
-            self.control = value & 0xFFF
+            self.control = value & 0x1FFF
+            self.command = value
         elif address == 0x01:
             self.holdoff_low_staged = value & 0xFFFF
         elif address == 0x02:
@@ -351,10 +362,28 @@ class Spine:
             0x03: self.coinc_window,
             0x04: self.sequence,
             0x05: self.sequence_window,
-            0x08: 0,
+            0x08: int(self.armed) << 1,
             0x09: self.event_count & 0xFFFF,
         }
         return values.get(address)
+
+    # SINGLE-SHOT ARMING
+    # Called once a cycle, after the writes that landed at the end of the cycle before, with the RTL's three
+    # flops: armed, armed one cycle earlier and the event flop. An event spends the arming only when it was
+    # sent while armed.
+    def clock(self):
+        command = self.command
+        arm_write = command is not None and (command >> 12) & 3 == 3
+        single_off = command is not None and not (command >> 12) & 1
+        armed_before = self.armed
+        self.armed = arm_write or (self.armed and not single_off and not self.spent)
+        self.armed_before = armed_before
+        self.spent = self.fired and self.armed_before
+        self.fired = False
+        self.command = None
+
+    def slot_open(self):
+        return not (self.control >> 12) & 1 or (self.armed and not self.spent)
 
     def slot(self, edge, cycle, crossings):
         for channel, slope, lane, fraction in crossings:
@@ -393,9 +422,10 @@ class Spine:
             if self.bound is not None and time < self.bound:
                 continue
             candidates.append((time, channel, slope, lane, fraction))
-        if not candidates:
+        if not candidates or not self.slot_open():
             return
         time, channel, slope, lane, fraction = min(candidates)
+        self.fired = True
         self.last_time = time
         self.bound = time + 256 * self.holdoff
         self.event_count += 1
@@ -428,14 +458,21 @@ class Result:
         self.aligns = []
 
 
-def simulate(stimulus, frames, end, options=None, probe_edges=()):
+# A frame that lands exactly takes effect at the end of the cycle of its slot, so the next slot sees it.
+# The landing of a calibration write is given by the caller.
+def simulate(stimulus, frames, end, options=None, probe_edges=(), calibration_landing=None):
     options = options or Options()
     channels = [Channel(index, options) for index in range(CHANNELS)]
     spine = Spine()
     writes = {}
     for frame in frames:
         if frame.write and frame.expect_status == STATUS_DONE:
-            edge = frame.issue + options.write_delay
+            if frame.kind == FRAME_LANDS:
+                edge = frame.issue + 1
+            elif frame.kind == FRAME_CALIBRATE:
+                edge = calibration_landing + 1
+            else:
+                edge = frame.issue + options.write_delay
             writes.setdefault(edge, []).append(frame)
     probes_at = {}
     for edge, node, address in probe_edges:
@@ -467,6 +504,7 @@ def simulate(stimulus, frames, end, options=None, probe_edges=()):
         for frame in writes.get(edge, ()):
             node = spine if frame.node == SPINE else channels[frame.node - 1]
             node.write(frame.address, frame.data)
+        spine.clock()
 
         if edge < stimulus.edges and stimulus.sync[edge]:
             align_due.add(edge + SYNC_TO_ALIGN)

@@ -14,6 +14,7 @@ module spine_event (
   input  logic [11:0]  arm_offset_next,
   input  logic [47:0]  event_cycle,
   input  logic [19:0]  cfg_holdoff,
+  input  logic         event_open,         // single-shot arming, from flops alone
   output logic         trg_valid,
   output logic [63:0]  trg_event
 );
@@ -64,11 +65,17 @@ module spine_event (
   end
 
   // HOLDOFF
+  // A closed stage acts as a holdoff that covers the slot. It joins the
+  // in-slot flag, which arrives early, so the holdoff state and the re-arm
+  // see a slot without a candidate.
+  logic        slot_open;
   logic [15:0] clear;
   logic [15:0] pass;
 
+  assign slot_open = remaining_in_slot_q & event_open;
+
   for (genvar i = 0; i < 16; i++) begin : g_clear
-    assign clear[i] = arm_ok[i] & remaining_in_slot_q & (candidate_offset[12*i+11:12*i] >= remaining_low_q);
+    assign clear[i] = arm_ok[i] & slot_open & (candidate_offset[12*i+11:12*i] >= remaining_low_q);
     assign pass[i] = candidate[i] & clear[i];
   end
 

@@ -22,6 +22,7 @@ module spine_regs (
   output logic [1:0]  cfg_seq_b_channel,
   output logic        cfg_seq_b_slope,
   output logic [15:0] cfg_seq_window,
+  output logic        event_open,        // the event stage may send in this slot
   input  logic        stale_pulse,
   input  logic        event_pulse
 );
@@ -35,7 +36,7 @@ module spine_regs (
   localparam logic [7:0] ADDR_STATUS = 8'h08;
   localparam logic [7:0] ADDR_EVENTS = 8'h09;
 
-  logic [11:0] ctrl_q;
+  logic [12:0] ctrl_q;
   logic [15:0] holdoff_staged_q;
   logic [19:0] holdoff_q;
   logic [9:0]  coinc_window_q;
@@ -78,9 +79,9 @@ module spine_regs (
 
   always_ff @(posedge ctrl_clk) begin
     if (rst) begin
-      ctrl_q <= 12'h011;
+      ctrl_q <= 13'h0011;
     end else begin
-      ctrl_q <= acc_wdata[11:0];
+      ctrl_q <= acc_wdata[12:0];
     end
   end
 
@@ -169,6 +170,33 @@ module spine_regs (
     end
   end
 
+  // SINGLE-SHOT ARMING
+  // CTRL[13] is a command bit. The event on trg_valid spends the arming only
+  // when it was sent while armed, which the spent check keeps from the cycle
+  // before, so an arm write landing beside a free-running event survives.
+  // Every term of event_open is a flop output, so that no gate follows fire.
+  logic armed_q;
+  logic armed_before_q;
+  logic arm_write;
+  logic single_write_off;
+  logic spent;
+
+  assign arm_write = write_ctrl & acc_wdata[12] & acc_wdata[13];
+  assign single_write_off = write_ctrl & ~acc_wdata[12];
+  assign spent = event_pulse & armed_before_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed_q <= 1'b0;
+      armed_before_q <= 1'b0;
+    end else begin
+      armed_q <= arm_write | (armed_q & ~single_write_off & ~spent);
+      armed_before_q <= armed_q;
+    end
+  end
+
+  assign event_open = ~ctrl_q[12] | (armed_q & ~spent);
+
   // EVENT COUNTER
   logic events_clk;
 
@@ -198,7 +226,7 @@ module spine_regs (
     write_allowed = 1'b0;
     case (acc_addr)
       ADDR_CTRL: begin
-        read_data = {4'd0, ctrl_q};
+        read_data = {3'd0, ctrl_q};
         write_allowed = 1'b1;
       end
       ADDR_HOLDOFF_LO: begin
@@ -222,7 +250,7 @@ module spine_regs (
         write_allowed = 1'b1;
       end
       ADDR_STATUS: begin
-        read_data = {15'd0, stale_q};
+        read_data = {14'd0, armed_q, stale_q};
       end
       ADDR_EVENTS: begin
         read_data = events_q;

@@ -69,6 +69,7 @@ module trig_spine (
   logic [15:0] cfg_seq_window;
   logic        stale_pulse;
   logic        event_pulse;
+  logic        event_open;
 
   ring_node u_ring_node (
     .ring_clk      (ring_clk),
@@ -111,6 +112,7 @@ module trig_spine (
     .cfg_seq_b_channel (cfg_seq_b_channel),
     .cfg_seq_b_slope   (cfg_seq_b_slope),
     .cfg_seq_window    (cfg_seq_window),
+    .event_open        (event_open),
     .stale_pulse       (stale_pulse),
     .event_pulse       (event_pulse)
   );
@@ -247,6 +249,7 @@ module trig_spine (
     .arm_offset_next  (arm_offset_next),
     .event_cycle      (event_cycle),
     .cfg_holdoff      (cfg_holdoff),
+    .event_open       (event_open),
     .trg_valid        (trg_valid),
     .trg_event        (trg_event)
   );

@@ -60,7 +60,7 @@ def check(level, override, out_dir, cycles, read_address):
     if result.returncode != 0:
         return f"vvp exit {result.returncode}, see {run_log}"
     if any(line.startswith("XCHECK FAIL") for line in lines):
-        return f"unknown or unchecked outputs, see {run_log}"
+        return f"the testbench reported a failure, see {run_log}"
     if f"XCHECK PASS {level}" not in lines:
         return f"no verdict from the testbench, see {run_log}"
     return None
@@ -75,7 +75,7 @@ def main():
     parser.add_argument("--level", choices=["both", *LEVELS], default="both")
     parser.add_argument("--override", help="folder whose RTL files replace those of the same name")
     parser.add_argument("--out", default="build/own/reset_xcheck")
-    parser.add_argument("--cycles", type=int, help="clk cycles after reset release")
+    parser.add_argument("--cycles", type=int, help="clk cycles out of reset, summed over the resets")
     parser.add_argument("--read-address", type=hexadecimal, metavar="HEX",
                         help="spine register that the top's bench reads over the ring instead of CTRL")
     args = parser.parse_args()

@@ -29,6 +29,13 @@ module trig_tb;
   localparam int EXPECT_DONE = 0;
   localparam int EXPECT_DONE_OR_RESET = 1;
   localparam int EXPECT_RESET = 2;
+  localparam int CALIBRATE_DEPTH = 1024;
+  localparam logic [3:0] FRAME_LANDS = 4'd1;       // a spine write that lands at the end of its slot's cycle
+  localparam logic [3:0] FRAME_AFTER_RESET = 4'd2; // a read in the first ring cycle allowed after a reset
+  localparam logic [3:0] FRAME_CALIBRATE = 4'd3;   // a spine write whose landing the event it arms gives
+  localparam int LANDING_LEAD = 80;                // edges ahead of its landing that such a write starts
+  localparam int RING_PERIOD_EDGES = 10;           // clk edges in a ring_clk period at 1 ns
+  localparam int RING_RESET_EDGES = 40;            // the ring reset's minimum length in clk edges at 1 ns
 
   // PINS
   logic         clk = 1'b0;
@@ -101,6 +108,23 @@ module trig_tb;
   int    frames_sent = 0;
   int    frames_good = 0;
   bit    finished = 1'b0;
+
+  // WRITE LANDING
+  // The clk edge at each recent ring_clk edge, and the calibrated number of clk edges from the ring edge that
+  // samples a spine write's first word to the end of the cycle in which it lands, counted in the slots of
+  // the event stage.
+  localparam int RING_EDGE_DEPTH = 64;
+  int ring_clock_edge [RING_EDGE_DEPTH];
+  int ring_edges = 0;
+  bit calibrating = 1'b0;
+  bit landing_known = 1'b0;
+  int calibration_edge = 0;
+  int landing_delay = 0;
+
+  always @(posedge ring_clk) begin
+    ring_edges = ring_edges + 1;
+    ring_clock_edge[ring_edges % RING_EDGE_DEPTH] = edge_number;
+  end
 
   // CLOCKS
   initial begin
@@ -334,6 +358,8 @@ module trig_tb;
   longint       traffic_words = 0;
   int           traffic_first = -1;
   int           traffic_last = -1;
+  int           case_base = 0;                // the edge that samples the case's first stimulus line
+  int           earlier_events = 0;           // expected events of a case played before this one
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -461,6 +487,9 @@ module trig_tb;
   endtask
 
   task automatic apply_stim(input logic [799:0] word);
+    if ((rst_n === 1'b0 && word[799]) || (ring_rst_n === 1'b0 && word[798])) begin
+      release_ring_edge = u_ring.ring_cycle + 1;
+    end
     rst_n = word[799];
     ring_rst_n = word[798];
     timebase_sync = word[797];
@@ -559,8 +588,8 @@ module trig_tb;
   always @(negedge clk) begin
     monitor_outputs(edge_number + 1);
     if (case_mode) begin
-      if (edge_number + 1 < stim_count) begin
-        apply_stim(stim_memory[edge_number + 1][799:0]);
+      if (edge_number + 1 - case_base < stim_count) begin
+        apply_stim(stim_memory[edge_number + 1 - case_base][799:0]);
       end else begin
         apply_stim({4'b1100, 796'h0});
       end
@@ -619,7 +648,9 @@ module trig_tb;
 
     // COMPARE
     // A mismatch that equals one of the next few expected events counts those before it as missing.
-    if (case_mode) begin
+    if (case_mode && calibrating) begin
+      check_calibration(value, arrival);
+    end else if (case_mode) begin
       skip = 0;
       while (skip < LOOK_AHEAD && event_index + skip < event_count
              && event_memory[event_index + skip][63:0] !== value) begin
@@ -820,17 +851,42 @@ module trig_tb;
     logic [15:0]  returned_data;
     for (int i = 0; i < ring_count; i++) begin
       frame = ring_memory[i][111:0];
-      wait (edge_number >= int'(frame[111:80]));
-      @(posedge ring_clk);
+      if (frame[111:108] == FRAME_LANDS) begin
+        wait (edge_number >= int'(frame[107:80]) + case_base - LANDING_LEAD);
+      end else begin
+        wait (edge_number >= int'(frame[107:80]) + case_base);
+      end
       frames_sent = frames_sent + 1;
-      u_ring.transfer(frame[79:64], frame[63:48], RING_TIMEOUT, ok, returned_header, returned_data);
+      case (frame[111:108])
+        FRAME_LANDS: begin
+          send_landing(int'(frame[107:80]) + case_base, frame[79:64], frame[63:48]);
+        end
+        FRAME_AFTER_RESET: begin
+          u_ring.send_at(release_ring_edge + 2, frame[79:64], frame[63:48]);
+          if (u_ring.sent_edge != release_ring_edge + 2) begin
+            report_error($sformatf("bench: frame %0d sampled at ring edge %0d, meant for %0d", i, u_ring.sent_edge,
+                                   release_ring_edge + 2));
+          end
+        end
+        FRAME_CALIBRATE: begin
+          @(posedge ring_clk);
+          calibrating = 1'b1;
+          u_ring.send(frame[79:64], frame[63:48]);
+          calibration_edge = ring_clock_edge[u_ring.sent_edge % RING_EDGE_DEPTH];
+        end
+        default: begin
+          @(posedge ring_clk);
+          u_ring.send(frame[79:64], frame[63:48]);
+        end
+      endcase
+      u_ring.receive(RING_TIMEOUT, ok, returned_header, returned_data);
       if (!ok) begin
         report_error($sformatf("ring frame %0d (%h %h, issued after edge %0d) not returned", i, frame[79:64],
-                               frame[63:48], frame[111:80]));
+                               frame[63:48], frame[107:80]));
       end else if (returned_header !== frame[47:32]
                    || (returned_data & frame[15:0]) !== (frame[31:16] & frame[15:0])) begin
         report_error($sformatf("ring frame %0d (%h %h, issued after edge %0d): expected %h %h under mask %h, got %h %h",
-                               i, frame[79:64], frame[63:48], frame[111:80], frame[47:32], frame[31:16], frame[15:0],
+                               i, frame[79:64], frame[63:48], frame[107:80], frame[47:32], frame[31:16], frame[15:0],
                                returned_header, returned_data));
       end else begin
         frames_good = frames_good + 1;
@@ -838,15 +894,21 @@ module trig_tb;
     end
   endtask
 
-  // Plays the case folder's stimulus and frames and compares every event
-  task automatic play_case();
+  // Plays the case folder's stimulus and frames and compares every event. A later case starts at the next
+  // falling clk edge, and its edges count from the one that samples its first line.
+  task automatic play_case(input bit later = 1'b0);
     bit ok;
     load_case(ok);
     if (!ok) begin
       finish_run();
       return;
     end
-    watchdog_edge = ((end_edge > stim_count) ? end_edge : stim_count) + 2 * ring_count * RING_TIMEOUT * 10 + 20000;
+    if (later) begin
+      @(negedge clk);
+      case_base = edge_number + 1;
+    end
+    watchdog_edge = case_base + ((end_edge > stim_count) ? end_edge : stim_count) + 2 * ring_count * RING_TIMEOUT * 10
+                    + 20000;
     apply_stim(stim_memory[0][799:0]);
     case_mode = 1'b1;
 
@@ -862,7 +924,7 @@ module trig_tb;
     join_none
 
     play_ring();
-    wait (edge_number >= end_edge && edge_number >= stim_count);
+    wait (edge_number >= end_edge + case_base && edge_number >= stim_count + case_base);
     if (!core_reset_seen) begin
       report_error("the stimulus never held rst_n low");
     end
@@ -887,6 +949,161 @@ module trig_tb;
       report_latency();
     end
     finish_run();
+  endtask
+
+  // SINGLE-SHOT PHASE
+  // The case single_shot played after the run's own checks. Its calibration write arms the spine in a
+  // stretch with a crossing in every slot; the slot of the one event gives the landing, and every write
+  // marked to land exactly is then sent from the ring edge that makes it land in the cycle of its slot.
+  logic [96:0] calibrate_memory [CALIBRATE_DEPTH];
+  int          calibrate_count = 0;
+
+  task automatic load_calibration(output bit ok);
+    string path;
+    path = {case_dir, "calibrate.hex"};
+    ok = 1'b0;
+    calibrate_count = 0;
+    if (!file_exists(path)) begin
+      report_error($sformatf("missing %s", path));
+      return;
+    end
+    for (int i = 0; i < CALIBRATE_DEPTH; i++) begin
+      calibrate_memory[i] = {1'b1, 96'h0};
+    end
+    $readmemh(path, calibrate_memory);
+    while (calibrate_count < CALIBRATE_DEPTH && calibrate_memory[calibrate_count][96] === 1'b0) begin
+      calibrate_count = calibrate_count + 1;
+    end
+    if (calibrate_count == 0 || calibrate_count == CALIBRATE_DEPTH) begin
+      report_error($sformatf("%s has %0d lines", path, calibrate_count));
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // Every core reset after the first and every ring reset alone is at its minimum length
+  task automatic check_reset_lengths(output bit ok);
+    int core_low;
+    int ring_low;
+    ok = 1'b1;
+    core_low = 0;
+    ring_low = 0;
+    for (int i = 0; i <= stim_count; i++) begin
+      if (i < stim_count && stim_memory[i][799] === 1'b0) begin
+        core_low = core_low + 1;
+      end else begin
+        if (core_low != 0 && core_low != i && core_low != core_low_cycles) begin
+          report_error($sformatf("bench: a core reset of %0d edges in the phase, the minimum is %0d", core_low,
+                                 core_low_cycles));
+          ok = 1'b0;
+        end
+        core_low = 0;
+      end
+      if (i < stim_count && stim_memory[i][798] === 1'b0 && stim_memory[i][799] === 1'b1) begin
+        ring_low = ring_low + 1;
+      end else begin
+        if (ring_low != 0 && ring_low != RING_RESET_EDGES) begin
+          report_error($sformatf("bench: a ring reset of %0d edges in the phase, the minimum is %0d", ring_low,
+                                 RING_RESET_EDGES));
+          ok = 1'b0;
+        end
+        ring_low = 0;
+      end
+    end
+  endtask
+
+  // The event that the calibration write armed names its slot, so the write landed one slot before
+  task automatic check_calibration(input logic [63:0] value, input int arrival);
+    longint cycle;
+    int     word_edge;
+    bit     found;
+    calibrating = 1'b0;
+    cycle = longint'(value[59:12]);
+    word_edge = -1;
+    for (int i = origin_count - 1; i >= 0 && word_edge < 0; i--) begin
+      if (longint'(origin_edge[i]) + cycle < longint'(arrival)) begin
+        word_edge = origin_edge[i] + int'(cycle);
+      end
+    end
+    found = 1'b0;
+    for (int i = 0; i < calibrate_count && !found; i++) begin
+      if (int'(calibrate_memory[i][95:64]) + case_base == word_edge) begin
+        found = 1'b1;
+        if (calibrate_memory[i][63:0] !== value) begin
+          report_error($sformatf("calibration event %s at edge %0d, expected %s", describe_event(value), arrival,
+                                 describe_event(calibrate_memory[i][63:0])));
+        end
+      end
+    end
+    if (!found) begin
+      report_error($sformatf("calibration event %s at edge %0d is outside the span the model allows",
+                             describe_event(value), arrival));
+    end else begin
+      landing_known = 1'b1;
+      landing_delay = word_edge - 1 - calibration_edge;
+      earlier_events = earlier_events + 1;
+      $display("single-shot phase: a spine write lands %0d edges after its first ring edge", landing_delay);
+    end
+  endtask
+
+  // The ring clock is stretched once, by whole clk periods, so that a ring edge falls after the clk edge that
+  // lands the write in the cycle of slot landing_edge
+  task automatic send_landing(input int landing_edge, input logic [15:0] header, input logic [15:0] data);
+    int target;
+    int shift;
+    int next;
+    if (!landing_known) begin
+      report_error("bench: a write to land exactly before the calibration");
+      u_ring.send(header, data);
+      return;
+    end
+    target = landing_edge - landing_delay;
+    @(posedge ring_clk);
+    shift = (target - edge_number - RING_PERIOD_EDGES) % RING_PERIOD_EDGES;
+    if (shift < 0) begin
+      shift = shift + RING_PERIOD_EDGES;
+    end
+    next = edge_number + RING_PERIOD_EDGES + shift;
+    if (next > target) begin
+      report_error($sformatf("bench: the write to land at edge %0d comes too late", landing_edge));
+    end
+    ring_stretch_ns = real'(shift) * period_ns;
+    while (next < target) begin
+      @(posedge ring_clk);
+      next = edge_number + RING_PERIOD_EDGES;
+    end
+    u_ring.send(header, data);
+    if (ring_clock_edge[u_ring.sent_edge % RING_EDGE_DEPTH] != target) begin
+      report_error($sformatf("bench: the write to land at edge %0d sent after clk edge %0d, meant for %0d",
+                             landing_edge, ring_clock_edge[u_ring.sent_edge % RING_EDGE_DEPTH], target));
+    end
+  endtask
+
+  task automatic run_single_shot();
+    bit ok;
+    if (period_ns != 1.0) begin
+      report_error("single-shot phase: write landings are placed for a 1 ns clk");
+      return;
+    end
+    case_mode = 1'b0;
+    earlier_events = earlier_events + event_count;
+    event_index = 0;
+    case_dir = "tests/cases/single_shot/";
+    load_calibration(ok);
+    if (!ok) begin
+      finish_run();
+      return;
+    end
+    play_case(1'b1);
+    if (finished) begin
+      return;
+    end
+    check_reset_lengths(ok);
+    if (!landing_known) begin
+      report_error("single-shot phase: no calibration event");
+    end
+    check_event_counter("end of the single-shot phase");
+    check_no_loss("end of the single-shot phase");
   endtask
 
   // Samples a cycle over the traffic span, given only when nothing was lost
@@ -920,7 +1137,8 @@ module trig_tb;
     finished = 1'b1;
     $display("FIGURE cycles %0d", edge_number + 1);
     $display("SUMMARY test=%s edges=%0d events=%0d expected=%0d frames=%0d/%0d latency=%0d..%0d errors=%0d",
-             test_name, edge_number + 1, events_seen, event_count + expect_total, frames_good, frames_sent,
+             test_name, edge_number + 1, events_seen, earlier_events + event_count + expect_total, frames_good,
+             frames_sent,
              (latency_max < 0) ? 0 : latency_min, latency_max, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1532,6 +1750,11 @@ module trig_tb;
     drop_pending("end of run");
     if (model_expired) begin
       report_error("bench: a checked stretch ran past the first band load");
+    end
+
+    run_single_shot();
+    if (finished) begin
+      return;
     end
     finish_run();
   endtask

@@ -385,8 +385,11 @@ changes). Every port stays positive against the unchanged budget.
 
 ## RTL freeze
 
-The RTL is frozen at commit `be4d6ad` (the last change to `rtl/`). Later RTL
-changes need a reason from a report, a review or a failing test. With the
+The RTL is frozen at commit `be4d6ad`. Later RTL changes need a reason from a
+report, a review or a failing test. The one change since is release 1.5's
+single-shot arming, release 1.4's functional ECO rolled into `rtl/`, `model/`,
+`tb/` and `tests/cases/` as its patch gave it, so that the base for metal-only
+ECOs carries it (`git diff c0953f9 -- rtl` is that patch's RTL part). With the
 frozen netlist at 54% starting utilization the outlines are:
 
 | Level | Die width x height (um) | Die area (um2) | Run |
