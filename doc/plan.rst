@@ -560,9 +560,10 @@ Release 1.4: single-shot arming
 -------------------------------
 
 Release 1.4 adds single-shot arming to the spine (``CTRL[12] single``,
-``CTRL[13] arm``, ``STATUS[1] armed``, specified in the interface note as the
-behaviour of the ``eco1`` design). It is made as a functional ECO on release
-1.3's routed top. Release 1.3's RTL, benches, constraints, flow scripts and
+``CTRL[13] arm``, ``STATUS[1] armed``, specified in the interface note). It is
+made as a functional ECO on release 1.3's routed top. Its patch, stages and
+sign-off configuration below are in release 1.4's commit (named in the
+README); from release 1.5 on the change is in the RTL. Release 1.3's RTL, benches, constraints, flow scripts and
 databases stay as they are, and ``make`` builds and signs them off first. The
 partitions, their database and their views are not touched.
 
@@ -653,3 +654,171 @@ The ECO has the top's locked limits and its own targets in
 - Hold not negative at every corner in both modes, flat timing across both
   levels with the ECO'd top, every boundary port positive, and the view check
   within 2 ps.
+
+Release 1.5: a base for metal-only ECOs
+---------------------------------------
+
+Once the base layers are taped out a fix can change metal only. Release 1.5
+is that base. It rolls release 1.4's single-shot arming into the RTL and
+places spare cells in both levels, as one full rebuild. Ports, pin order,
+the register map, latency and throughput are release 1.4's. The partition's
+outline, pins, obstructions and budget, and the top's die and pins, are
+unchanged.
+
+Single-shot arming in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` take release 1.4's patch
+as it is, in one commit, so ``git diff c0953f9 -- rtl`` is the patch's RTL
+part and the bench is the locked one. The three flops and the event stage's
+open term are as in the database ECO section above, now synthesized with the
+rest of the spine. The four-state reset check writes ``single`` and ``arm``,
+lets the shot go, arms again and resets the core while armed. Since
+``armed_before_q`` reaches no port while ``trg_valid`` is low, the check
+compares the spine's control flops with their reset values at the first edge
+after each release.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4's edit is the sample of a control fix: 3 scan flops, 20 gates and
+one HB4. A cluster carries about two thirds of it, so that most fixes of that
+size find what they need in one or two clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - General cluster
+     - Event cluster (top)
+   * - Scan flops
+     - 2 SDFHx1
+     - 2 SDFHx1
+   * - Inverters, buffer
+     - 2 INVx1, 1 BUFx2
+     - 2 INVx1, 1 BUFx4
+   * - NAND2, NOR2
+     - 2 NAND2x1, 2 NOR2x1
+     - 2 NAND2x2, 2 NOR2x2
+   * - Other gates
+     - AND2x2, OR2x2, AO21x1, OA21x2, XOR2x1
+     - the same
+   * - Delay cell, tie
+     - HB4xp67, TIELOx1
+     - the same
+   * - Cells, area
+     - 16, 1.93 um2
+     - 16, 2.19 um2
+
+The sizes are the smallest that the flow itself uses (it never picks the
+sub-x1 sizes), so a spare can take over a gate of the netlist one for one.
+Every input is tied low through the cluster's own TIELO (net
+``spare_<cluster>_low``), outputs are open, and the flops' clock, data, scan
+input and scan enable are tied with the rest, so they hang on no clock net
+and join no chain. Every instance is named ``spare_<cluster>_<cell>``
+(``spare_g03_nand2_1``, ``spare_e07_dff_0``, ``spare_b12_hb4_0``). Clusters
+``gNN`` are general, ``eNN`` lie over the top's event stage and ``bNN`` are
+the top's small groups of buffers and delay cells.
+
+The stage ``flow/openroad/spares.tcl`` runs after the power grid and before
+global placement at both levels. Each cluster stands in a stack of four rows
+centred on its point (about 2 um by 1 um), placed FIRM on free sites, so the
+placer flows round it. The lowest row, kept for the sample pins' port
+buffers, takes no spare, and the rows already stop at the register files'
+and partitions' halos. The spares and their tie nets are set dont_touch once
+the supplies are joined, so repair, buffering and the tree leave them alone.
+
+The cover rule is that every register lies within 20 um (Manhattan) of every
+cell of one whole cluster. In a stack the cell centres lie within about
+1.0 um of the cluster's centre across and 0.4 um up and down, and the stage
+keeps 0.3 um for the spacing of its sample points. A register on the core's
+edge row is thus covered by a cluster on a line a quarter of the core height
+away when it lies within 20 - 1.0 - 0.4 - 0.3 - h/4 um of it along the line.
+
+- Partition: the core is 147.4 um by 37.8 um, so two lines at a quarter and
+  three quarters of its height (10.53 um and 29.43 um) leave 8.9 um along a
+  line, a pitch of 17.7 um at most. At 17 um each line takes 9 clusters. The
+  rows below the three register files lie more than the reach from both
+  lines, and the stage adds one cluster below each (it measures the cover
+  over every row and places a cluster at each point left uncovered). That is
+  21 clusters, 336 cells and 40.4 um2 (1.6% of the cell area).
+- Top: its registers all lie in the spine, 102.4 um by 53.5 um, so its
+  clusters lie there. The event stage and the holdoff registers lie along
+  the spine's north edge (release 1.3: 43.5 um to 53.5 um up, 317.8 um to
+  386.8 um across), where the top's worst setup paths are. A fix there needs
+  a whole cluster within 10 um (review row B3), so a line of event clusters
+  at 48.5 um covers that band with 10 - 5.0 - 1.0 - 0.4 - 0.3 = 3.3 um along
+  the line, a pitch of 6.5 um and 16 clusters across the spine. The same
+  line covers the 20 um rule down to 33.5 um, and two general lines at
+  9.5 um and 27.5 um cover the rest of the spine at a pitch of 17 um, 6
+  clusters each.
+- The top's corridor carries the far channels' record wires and their
+  repeaters every 40 um, and the rows below the partitions carry the sample
+  pins' port buffers and hold cells. Neither holds a register, so they get
+  small groups: a BUFx4 and an HB4 (with their TIELO) every 40 um along the
+  corridor, 8.5 um above the partitions, clear of the trunk at 3 um and the
+  repeaters at 6 um, and a BUFx2 and two HB4 every 20 um below each
+  partition's sample pins, five rows up from the port buffers' row. That is
+  16 groups of 3 cells and 16 of 4.
+- The top then has 16 event and 12 general clusters and 32 groups, 560 cells
+  and 67.2 um2 (1.9% of its cell area).
+
+We state each level's count against its own cells in its final database,
+spares, partition instances, register files, taps and fill excluded. The
+partition comes to about 2.1% and the top to about 2.4%, over the 1% to 2%
+that a grid at the 20 um reach alone would need, because of the fills below
+the register files and, at the top, the event line's 10 um cover (256 cells).
+The run record gives the measured figures.
+
+Spare flops are the second exception to full scan, after the synchronizers'
+first stages. The chain stitching leaves them out by name, and the chain
+check and the scan shift simulation name them. A spare flop taken into use is
+hung on a leaf of its clock, given ``scan_en`` and stitched into the chain
+beside its leaf neighbours in the same metal edit, and its hold in shift mode
+is checked at FF.
+
+``scripts/spare_cells.py`` measures the spares on a database: the count by
+cell and class, each cluster's cells and place, the ties, the open outputs,
+dont_touch and fixed status, the keep-outs, and the largest distance from a
+register to a whole cluster (and, at the top, from the event stage's and
+holdoff registers to an event cluster). It fails on a miss, runs on the
+partition's placed database in CI and on both final databases in
+``make signoff``, and writes the integration notes' tables.
+
+Scan chain ends
+~~~~~~~~~~~~~~~
+
+The chains are stitched again along the clock tree, in equal shares of a
+walk down it. On release 1.5's first placement the walk's cut fell in the
+histogram column, and 110 um of wire ran from ``scan_in[0]`` to its chain's
+first flop behind a hold cell, 20 ps of setup at SS below release 1.3 on the
+placement estimate. A share may therefore start at any of its flops and go on
+round to the flop before it, whichever keeps its two ports nearest its ends.
+The one long hop then lies between two flops, with a full cycle for setup.
+
+Routed ECOs without help
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every routed ECO of release 1.3's top stopped once on DRT-1231 at the scan
+enable pin of ``u_spine.crossing_offset[147]``, a flop that no ECO changed,
+and a local repair routed round it. Its cause and the fix in the base are in
+release 1.5's run record. A trial metal-only edit on each level's final
+database (``make spare-trial``, outside ``make signoff``) shows that the base
+takes one: using spares alone, it hangs a spare flop on a ``clk`` leaf and
+stitches it into a chain, puts two spare gates into a live net without
+changing its function, and puts a spare HB4 on a hold path. It must route
+with no violation and no local repair, and sign-off's ``frozen`` check with
+``base_layers`` kept and ``equiv`` against the base must pass on it.
+
+Targets
+~~~~~~~
+
+- Every check of the locked limits at both levels.
+- Setup at SS at least +105.4 ps in the partition and +37.7 ps at the top,
+  release 1.3's less 5 ps, since the spares take placement room but no
+  path. Hold not negative at every corner in both modes, flat timing across
+  both levels with every boundary port positive, and the view check within
+  2 ps.
+- Hold buffers at most 1,383 in the partition and 517 at the top, release
+  1.3's plus 10%.
+- Spares as above, measured on both final databases.

@@ -354,7 +354,12 @@ def clock_source(inst):
 def check_chains(layout, level):
     expected = expected_chains(level)
     check(bool(expected), f"flow settings give the {level} scan chains by clock")
-    scan_flops = {inst.getName(): inst for inst in layout.cells if inst.getMaster().getName().startswith("SDFH")}
+    # Full scan has two exceptions: the synchronizers' first stages, which stay plain flops, and the spare flops,
+    # which hang on no clock and join no chain until a metal fix takes one into use.
+    scan_flops = {inst.getName(): inst for inst in layout.cells
+                  if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")}
+    spare_flops = [inst for inst in layout.cells
+                   if inst.getMaster().getName().startswith("SDFH") and inst.getName().startswith("spare_")]
     if not scan_flops:
         return
     chained, lengths = {}, {}
@@ -375,6 +380,7 @@ def check_chains(layout, level):
             check(end == [f"scan_out[{bit}]"], f"chain {bit} ends at scan_out[{bit}]")
             check(domains == {clock}, f"chain {bit} holds only flops on {clock} ({sorted(map(str, domains))})")
             check(not any("stage1_q" in inst.getName() for inst in order), f"chain {bit} holds no synchronizer first stage")
+            check(not any(inst.getName().startswith("spare_") for inst in order), f"chain {bit} holds no spare flop")
             for inst in order:
                 chained[inst.getName()] = chained.get(inst.getName(), 0) + 1
             lengths.setdefault(clock, []).append(len(order))
@@ -383,6 +389,12 @@ def check_chains(layout, level):
           f"({sum(1 for name in scan_flops if chained.get(name) != 1)} are not)")
     for clock, counts in lengths.items():
         check(max(counts) - min(counts) <= 1, f"chains on {clock} balanced ({counts})")
+    unhung = [inst for inst in spare_flops
+              if all(inst.findITerm(pin).getNet() is None or inst.findITerm(pin).getNet().getName().startswith("spare_")
+                     for pin in ("CLK", "SI", "SE"))]
+    check(len(unhung) == len(spare_flops), f"spare flops on their tie nets, off every clock and chain "
+          f"({len(spare_flops) - len(unhung)} of {len(spare_flops)} are not)")
+    print(f"{level}: {len(spare_flops)} spare flops outside the chains")
     plain = [inst.getName() for inst in layout.cells if inst.getMaster().getName().startswith("DFF")]
     check(all("stage1_q" in name for name in plain), f"only synchronizer first stages stay plain flops ({len(plain)})")
 

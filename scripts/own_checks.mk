@@ -12,6 +12,21 @@ own-checks:
 	$(PYTHON) scripts/scan_shift.py || status=1; \
 	$(PYTHON) scripts/check_floorplan.py trig_channel build/flow/trig_channel/6_final.odb --chains || status=1; \
 	$(PYTHON) scripts/check_floorplan.py trig_top build/flow/trig_top/6_final.odb --chains || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	exit $$status
+
+# SPARE CELLS
+# Count, ties, places and cover of both levels' spares on their final databases, with the integration tables
+SPARE_OUT := build/spares
+.PHONY: spares
+spares:
+	mkdir -p $(SPARE_OUT)
+	status=0; \
+	for level in trig_channel trig_top; do \
+	  $(PYTHON) scripts/spare_cells.py $$level build/flow/$$level/6_final.odb --table $(SPARE_OUT)/$$level.rst \
+	    > $(SPARE_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -1 $(SPARE_OUT)/$$level.log; \
+	done; \
 	exit $$status
 
 reset-xcheck:
@@ -43,26 +58,30 @@ scan-shift-placed:
 # HOLD BUFFERS
 # Each level's hold buffers by class and by the stage that inserted them (the tree's repair, global route, and the
 # final database, which takes the partition's routed ECO), and the share of its scan hops that carry one on the final
-# database with sign-off's parasitics at FF, against release 1.3's targets: in the partition at most half of release
-# 1.2's 3,013, at the top no more than release 1.2's 851, at most 10% of the hops at either level, and the top's
-# setup at SS, as sign-off measured it, no less than release 1.1's +26.7 ps.
+# database with sign-off's parasitics at FF, against release 1.5's targets: at most 10% above release 1.3's 1,257 in
+# the partition and 470 at the top, at most 10% of the hops at either level, and setup at SS, as sign-off measured
+# it, no more than 5 ps below release 1.3's +110.4 ps in the partition and +42.7 ps at the top.
 HOLD_OUT := build/hold
-HOLD_MAX_trig_channel := 1506
-HOLD_MAX_trig_top := 851
+HOLD_MAX_trig_channel := 1383
+HOLD_MAX_trig_top := 517
 HOLD_CHAINS_trig_channel := 0 1 2 3 4
 HOLD_CHAINS_trig_top := 20 21 22
 HOLD_JSON_trig_channel := designs/trig_channel.json
 HOLD_JSON_trig_top := design.json
-SETUP_MIN_NS := 0.0267
+SETUP_MIN_NS_trig_channel := 0.1054
+SETUP_MIN_NS_trig_top := 0.0377
 HOLD_TCL := openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
 .PHONY: hold-report
 hold-report:
 	status=0; \
 	$(MAKE) --no-print-directory hold-report-trig_channel || status=1; \
 	$(MAKE) --no-print-directory hold-report-trig_top || status=1; \
-	$(PYTHON) -c 'import json, sys; s = json.load(open("build/signoff/trig_top/report.json"))["figures"]["setup_slack_func_SS_ns"]; \
-	  print(f"SETUP trig_top SS {s * 1000:+.1f} ps"); sys.exit(0 if s >= $(SETUP_MIN_NS) else f"SETUP FAIL: under {$(SETUP_MIN_NS) * 1000:+.1f} ps")' \
-	  || status=1; \
+	for level in trig_channel:$(SETUP_MIN_NS_trig_channel) trig_top:$(SETUP_MIN_NS_trig_top); do \
+	  $(PYTHON) -c 'import json, sys; level, bound = sys.argv[1].split(":"); bound = float(bound); \
+	    s = json.load(open(f"build/signoff/{level}/report.json"))["figures"]["setup_slack_func_SS_ns"]; \
+	    print(f"SETUP {level} SS {s * 1000:+.1f} ps"); sys.exit(0 if s >= bound else f"SETUP FAIL {level}: under {bound * 1000:+.1f} ps")' \
+	    $$level || status=1; \
+	done; \
 	exit $$status
 
 hold-report-%: FORCE

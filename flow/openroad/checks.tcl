@@ -1,7 +1,9 @@
 # CONSTRAINTS
 # Unconstrained endpoints, unclocked registers, ports without a delay and loops stop the flow, except for the
-# items that match the patterns given (ports that have no path yet).
+# items that match the patterns given (ports that have no path yet) and the spare cells' pins, which are tied and
+# unclocked until a metal fix takes a spare into use.
 proc check_constraints {report {allowed {}}} {
+  lappend allowed spare_*
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops > $report
   set file [open $report]
   set lines [split [read $file] "\n"]

@@ -1,4 +1,4 @@
-set checkpoint 2_pdn
+set checkpoint 2_2_spares
 source flow/openroad/load.tcl
 source flow/openroad/checks.tcl
 

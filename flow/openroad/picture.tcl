@@ -35,4 +35,6 @@ if {$checkpoint eq "6_final"} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }
+# Spare cells in the first highlight colour
+select -type Inst -name spare_* -highlight 0
 save_image -width $width -area $area $picture

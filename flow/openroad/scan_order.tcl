@@ -240,7 +240,11 @@ proc reorder_scan_chains {} {
       error "the walk down $clock reaches [llength $walked] of its [dict size $chained] chained flops"
     }
 
-    # Equal shares, each given to the chain and the direction that keep its ports nearest its ends
+    # Equal shares, each given to the chain, the direction and the first flop that keep its ports nearest its ends.
+    # A share's ends are where the walk stood at the cut, which can be the far end of the level from the scan ports:
+    # on release 1.5's first placement a 110 um wire ran from scan_in[0] to its chain's first flop behind a hold
+    # cell, 20 ps of setup at SS below release 1.3. A share may therefore start at any of its flops and go on round
+    # to the flop before it, whose one long hop lies between two flops, with a full cycle for setup.
     set count [llength $bits]
     set total [llength $walked]
     set parts {}
@@ -256,10 +260,15 @@ proc reorder_scan_chains {} {
         set out [port_location "scan_out\[$bit\]"]
         foreach reverse {0 1} {
           set seq [expr {$reverse ? [lreverse $part] : $part}]
-          set d [expr {[manhattan $in [[lindex $seq 0] getLocation]] + [manhattan $out [[lindex $seq end] getLocation]]}]
-          if {$d < $distance} {
-            set distance $d
-            set best [list $bit $seq]
+          set locations [lmap inst $seq {$inst getLocation}]
+          set last [expr {[llength $seq] - 1}]
+          for {set first 0} {$first <= $last} {incr first} {
+            set d [expr {[manhattan $in [lindex $locations $first]] + \
+              [manhattan $out [lindex $locations [expr {$first ? $first - 1 : $last}]]]}]
+            if {$d < $distance} {
+              set distance $d
+              set best [list $bit [concat [lrange $seq $first end] [lrange $seq 0 [expr {$first - 1}]]]]
+            }
           }
         }
       }

@@ -86,10 +86,12 @@ dict for {clock bits} $scan_chains {
   }
 }
 
+# Spare flops hang on no clock until a metal fix takes one into use, so they join no chain.
 set unchained {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
-    lappend unchained [$inst getName]
+  set name [$inst getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained $name] && ![string match spare_* $name]} {
+    lappend unchained $name
   }
 }
 if {[llength $unchained]} {

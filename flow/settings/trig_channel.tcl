@@ -63,3 +63,11 @@ set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 # ROUTING
 set layer_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# SPARE CELLS
+# Clusters on two lines at a quarter and three quarters of the core's height, staggered, so that every register lies
+# within reach of a whole cluster. The mix and the grid are derived in the plan.
+set spare_cluster {SDFHx1 SDFHx1 INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 XOR2x1 HB4xp67}
+set spare_lines {10.53 29.43}       ;# um above the die's south edge
+set spare_pitch 17.0                ;# um along each line
+set spare_reach 20.0                ;# um, Manhattan, from a register to a whole cluster's farthest cell
