@@ -389,12 +389,16 @@ def check_chains(layout, level):
           f"({sum(1 for name in scan_flops if chained.get(name) != 1)} are not)")
     for clock, counts in lengths.items():
         check(max(counts) - min(counts) <= 1, f"chains on {clock} balanced ({counts})")
-    unhung = [inst for inst in spare_flops
+    # A spare flop taken into use is stitched into a chain; every other one stays on its tie net.
+    in_use = [inst for inst in spare_flops if chained.get(inst.getName()) == 1]
+    unused = [inst for inst in spare_flops if inst.getName() not in chained]
+    unhung = [inst for inst in unused
               if all(inst.findITerm(pin).getNet() is None or inst.findITerm(pin).getNet().getName().startswith("spare_")
                      for pin in ("CLK", "SI", "SE"))]
-    check(len(unhung) == len(spare_flops), f"spare flops on their tie nets, off every clock and chain "
-          f"({len(spare_flops) - len(unhung)} of {len(spare_flops)} are not)")
-    print(f"{level}: {len(spare_flops)} spare flops outside the chains")
+    check(len(in_use) + len(unused) == len(spare_flops), f"spare flops on one chain at most")
+    check(len(unhung) == len(unused), f"unused spare flops on their tie nets, off every clock "
+          f"({len(unused) - len(unhung)} of {len(unused)} are not)")
+    print(f"{level}: {len(unused)} spare flops outside the chains, {len(in_use)} stitched into one")
     plain = [inst.getName() for inst in layout.cells if inst.getMaster().getName().startswith("DFF")]
     check(all("stage1_q" in name for name in plain), f"only synchronizer first stages stay plain flops ({len(plain)})")
 

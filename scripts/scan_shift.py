@@ -452,11 +452,15 @@ def check(level, netlists, out_dir):
         chains.append((index, out_index, len(chain), invert))
         print(f"chain {bit} to {port}: {len(chain)} flops, first {chain[0]}, last {chain[-1]}, "
               f"{'inverted' if invert else 'not inverted'} at the end")
+    # Full scan's two exceptions: the synchronizers' first stages stay plain flops, and the spare flops hang on no
+    # clock and join no chain until a metal fix takes one into use, stitching it in.
     scan = sorted(name for name, (cell, _) in design.cells.items() if SCAN_FLOP.match(cell))
+    spares = [name for name in scan if name.startswith("spare_") and name not in chained]
+    scan = [name for name in scan if name not in spares]
     other = sorted(name for name, (cell, _) in design.cells.items() if OTHER_FLOP.match(cell))
     unchained = [name for name in scan if name not in chained]
-    print(f"{level}: {len(scan)} scan flops, {len(chained)} in chains, {len(other)} other flops "
-          f"({sum('stage1_q' in name for name in other)} of them synchronizer first stages)")
+    print(f"{level}: {len(scan)} scan flops, {len(chained)} in chains, {len(spares)} spare flops outside them, "
+          f"{len(other)} other flops ({sum('stage1_q' in name for name in other)} of them synchronizer first stages)")
     if unchained:
         problems.append(f"{len(unchained)} scan flops on no chain, first {', '.join(unchained[:3])}")
     return chains, problems, design
