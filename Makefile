@@ -275,3 +275,4 @@ clean-flow:
 FORCE:
 include scripts/own_checks.mk
 include flow/views.mk
+include flow/spare_trial.mk

@@ -12,7 +12,7 @@ report_corners before
 
 # REPAIR AT SS AND FF
 # Hold keeps a margin inside the block, because flat timing reads a few ps worse than the block alone.
-repair_design
+repair_design {*}[repair_design_limits]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 repair_timing -setup -setup_margin 0

@@ -247,6 +247,10 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO non-default rules taken off $ndr_nets nets"
+# PINS CUT BY A GCELL LINE
+# The nets whose wires end inside a pin that a gcell line cuts near its end are routed again (release_edge_pins in
+# the route check), so that the router finds every pin's access points. Such a net keeps its guides.
+release_edge_pins $block
 # LOCAL REPAIR OF THE ROUTE
 # The cells named by a stop (DRT-1231) or by the violations left, the new cells among them or within 2 um of them
 # moved apart (two sites clear on each side, every other cell locked), and the wires of every net of those cells and

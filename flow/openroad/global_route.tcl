@@ -23,7 +23,7 @@ set margins {}
 if {[info exists electrical_margin]} {
   set margins [list -cap_margin $electrical_margin -slew_margin $electrical_margin]
 }
-repair_design {*}$margins
+repair_design {*}$margins {*}[repair_design_limits]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # A level may give some clock pins more hold uncertainty for this repair only, where the estimate is known to be
 # late against the extracted wires at one end of the path (see its settings): pairs of pin pattern and uncertainty.

@@ -31,3 +31,13 @@ if {$checkpoint ne "synth"} {
 if {![info exists ::clock_tree_built]} {
   read_sdc constraints/$level.sdc
 }
+
+# WIRE LENGTH
+# A level may bound every net's wire in design repair (max_wire_length in its settings, um).
+proc repair_design_limits {} {
+  global max_wire_length
+  if {[info exists max_wire_length]} {
+    return [list -max_wire_length $max_wire_length]
+  }
+  return {}
+}

@@ -42,7 +42,7 @@ if {[llength $fixed]} {
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_limits]
 check_slvt_share $slvt_max_pct
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

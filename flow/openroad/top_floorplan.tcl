@@ -55,11 +55,24 @@ foreach inst [$block getInsts] {
 # South to north: the sample wires' margin, the partitions and the corridor. The spine region takes the full height.
 set core_height [expr {$south_margin + $partition_height + $corridor}]
 set spine_width [snap [expr {$cell_area / $utilization / $core_height}] 0.432]
+# From release 1.5 on the die is frozen for metal-only ECOs: a level may fix the spine region's width
+# (fixed_spine_width in its settings), and its cells must then fit it at no more than max_spine_utilization.
+if {[info exists fixed_spine_width]} {
+  set fitted $spine_width
+  set spine_width $fixed_spine_width
+  set spine_utilization [expr {$cell_area / $spine_width / $core_height}]
+  puts [format "AREA spine region fixed at %.3f um (%.3f um at %.0f%%), %.1f%% used" $spine_width $fitted \
+    [expr {100 * $utilization}] [expr {100 * $spine_utilization}]]
+  if {$spine_utilization > $max_spine_utilization} {
+    error [format "spine cells take %.1f%% of the fixed region, above %.0f%%" [expr {100 * $spine_utilization}] \
+      [expr {100 * $max_spine_utilization}]]
+  }
+}
 set die_width [snap [expr {2 * $core_margin + 2 * $edge_margin + 4 * $partition_width + 2 * $partition_gap + $spine_width}] \
   $site_width]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "AREA spine cells %.1f um2 (with scan on %d flops), region %.2f um wide at %.0f%%" \
-  $cell_area $flops $spine_width [expr {100 * $utilization}]]
+puts [format "AREA spine cells %.1f um2 (with scan on %d flops), region %.3f um wide, %.1f%% used" \
+  $cell_area $flops $spine_width [expr {100 * $cell_area / $spine_width / $core_height}]]
 puts [format "OUTLINE die %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height $partition_width $partition_height]
 
 initialize_floorplan -site asap7sc7p5t \

@@ -3,6 +3,11 @@ set clock_period 1000
 
 # FLOORPLAN
 set utilization 0.54               ;# spine region
+# Release 1.3's spine region, 102.384 um wide, and with it its die of 723.168 by 54.540 um, stay from release 1.5 on:
+# single-shot arming added 8.7 um2 to the spine, which the region's sizing at 54% would have taken up by one step of
+# 0.432 um, to a die above the locked limit's 39,442 um2.
+set fixed_spine_width 102.384
+set max_spine_utilization 0.56
 set partition_gap 8.64             ;# channel between the partitions of one side, um
 set corridor 10.26                 ;# north of the partitions, um
 set south_margin 3.24              ;# twelve rows below the partitions, for the sample wires and their hold buffers
@@ -74,6 +79,12 @@ set grt_hold_uncertainty {u_ch1/clk 11 u_ch2/clk 18}
 # Delay cells for hold repair alone: one HB4xp67 gives 28 ps at FF in 0.10 um2, where a BUFx2 gives 11 ps in 0.07.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set electrical_margin 50            ;# percent on capacitance and slew at global route, for the extracted wires
+# The sample wires from u_ch0 and u_ch3 cross the neighbouring partition to the spine, and no repeater can stand over
+# it. Release 1.3's longest net ran 166 um from its driver to its load; release 1.5's first run, with no bound, left
+# nets of up to 209 um, one of them 199 um behind a single BUFx12 at 326 ps of slew at SS after route (limit 320 ps),
+# though the global route's estimate had passed it. Design repair bounds every net at 150 um, so that such a wire gets
+# a repeater in the rows below the partition that it crosses.
+set max_wire_length 150
 set eco_setup_margin 10            ;# ps, setup repair on the routed wires
 
 # ROUTING
