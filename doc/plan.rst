@@ -744,14 +744,21 @@ away when it lies within 20 - 1.0 - 0.4 - 0.3 - h/4 um of it along the line.
   21 clusters, 336 cells and 40.4 um2 (1.6% of the cell area).
 - Top: its registers all lie in the spine, 102.4 um by 53.5 um, so its
   clusters lie there. The event stage and the holdoff registers lie along
-  the spine's north edge (release 1.3: 43.5 um to 53.5 um up, 317.8 um to
-  386.8 um across), where the top's worst setup paths are. A fix there needs
-  a whole cluster within 10 um (review row B3), so a line of event clusters
-  at 48.5 um covers that band with 10 - 5.0 - 1.0 - 0.4 - 0.3 = 3.3 um along
-  the line, a pitch of 6.5 um and 16 clusters across the spine. The same
-  line covers the 20 um rule down to 33.5 um, and two general lines at
-  9.5 um and 27.5 um cover the rest of the spine at a pitch of 17 um, 6
-  clusters each.
+  the spine's north edge, where the top's worst setup paths are (release
+  1.3: 43.5 um to 53.5 um up; release 1.5's first placements: from 40.8 um,
+  the holdoff registers at the spine's west edge). A fix there needs a whole
+  cluster within 10 um (review row B3), which leaves 10 - 1.0 - 0.4 - 0.3 =
+  8.3 um of Manhattan reach from a cluster's centre. One line would cover
+  a band 13 um high only at a pitch of about 1 um, so two lines of event
+  clusters at 43.0 um and 50.5 um cover the band from 39.0 um to the core's
+  top edge at 54.0 um: a register at most 4.0 um from its nearer line
+  leaves 4.3 um along it, half of a pitch of 8.5 um, and one midway between
+  the lines (3.75 um from each) leaves 4.55 um. That is 12 clusters a line
+  across the spine, 24 in all (release 1.5's first run had one line at
+  48.5 um and a pitch of 6.5 um, 16 clusters, and left five holdoff
+  registers 11.5 um from a whole cluster). The same lines cover the 20 um
+  rule down to about 29 um, and two general lines at 9.5 um and 27.5 um
+  cover the rest of the spine at a pitch of 17 um, 6 clusters each.
 - The top's corridor carries the far channels' record wires and their
   repeaters every 40 um, and the rows below the partitions carry the sample
   pins' port buffers and hold cells. Neither holds a register, so they get
@@ -760,14 +767,14 @@ away when it lies within 20 - 1.0 - 0.4 - 0.3 - h/4 um of it along the line.
   repeaters at 6 um, and a BUFx2 and two HB4 every 20 um below each
   partition's sample pins, five rows up from the port buffers' row. That is
   16 groups of 3 cells and 16 of 4.
-- The top then has 16 event and 12 general clusters and 32 groups, 560 cells
-  and 67.2 um2 (1.9% of its cell area).
+- The top then has 24 event and 12 general clusters and 32 groups, 688 cells
+  (16 x 24 + 16 x 12 + 112).
 
 We state each level's count against its own cells in its final database,
 spares, partition instances, register files, taps and fill excluded. The
-partition comes to about 2.1% and the top to about 2.4%, over the 1% to 2%
+partition comes to about 2.1% and the top to about 2.9%, over the 1% to 2%
 that a grid at the 20 um reach alone would need, because of the fills below
-the register files and, at the top, the event line's 10 um cover (256 cells).
+the register files and, at the top, the event lines' 10 um cover (384 cells).
 The run record gives the measured figures.
 
 Spare flops are the second exception to full scan, after the synchronizers'
@@ -799,16 +806,56 @@ The one long hop then lies between two flops, with a full cycle for setup.
 Routed ECOs without help
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every routed ECO of release 1.3's top stopped once on DRT-1231 at the scan
-enable pin of ``u_spine.crossing_offset[147]``, a flop that no ECO changed,
-and a local repair routed round it. Its cause and the fix in the base are in
-release 1.5's run record. A trial metal-only edit on each level's final
-database (``make spare-trial``, outside ``make signoff``) shows that the base
-takes one: using spares alone, it hangs a spare flop on a ``clk`` leaf and
-stitches it into a chain, puts two spare gates into a live net without
-changing its function, and puts a spare HB4 on a hold path. It must route
-with no violation and no local repair, and sign-off's ``frozen`` check with
-``base_layers`` kept and ``equiv`` against the base must pass on it.
+Every routed ECO of release 1.3's top stopped once on DRT-1231 ("does not
+have access point") at the scan enable pin of
+``u_spine.crossing_offset[147]``, a flop that no ECO changed, and a local
+repair routed round it. The cause, read on release 1.3's routed top: a
+detailed route started on a routed block splits the block into workers along
+the gcell lines. Where a gcell line crosses an M2 pin within a few
+nanometres of the pin's end (17 nm here) and the pin's net has a wire vertex
+on that line inside the pin, the worker on the short side holds the pin and
+the wire's end but none of the pin's access points, and the router stops.
+The first detailed route of a placed block never meets it, because the pin
+has no wire yet.
+
+The fix is in every routed ECO's set-up (``release_edge_pins`` in
+``flow/openroad/route_check.tcl``, called by the flow's routed ECO and by the
+trial): the wires of every net with such a pin are destroyed, and the router
+routes them again from their guides with the changed nets. On release 1.3's
+routed top the search names six pins, ``crossing_offset[147]``'s SE among
+them; release 1.4's ECO, routed again with that one net's wire destroyed,
+routed with 0 violations and no local repair. The partition's final database
+has 11 such pins and the top's first release 1.5 route 8; the search finds
+them again on any base, so the fix does not hang on where a later fix falls.
+
+A trial metal-only edit on each level's final database (``make spare-trial``,
+outside ``make signoff``) shows that the base takes one: using spares alone,
+it hangs a spare flop on a ``clk`` leaf and stitches it into a chain, puts
+two spare gates into a live net without changing its function, and puts a
+spare HB4 on a hold path. It must route with no violation and no local
+repair, and sign-off's ``frozen`` check with ``base_layers`` kept and
+``equiv`` against the base must pass on it.
+
+Die and long wires at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine region is sized from its cells at 54%, in steps of 0.432 um.
+Single-shot arming adds 8.7 um2 to the spine, which took the region from
+102.384 um to 102.816 um and the die to 39,465 um2, above the locked limit's
+39,442 um2, in the first run of this release. The die is frozen from this
+release on: the top's settings fix the spine region at release 1.3's
+102.384 um (die 723.168 um by 54.540 um), and the floorplan stops if the
+spine's cells would take more than 56% of it (54.2% now).
+
+The sample wires of ``u_ch0`` and ``u_ch3`` cross the neighbouring partition
+on their way to the spine, and no repeater can stand over it. Release 1.3's
+longest net ran 166 um from driver to load. Release 1.5's first run left
+nets of up to 209 um, one of them 199 um behind a single BUFx12, 326 ps of
+slew at SS after route against 320 ps, though the global route's estimate had
+passed it with its 50% margin. Design repair at the top now bounds every net
+at 150 um (``max_wire_length``), so such a wire gets a repeater in the rows
+below the partition that it crosses: at global route the longest net is then
+134 um.
 
 Targets
 ~~~~~~~

@@ -325,9 +325,9 @@ if {$level eq "trig_channel"} {
   set spine_right [expr {[[[lindex $partitions 2] getBBox] xMin] - [dbu $macro_halo]}]
   set partition_top [microns [[[lindex $partitions 0] getBBox] yMax]]
 
-  # The event line first, so that the grid's upper clusters find it in place.
+  # The event lines first, so that the grid's upper clusters find them in place.
   lassign $spare_event_band band_low band_high
-  cover e [cells_of $spare_event_cluster] [list $spare_event_line] $spare_event_pitch $spine_left $spine_right \
+  cover e [cells_of $spare_event_cluster] $spare_event_lines $spare_event_pitch $spine_left $spine_right \
     [dbu $band_low] [dbu $band_high] $spare_event_reach $stack
   cover g [cells_of $spare_cluster] $spare_lines $spare_pitch $spine_left $spine_right [$core yMin] [$core yMax] \
     $spare_reach $stack e

@@ -95,17 +95,20 @@ set layer_adjustments {M2 0.5 M3 0.35 M5-M7 0.15}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 
 # SPARE CELLS
-# Whole clusters in the spine on two lines, and a denser line of clusters with stronger gates over the event stage and
-# the holdoff registers, which lie along the spine's north edge. Small groups of buffers and delay cells along the
+# Whole clusters in the spine on two lines, and two denser lines of clusters with stronger gates over the event stage
+# and the holdoff registers, which lie along the spine's north edge. Small groups of buffers and delay cells along the
 # corridor and below each partition's sample pins. The mix, the lines and the pitches are derived in the plan.
 set spare_cluster {SDFHx1 SDFHx1 INVx1 INVx1 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 XOR2x1 HB4xp67}
 set spare_lines {9.5 27.5}          ;# um above the die's south edge
 set spare_pitch 17.0                ;# um along each line
 set spare_reach 20.0                ;# um, Manhattan, from a register to a whole cluster's farthest cell
 set spare_event_cluster {SDFHx1 SDFHx1 INVx1 INVx1 BUFx4 NAND2x2 NAND2x2 NOR2x2 NOR2x2 AND2x2 OR2x2 AO21x1 OA21x2 XOR2x1 HB4xp67}
-set spare_event_line 48.5
-set spare_event_pitch 6.5
-set spare_event_band {43.5 53.5}    ;# um, where the event stage and holdoff registers lie
+# Release 1.5's first placements put the holdoff registers down to 40.8 um at the spine's west edge, 2.7 um below
+# release 1.3's band, and one line at 48.5 um left five of them 11.5 um from a whole cluster. Two lines cover the
+# band from 39 um to the core's top edge.
+set spare_event_lines {43.0 50.5}
+set spare_event_pitch 8.5
+set spare_event_band {39.0 54.0}    ;# um, where the event stage and holdoff registers lie
 set spare_event_reach 10.0
 set spare_corridor_group {BUFx4 HB4xp67}
 set spare_corridor_height 8.5       ;# um above the partitions, clear of the trunk at 3 and the repeaters at 6
@@ -113,6 +116,7 @@ set spare_corridor_pitch 40.0       ;# the repeaters' spacing
 set spare_south_group {BUFx2 HB4xp67 HB4xp67}
 set spare_south_line 2.0            ;# um, above the port buffers' row
 set spare_south_pitch 20.0
-# A grid at the 20 um reach alone needs about 1.5% of the top's own cells. The 10 um cover of the event stage, where
-# a spare 20 um away costs tens of picoseconds against the top's setup margin, takes 16 clusters of its own.
-set spare_count_reason {the event line's 10 um cover over the event stage and holdoff registers, 256 cells}
+# A grid at the 20 um reach alone needs about 1.5% of the top's own cells. The 10 um cover of the event stage and the
+# holdoff registers, where a spare 20 um away costs tens of picoseconds against the top's setup margin, takes 24
+# clusters on two lines of their own.
+set spare_count_reason {the two event lines' 10 um cover over the event stage and holdoff registers, 384 cells}
