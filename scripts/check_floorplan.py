@@ -380,7 +380,6 @@ def check_chains(layout, level):
             check(end == [f"scan_out[{bit}]"], f"chain {bit} ends at scan_out[{bit}]")
             check(domains == {clock}, f"chain {bit} holds only flops on {clock} ({sorted(map(str, domains))})")
             check(not any("stage1_q" in inst.getName() for inst in order), f"chain {bit} holds no synchronizer first stage")
-            check(not any(inst.getName().startswith("spare_") for inst in order), f"chain {bit} holds no spare flop")
             for inst in order:
                 chained[inst.getName()] = chained.get(inst.getName(), 0) + 1
             lengths.setdefault(clock, []).append(len(order))

@@ -104,15 +104,21 @@ hold-report-%: FORCE
 	exit $$status
 
 # PINS
-# The partition's pins against a released abstract (LEF_BEFORE=path) and its committed pin order: the abstract's
-# outline and pin shapes, and the pin order as written from the final database, must come out unchanged.
+# Each level's pins against a released abstract (LEF_BEFORE and TOP_LEF_BEFORE=path) and its committed pin order: the
+# abstract's outline and pin shapes, and the pin order as written from the final database, must come out unchanged.
 PIN_OUT := build/pins
 .PHONY: pin-check
 pin-check:
 	@test -n "$(LEF_BEFORE)" || { echo "PIN CHECK FAIL: LEF_BEFORE names no released abstract"; exit 1; }
+	@test -n "$(TOP_LEF_BEFORE)" || { echo "PIN CHECK FAIL: TOP_LEF_BEFORE names no released abstract"; exit 1; }
 	mkdir -p $(PIN_OUT)
 	$(PYTHON) scripts/lef_pins.py $(LEF_BEFORE) build/flow/trig_channel/trig_channel.lef
 	$(PYTHON) scripts/pin_order.py build/flow/trig_channel/6_final.odb $(PIN_OUT)/pin_order_trig_channel.csv
 	tail -n +2 doc/pin_order_trig_channel.csv > $(PIN_OUT)/committed.csv
 	tail -n +2 $(PIN_OUT)/pin_order_trig_channel.csv > $(PIN_OUT)/built.csv
 	diff $(PIN_OUT)/committed.csv $(PIN_OUT)/built.csv && echo "PIN ORDER UNCHANGED: doc/pin_order_trig_channel.csv"
+	$(PYTHON) scripts/lef_pins.py $(TOP_LEF_BEFORE) build/views/trig_top/trig_top.lef
+	$(PYTHON) scripts/pin_order.py build/flow/trig_top/6_final.odb $(PIN_OUT)/pin_order_trig_top.csv
+	tail -n +2 doc/pin_order_trig_top.csv > $(PIN_OUT)/committed_top.csv
+	tail -n +2 $(PIN_OUT)/pin_order_trig_top.csv > $(PIN_OUT)/built_top.csv
+	diff $(PIN_OUT)/committed_top.csv $(PIN_OUT)/built_top.csv && echo "PIN ORDER UNCHANGED: doc/pin_order_trig_top.csv"
