@@ -455,7 +455,8 @@ def check(level, netlists, out_dir):
     # Full scan's two exceptions: the synchronizers' first stages stay plain flops, and the spare flops hang on no
     # clock and join no chain until a metal fix takes one into use, stitching it in.
     scan = sorted(name for name, (cell, _) in design.cells.items() if SCAN_FLOP.match(cell))
-    spares = [name for name in scan if name.startswith("spare_") and name not in chained]
+    # By the instance's own name, since the top reads the partitions' spares as u_chN/spare_*
+    spares = [name for name in scan if name.rsplit("/", 1)[-1].startswith("spare_") and name not in chained]
     scan = [name for name in scan if name not in spares]
     other = sorted(name for name, (cell, _) in design.cells.items() if OTHER_FLOP.match(cell))
     unchained = [name for name in scan if name not in chained]
