@@ -1119,7 +1119,7 @@ SHOT_READ_SPAN = 100
 
 
 def single_shot():
-    case = Case("single_shot", 20000)
+    case = Case("single_shot", 30000)
     case.calibration_span = CALIBRATION_SPAN
     case.variants = SHOT_VARIANTS
     case.frame_spacing = SHOT_SPACING
@@ -1129,6 +1129,7 @@ def single_shot():
     both = spine_control(rise=1, fall=1)
     rising = split_word(LOW, HIGH, 8)
     outcomes = []
+    sources = []
     quiet = []
     cursor = {"edge": 0}
     for channel in range(4):
@@ -1153,9 +1154,9 @@ def single_shot():
         case.words(channel, start, [word] * count)
 
     # The exact write starts EXACT_LEAD edges ahead of the slot it lands in
-    def exact(value, offset=0):
+    def exact(value, offset=0, address=CTRL):
         landing = cursor["edge"] + SHOT_SPACING + EXACT_LEAD + offset
-        case.write(landing, SPINE, CTRL, value, kind=FRAME_LANDS)
+        case.write(landing, SPINE, address, value, kind=FRAME_LANDS)
         cursor["edge"] = landing - EXACT_LEAD
         return landing - offset
 
@@ -1299,6 +1300,65 @@ def single_shot():
     read(EVENTS)
     control(SINGLE | free)
 
+    # ONE CTRL WRITE, ONE FIRST SLOT
+    # Channel 0 crosses at lane 5 and channel 1 at lane 9 in every slot from `lead` slots before the landing.
+    # The slot after the landing is the first to see every field of the write: the arm write that names channel 1
+    # gives the shot from channel 1 there, and the slots before it run free on channel 0.
+    at_lane_5 = split_word(LOW, HIGH, 5)
+    at_lane_9 = split_word(LOW, HIGH, 9)
+    free_1 = spine_control(source=0x2)
+
+    def both_channels(start, count):
+        crossings(start, count, channel=0, word=at_lane_5)
+        crossings(start, count, channel=1, word=at_lane_9)
+
+    for lead in (-1, 0, 1, 2, 5):
+        control(free)
+        read(SPINE_STATUS)
+        shot = exact(ARM | SINGLE | free_1)
+        both_channels(shot - lead, lead + 40)
+        sources.extend((edge, 0) for edge in range(shot - lead, shot + 1))
+        sources.append((shot + 1, 1))
+        outcomes += [(shot - lead - 1, False)]
+        settle(shot + 2)
+        read(SPINE_STATUS)
+
+    # Disarmed on channel 0, then free-running on channel 1: no slot up to the landing sends, every one after it
+    # sends channel 1's crossing.
+    for lead in (0, 3):
+        control(ARM | SINGLE | free)
+        crossings(landed(), 1)
+        outcomes += [(landed(), True)]
+        settle(landed() + 1)
+        shot = exact(free_1)
+        both_channels(shot - lead, lead + 12)
+        outcomes += [(edge, False) for edge in range(shot - lead, shot + 1)]
+        sources.extend((edge, 1) for edge in range(shot + 1, shot + 12))
+        cursor["edge"] = shot + 12
+
+    # Free-running on channel 0, then single-shot on channel 1 without arming: every slot up to the landing sends
+    # channel 0's crossing, none after it sends.
+    control(free)
+    shot = exact(SINGLE | free_1)
+    both_channels(shot - 3, 20)
+    sources.extend((edge, 0) for edge in range(shot - 3, shot + 1))
+    settle(shot + 1)
+    read(SPINE_STATUS)
+
+    # A committed holdoff bounds the events from the first slot that sees its write. Free-running events at lane 5
+    # in every slot; 40 samples from the event of the slot after the landing reach lane 13 two slots later, so
+    # the next two slots send nothing.
+    control(free)
+    write(HOLDOFF_LO, 40)
+    shot = exact(0, address=HOLDOFF_HI)
+    crossings(shot - 4, 20, word=at_lane_5)
+    outcomes += [(edge, True) for edge in range(shot - 4, shot + 2)]
+    outcomes += [(shot + 2, False), (shot + 3, False), (shot + 4, True), (shot + 5, False), (shot + 6, False)]
+    cursor["edge"] = shot + 20
+    write(HOLDOFF_LO, 0)
+    write(HOLDOFF_HI, 0)
+    control(SINGLE | free)
+
     # RING RESET ALONE WHILE ARMED
     control(ARM | SINGLE | free)
     ring_reset = cursor["edge"] + SHOT_SPACING
@@ -1328,6 +1388,10 @@ def single_shot():
         for edge, expected in outcomes:
             outcome = "gives no" if expected else "gives an"
             require((edge in fired) == expected, f"single_shot: slot at {edge} {outcome} event")
+        channel_of = {edge: word >> 60 & 3 for edge, word in result.events}
+        for edge, channel in sources:
+            require(channel_of.get(edge) == channel,
+                    f"single_shot: slot at {edge} gives channel {channel_of.get(edge)}, expected {channel}")
         for start, stop in quiet:
             found = sorted(edge for edge in fired if start <= edge < stop)
             require(not found, f"single_shot: events at {found[:4]} after a shot")

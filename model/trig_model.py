@@ -368,9 +368,10 @@ class Spine:
         return values.get(address)
 
     # SINGLE-SHOT ARMING
-    # Called once a cycle, after the writes that landed at the end of the cycle before, with the RTL's three
-    # flops: armed, armed one cycle earlier and the event flop. An event spends the arming only when it was
-    # sent while armed.
+    # Called once a slot, after the writes that landed in the slot before, with the three flops that the event
+    # stage reads for the slot: armed, armed for the slot before and the event flop. Every field of a write,
+    # the arming bits and the holdoff too, first acts on the slot after its landing. An event spends the
+    # arming only when it was sent while armed.
     def clock(self):
         command = self.command
         arm_write = command is not None and (command >> 12) & 3 == 3

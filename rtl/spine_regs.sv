@@ -100,10 +100,39 @@ module spine_regs (
     end
   end
 
-  // A write of HOLDOFF_HI commits both halves
-  clock_gate u_gate_holdoff (
+  // A write of HOLDOFF_HI commits both halves two cycles after it lands, when
+  // the event stage reaches the first slot that the qualification took after
+  // the landing.
+  logic [3:0] holdoff_high_staged_q;
+  logic [1:0] holdoff_commit_q;
+  logic       holdoff_high_clk;
+
+  clock_gate u_gate_holdoff_high (
     .clk       (clk),
     .enable    (rst | write_holdoff_hi),
+    .test_en   (scan_en),
+    .gated_clk (holdoff_high_clk)
+  );
+
+  always_ff @(posedge holdoff_high_clk) begin
+    if (rst) begin
+      holdoff_high_staged_q <= 4'h0;
+    end else begin
+      holdoff_high_staged_q <= acc_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holdoff_commit_q <= 2'b00;
+    end else begin
+      holdoff_commit_q <= {holdoff_commit_q[0], write_holdoff_hi};
+    end
+  end
+
+  clock_gate u_gate_holdoff (
+    .clk       (clk),
+    .enable    (rst | holdoff_commit_q[1]),
     .test_en   (scan_en),
     .gated_clk (holdoff_clk)
   );
@@ -112,7 +141,7 @@ module spine_regs (
     if (rst) begin
       holdoff_q <= 20'h00000;
     end else begin
-      holdoff_q <= {acc_wdata[3:0], holdoff_staged_q};
+      holdoff_q <= {holdoff_high_staged_q, holdoff_staged_q};
     end
   end
 
@@ -171,15 +200,22 @@ module spine_regs (
   end
 
   // SINGLE-SHOT ARMING
-  // CTRL[13] is a command bit. The event on trg_valid spends the arming only
-  // when it was sent while armed, which the spent check keeps from the cycle
-  // before, so an arm write landing beside a free-running event survives.
-  // Every term of event_open is a flop output, so that no gate follows fire.
-  logic armed_q;
-  logic armed_before_q;
-  logic arm_write;
-  logic single_write_off;
-  logic spent;
+  // CTRL[13] is a command bit. The qualification takes a CTRL write in its
+  // first stage, two slots ahead of the event stage, so the write's single and
+  // arm bits reach the arming two cycles after the landing, and every field of
+  // one write first acts on one slot. The event on trg_valid spends the
+  // arming only when it was sent while armed, which the spent check keeps from
+  // the cycle before, so an arm write landing beside a free-running event
+  // survives. Every term of event_open is a flop output, so that no gate
+  // follows fire.
+  logic       armed_q;
+  logic       armed_before_q;
+  logic [1:0] arm_write_q;
+  logic [1:0] single_off_q;
+  logic [1:0] single_q;
+  logic       arm_write;
+  logic       single_write_off;
+  logic       spent;
 
   assign arm_write = write_ctrl & acc_wdata[12] & acc_wdata[13];
   assign single_write_off = write_ctrl & ~acc_wdata[12];
@@ -187,15 +223,21 @@ module spine_regs (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      arm_write_q <= 2'b00;
+      single_off_q <= 2'b00;
+      single_q <= 2'b00;
       armed_q <= 1'b0;
       armed_before_q <= 1'b0;
     end else begin
-      armed_q <= arm_write | (armed_q & ~single_write_off & ~spent);
+      arm_write_q <= {arm_write_q[0], arm_write};
+      single_off_q <= {single_off_q[0], single_write_off};
+      single_q <= {single_q[0], ctrl_q[12]};
+      armed_q <= arm_write_q[1] | (armed_q & ~single_off_q[1] & ~spent);
       armed_before_q <= armed_q;
     end
   end
 
-  assign event_open = ~ctrl_q[12] | (armed_q & ~spent);
+  assign event_open = ~single_q[1] | (armed_q & ~spent);
 
   // EVENT COUNTER
   logic events_clk;

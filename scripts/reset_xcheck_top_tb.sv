@@ -286,8 +286,8 @@ module reset_xcheck_top_tb;
     expect_frame("STATUS read after the shot", READ_STATUS, ARMED, 16'h0000);
 
     // Armed with no source
-    // Candidates that the qualification passed before the source write can
-    // still fire, so the arm write comes in a frame of its own.
+    // The source is cleared in one frame and the spine armed in the next, so
+    // that the arming stays with no candidate to spend it.
     ring_frame(WRITE_CTRL, CTRL_QUIET);
     expect_frame("CTRL write", WRITE_CTRL, 16'hffff, CTRL_QUIET);
     ring_frame(WRITE_CTRL, CTRL_HELD);
@@ -331,12 +331,17 @@ module reset_xcheck_top_tb;
       check_register("u_regs.ctrl_q", 64'(dut.u_spine.u_regs.ctrl_q), 64'h0011);
       check_register("u_regs.holdoff_staged_q", 64'(dut.u_spine.u_regs.holdoff_staged_q), 64'h0000);
       check_register("u_regs.holdoff_q", 64'(dut.u_spine.u_regs.holdoff_q), 64'h00000);
+      check_register("u_regs.holdoff_high_staged_q", 64'(dut.u_spine.u_regs.holdoff_high_staged_q), 64'h0);
+      check_register("u_regs.holdoff_commit_q", 64'(dut.u_spine.u_regs.holdoff_commit_q), 64'h0);
       check_register("u_regs.coinc_window_q", 64'(dut.u_spine.u_regs.coinc_window_q), 64'h010);
       check_register("u_regs.seq_q", 64'(dut.u_spine.u_regs.seq_q), 64'h08);
       check_register("u_regs.seq_window_q", 64'(dut.u_spine.u_regs.seq_window_q), 64'h0100);
       check_register("u_regs.stale_q", 64'(dut.u_spine.u_regs.stale_q), 64'h0);
       check_register("u_regs.armed_q", 64'(dut.u_spine.u_regs.armed_q), 64'h0);
       check_register("u_regs.armed_before_q", 64'(dut.u_spine.u_regs.armed_before_q), 64'h0);
+      check_register("u_regs.arm_write_q", 64'(dut.u_spine.u_regs.arm_write_q), 64'h0);
+      check_register("u_regs.single_off_q", 64'(dut.u_spine.u_regs.single_off_q), 64'h0);
+      check_register("u_regs.single_q", 64'(dut.u_spine.u_regs.single_q), 64'h0);
       check_register("u_regs.events_q", 64'(dut.u_spine.u_regs.events_q), 64'h0000);
       check_register("u_event.armed_quiet_q", 64'(dut.u_spine.u_event.armed_quiet_q), 64'h1);
       check_register("u_event.remaining_upper_q", 64'(dut.u_spine.u_event.remaining_upper_q), 64'h0000);
