@@ -80,7 +80,9 @@ What each reset does:
   ring request only on a new request edge, so no write is accepted or replayed
   across a core reset.
 - ``ring_rst_n`` alone clears the ring nodes. Frames in flight, and one held in
-  a node, are lost. Configuration and the core pipelines are not touched.
+  a node, are lost. Configuration and the core pipelines are not touched. A
+  ring reset can cut a frame after its header at ``ring_out``; the master
+  discards such a header.
 - A channel sends no record between the end of a core reset and the first
   ``timebase_align`` that it sees.
 - No port accepts a transfer while the logic behind it is in reset: sample
@@ -347,7 +349,8 @@ level's reset synchronizer samples ``rst_n`` high. The synchronizer output
 rises after edge 1, so the core logic leaves reset at edge 2. After every core
 reset the channel clears both banks, one word a cycle on each bank's write
 port, at edges 2 to 129. The first window starts with the word that the input
-register samples at edge 130.
+register samples at edge 130. The start of window 0 is a window boundary like
+the others.
 Windows then follow each other back to back, each ``WINDOW`` cycles long,
 counted in cycles whether the words are valid or not.
 
@@ -366,8 +369,9 @@ During window ``k+1`` the bank of window ``k`` is searched, starting after its
 last update has been written, in three passes over bins 0 to 255:
 
 1. Range: ``lo`` and ``hi`` are the lowest and highest bins whose count is at
-   least the minimum count (``MIN_COUNT``, or ``WINDOW`` / 1024 rounded down
-   when ``MIN_COUNT`` is 0). If no bin reaches it, or ``lo = hi``, the search
+   least the minimum count (``MIN_COUNT``, or when ``MIN_COUNT`` is 0 the
+   length of the searched window (at least 1,024) divided by 1,024, rounded
+   down). If no bin reaches it, or ``lo = hi``, the search
    has no result.
 2. Modes: with ``m = (lo + hi + 1) / 2`` rounded down, the base mode is the bin
    of largest count in ``lo`` to ``m-1`` and the top mode the bin of largest
@@ -378,7 +382,8 @@ last update has been written, in three passes over bins 0 to 255:
    pass.
 
 A window is at least 1,024 cycles and the search takes under 400, so it always
-ends inside the window. From a result:
+ends inside the window. ``TOP``, ``BASE`` and ``STATUS[1:0]`` change when the
+search ends, inside window ``k+1``. From a result:
 
 - ``top = 16*top_bin + 8``, ``base = 16*base_bin + 8``
 - ``mid = (top + base) / 2``, rounded down
@@ -393,8 +398,8 @@ lane group's threshold registers at the start of window ``k+2``, so the first
 word of that window is compared against it. A search with no result leaves the
 band as it is and sets ``STATUS.no_result``. The search in window 0 reads a
 cleared bank and has no result. ``FLOOR`` and the minimum count are taken
-when the search runs; for ``MIN_COUNT`` 0 the minimum is the committed window
-length (at least 1,024) divided by 1024.
+when the search runs; for ``MIN_COUNT`` 0 the minimum is the length of the
+searched window (at least 1,024) divided by 1,024.
 Until the first result after reset the band is ``mid = INIT_MID`` with
 ``half = FLOOR``.
 
@@ -476,14 +481,8 @@ channel wins. At most one event leaves per cycle.
 Single-shot arming
 ~~~~~~~~~~~~~~~~~~
 
-The spine has single-shot arming from release 1.5 on. Release 1.4 had the same
-behaviour as an ECO on release 1.3's routed top. In release 1.3 ``CTRL`` bits
-``[15:12]`` are ignored on a write and read 0, ``STATUS[1]`` reads 0, and every
-slot may send an event as described above. Ports, pin order, latency and
-throughput are the same in all three.
-
-With ``CTRL.single`` at 0 the spine is free-running and behaves exactly as in
-release 1.3. In single-shot mode it sends one event for each arming:
+With ``CTRL.single`` at 0 the spine is free-running and sends events as
+described above. In single-shot mode it sends one event for each arming:
 
 - A write of ``CTRL`` with ``single`` and ``arm`` both 1 arms the spine.
   ``single`` is stored and read back. ``arm`` is a command bit and reads 0.
@@ -505,20 +504,28 @@ release 1.3. In single-shot mode it sends one event for each arming:
   spine is free-running after the reset. ``ring_rst_n`` alone changes
   neither.
 
-The rules that decide each cycle are below. The cycle of slot ``s`` is the
-cycle in which the event stage takes its decision, and its event makes
-``trg_valid`` high in cycle ``s+1``. A write lands in cycle ``w`` when the
-register takes its value at the end of ``w``, so the slot of cycle ``w+1`` is
-the first to see it. The stage uses flop outputs only: ``armed``, its value
-one cycle earlier ``armed_before``, and the flop behind ``trg_valid``.
+The rules that decide each slot are below. The cycle of slot ``s`` is the
+cycle in which the qualification's first stage takes it. The event stage
+decides the slot in cycle ``s+2``, and its event makes ``trg_valid`` high in
+cycle ``s+3``. A write lands in cycle ``w`` when the register takes its value
+at the end of ``w``, so the slot of cycle ``w+1`` is the first to see it, in
+every field: the qualification takes ``source``, ``rise``, ``fall``,
+``coinc_enable``, ``seq_enable`` and ``coinc`` in cycle ``w+1``, and the
+arming takes ``single`` and ``arm`` when the event stage reaches the same slot
+in cycle ``w+3``. A slot before it uses the old value of every field. For slot
+``s`` the event stage uses flop outputs only: ``armed``, its value for slot
+``s-1`` ``armed_before``, and the flop behind ``trg_valid``, which is high
+when slot ``s-1`` sent an event.
 
-- ``spent = trg_valid and armed_before``: the event of the last slot was sent
+- ``spent = trg_valid and armed_before``: the event of slot ``s-1`` was sent
   while armed.
-- The slot may send an event when ``single`` is 0, or when ``armed`` is 1 and
-  ``spent`` is 0.
-- At the end of each cycle ``armed`` becomes 1 when an arm write lands in it,
-  0 when a write with ``single`` at 0 lands in it, and otherwise stays as it
-  is unless ``spent`` is 1, which clears it.
+- Slot ``s`` may send an event when the ``single`` that it sees is 0, or when
+  ``armed`` is 1 and ``spent`` is 0.
+- After slot ``s``, ``armed`` becomes 1 when an arm write lands in cycle
+  ``s``, 0 when a write with ``single`` at 0 lands in it, and otherwise stays
+  as it is unless ``spent`` is 1, which clears it.
+- ``STATUS[1]`` is read from ``armed`` as the event stage holds it: a read in
+  cycle ``c`` returns the arming of slot ``c-2``.
 
 The places where a ``CTRL`` write and an event meet follow from these rules.
 The bench phase named in the design review checks each of them against the
@@ -531,20 +538,27 @@ reference model, with the write landing in the cycle given here.
      - Outcome
    * - Armed, event in slot ``s``, arm write lands in ``s``
      - The event spends the arming and the arm write changes nothing.
-       ``STATUS[1]`` reads 0 from cycle ``s+2``, and no further event leaves.
+       ``STATUS[1]`` reads 0 from cycle ``s+4``, and no further event leaves.
    * - Armed, event in slot ``s``, arm write lands in ``s+1``
      - Armed again. Slot ``s+1`` sends nothing, and the next event can come
        from slot ``s+2``.
    * - Free-running, event in slot ``s``, write of ``single`` and ``arm``
        lands in ``s``
-     - The event does not spend the arming. Armed from cycle ``s+1``, and
-       slot ``s+1`` can send the shot if the holdoff allows it.
+     - The event does not spend the arming. Slot ``s+1`` is armed and can
+       send the shot if the holdoff allows it.
    * - Free-running, event in slot ``s``, write of ``single`` and ``arm``
        lands in ``s+1``
-     - Slot ``s+1`` is still free-running. Armed from cycle ``s+2``, and an
+     - Slot ``s+1`` is still free-running. Slot ``s+2`` is armed, and an
        event of slot ``s+1`` does not spend the arming.
+   * - Free-running, write of ``single``, ``arm`` and a new ``source`` lands
+       in ``s``
+     - Slot ``s`` and those before it send on the old source. Slot ``s+1`` is
+       armed, qualifies on the new source and can send the shot from it.
+   * - Disarmed, write of ``single`` 0 and a new ``source`` lands in ``s``
+     - Slot ``s`` and those before it send nothing. From slot ``s+1`` the spine
+       is free-running on the new source.
    * - ``single`` cleared while armed, whatever ``arm`` is in the write
-     - ``armed`` is 0 and the spine is free-running from the next cycle.
+     - ``armed`` is 0 and the spine is free-running from the next slot.
    * - Arm write while armed
      - No change.
    * - Write with ``single`` 1 and ``arm`` 0, while armed or after the shot
@@ -568,6 +582,7 @@ Register ring
 The ring carries frames of two 16-bit words on consecutive ``ring_clk``
 cycles, with ``ring_*_valid`` high for both. Only one frame may be outstanding:
 the master sends a frame, waits for it at ``ring_out``, then sends the next. A
+frame is lost only to a ring reset, and the master then sends it again. A
 frame that reaches a node while the node holds another is discarded.
 
 .. list-table::
@@ -594,12 +609,15 @@ frame on. When both are zero the node acts on the frame: it holds it, crosses
 the access into the core by a four-phase request and acknowledge handshake with
 address and data held stable, and then sends the frame on with status ``01``
 and, for a read, the register value in the data word. A write returns its data
-word unchanged. While the node's copy of ``rst_n`` is asserted it answers with
+word unchanged. A frame answered ``10`` or ``11`` returns its data word
+unchanged. While the node's copy of ``rst_n`` is asserted it answers with
 status ``10`` at once. A passing word leaves a node one ``ring_clk`` cycle
 after it arrives.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
+
+Bits without a field read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -675,6 +693,8 @@ while no search result has been loaded yet.
 Spine registers
 ~~~~~~~~~~~~~~~
 
+Bits without a field read 0 and ignore writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -730,8 +750,14 @@ Spine registers
      - Events sent since reset, low 16 bits
 
 A register write changes the qualification from the next slot that the spine
-processes after the handshake lands. A committed holdoff applies to the next
-event; the holdoff of an event already sent stays as it was.
+processes after the handshake lands: a write landing in cycle ``w`` is first
+seen, in every field of every register, by the slot of cycle ``w+1`` (see
+Single-shot arming for the cycle of a slot). ``COINC_WINDOW``, ``SEQ``,
+``SEQ_WINDOW`` and the qualification fields of ``CTRL`` act on that slot's
+crossings, the arming bits of ``CTRL`` on its event, and a ``HOLDOFF_HI``
+write commits both halves for the holdoff after that slot's event and every
+later one; the holdoff of an event already sent stays as it was. Reads of
+``HOLDOFF_LO`` and ``HOLDOFF_HI`` return the committed value.
 
 Where requests meet
 -------------------

@@ -562,10 +562,13 @@ Release 1.4: single-shot arming
 Release 1.4 adds single-shot arming to the spine (``CTRL[12] single``,
 ``CTRL[13] arm``, ``STATUS[1] armed``, specified in the interface note). It is
 made as a functional ECO on release 1.3's routed top. Its patch, stages and
-sign-off configuration below are in release 1.4's commit (named in the
-README); from release 1.5 on the change is in the RTL. Release 1.3's RTL, benches, constraints, flow scripts and
-databases stay as they are, and ``make`` builds and signs them off first. The
-partitions, their database and their views are not touched.
+sign-off configuration below (``eco/``, ``flow/openroad/eco1_*.tcl``,
+``scripts/eco1_checks.mk``, ``signoff/trig_top_eco1.toml``) stay in the tree,
+outside ``make`` and CI, and run at release 1.4's commit named in the README;
+from release 1.5 on the change is in the RTL. At that commit release 1.3's
+RTL, benches, constraints, flow scripts and databases stay as they are, and
+``make`` builds and signs them off first. The partitions, their database and
+their views are not touched.
 
 RTL
 ~~~
@@ -661,22 +664,30 @@ Release 1.5: a base for metal-only ECOs
 Once the base layers are taped out a fix can change metal only. Release 1.5
 is that base. It rolls release 1.4's single-shot arming into the RTL and
 places spare cells in both levels, as one full rebuild. Ports, pin order,
-the register map, latency and throughput are release 1.4's. The partition's
+the register map, latency and throughput are release 1.4's; the slot that
+first sees a spine register write is the one the interface note gives. The partition's
 outline, pins, obstructions and budget, and the top's die and pins, are
 unchanged.
 
 Single-shot arming in the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` take release 1.4's patch
-as it is, in one commit, so ``git diff c0953f9 -- rtl`` is the patch's RTL
-part and the bench is the locked one. The three flops and the event stage's
-open term are as in the database ECO section above, now synthesized with the
-rest of the spine. The four-state reset check writes ``single`` and ``arm``,
-lets the shot go, arms again and resets the core while armed. Since
-``armed_before_q`` reaches no port while ``trg_valid`` is low, the check
-compares the spine's control flops with their reset values at the first edge
-after each release.
+The arming is in ``rtl/spine_regs.sv``, synthesized with the rest of the
+spine. ``ctrl_q[12]`` (``single``) is stored with the other ``CTRL`` fields.
+The qualification takes those fields in its first stage, two slots ahead of
+the event stage, so the write's ``arm`` and single-off pulses and the stored
+``single`` reach the arming through two flops each (``arm_write_q``,
+``single_off_q``, ``single_q``). ``armed_q`` and ``armed_before_q`` then
+work as in the database ECO section above, and the slot of the cycle after
+the landing is the first to see every field of the write (review row E7).
+For the same reason a ``HOLDOFF_HI`` write stages its four bits and commits
+both halves two cycles after its landing (``holdoff_high_staged_q``,
+``holdoff_commit_q``). The event stage's open term is formed from flop
+outputs alone, and no gate follows ``fire``. The four-state reset check
+writes ``single`` and ``arm``, lets the shot go, arms again and resets the
+core while armed. Since ``armed_before_q`` reaches no port while
+``trg_valid`` is low, the check compares the spine's control registers with
+their reset values at the first edge after each release.
 
 Spare cells
 ~~~~~~~~~~~

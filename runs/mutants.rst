@@ -13,11 +13,16 @@ The survivors
 - #31: ``input_valid_q`` stuck at 1 in one spine buffer entry's write enable. It changes no output in any state
   reached from reset; the check sets it aside in some runs and in others neither sets it aside nor proves it.
 - #1, #16, #25 and #28: in spine buffer entries beyond the head, the head's next-slot compare and the channel
-  queue's store, which no sequence at the top's ports reaches. One reset synchronizer per level releases the spine
-  and all channels on one edge, and the stamps and the slot count restart from one align pulse with the record
-  path's fixed latency, so every head is taken in its first cycle and at most 4 of 8 credits are ever out. A random
-  drive of the top's ports over 1.8 million cycles found no waiting head and no store read. The partition's own
-  bench kills the counterparts of #16 and #25 there.
+  queue's store, which no sequence at the top's ports reaches. ``rst_n`` enters five synchronizers on ``clk``, the
+  spine's and one in each partition, which may release a ``clk`` edge apart (interface note, Clocks and resets). A
+  channel records no word before it has sampled its first ``timebase_align``, and after a core reset the spine loads
+  the four align flops together 17 edges after its own release, when every partition has left reset. From that pulse
+  on the stamps and the slot count restart together, the record path's latency is fixed, and no credit has moved
+  since the resets, so every head is taken in its first cycle and at most 4 of 8 credits are ever out, whichever
+  synchronizer released first. This rests on reading the RTL (the align gate of the channel's input register, the
+  spine's boot count); no simulation with skewed releases was run. A random drive of the top's ports over 1.8 million
+  cycles, with all five synchronizers releasing on one edge, found no waiting head and no store read. The
+  partition's own bench kills the counterparts of #16 and #25 there.
 
 Runs
 ----
