@@ -60,10 +60,11 @@ report_checks -path_delay min -corner $corner -format json -group_path_count 100
 
 # CLOCK PINS
 # Early and late rise arrival at every register's, SRAM's and partition's clock pin at the corner, and the net that
-# clocks it.
+# clocks it. Spare flops (spare_*) hang on their cluster's tie net, not on a clock, and are left out.
 set file [open $out/clock_$corner.csv w]
 puts $file "pin,net,early,late"
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   foreach pinname {CLK clk ring_clk rclk wclk} {
     set iterm [$inst findITerm $pinname]
