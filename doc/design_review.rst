@@ -381,8 +381,8 @@ checkout, so every test below runs on that patched copy. The single-shot cases
 are the phase ``single_shot`` of ``test=resets``, played after that run's own
 checks, with its vectors in ``tests/cases/single_shot``. Its writes land in
 the cycle that each case names, calibrated from the event of the phase's first
-arm write. Row E6 is a fault that working E1 through showed, and row E7 a
-limit of the phase.
+arm write. Row E6 is a fault that working E1 through showed, and row E7 one
+that a driver written from the interface note met.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,89 @@ limit of the phase.
      - ``armed`` is cleared only for an event sent while armed, which a third flop (``armed`` one cycle earlier) tells. The outcome of each meeting cycle is given in the interface note, under Single-shot arming.
      - ``test=resets``, phase ``single_shot``: arm writes landing in the slot of a free-running event and in the slot after it give the shot in the next slot after the landing and no later event; the same in single mode beside the shot. With the third flop left out (``armed`` in place of ``armed`` one cycle earlier) the run fails
    * - E7
-     - A ``CTRL`` write that arms and also changes a qualification field reaches the qualify stages and the event stage at different slots, because the qualify stages work on later slots in the same cycle. For a few slots after the landing the spine is armed with the old qualification.
+     - A ``CTRL`` write that arms and also changes a qualification field reaches the first qualify stage and the event stage at different slots, since the first qualify stage works two slots ahead of the event stage. Free-running on channel 0 with a crossing of channel 0 at lane 5 and of channel 1 at lane 9 in every slot, an arm write that names channel 1 alone lands in cycle ``w``: slot ``w+1`` is armed but qualifies on channel 0 and spends the shot on it, and no event of channel 1 ever leaves. A write of ``single`` 0 with a new source opened the event stage two slots early, on candidates of the old source, and a ``HOLDOFF_HI`` commit bounded the events of the two slots qualified before its landing.
+     - high
+     - The write's ``arm`` and single-off pulses and its ``single`` bit reach the arming through two flops each, and ``HOLDOFF_HI`` commits both halves two cycles after its landing, so the slot of cycle ``w+1`` is the first to see every field of every spine register write. ``event_open`` is still formed from flop outputs alone. The interface note gives the cycle of a slot and the first slot of each field, under Single-shot arming and Spine registers.
+     - ``test=resets``, phase ``single_shot``: an arm write that names channel 1 landing one slot before to five slots after the first slot with crossings of both channels, each event's channel checked; ``single`` 0 with a new source from a disarmed spine at two landings; ``single`` without ``arm`` and a new source; a holdoff commit beside free-running events. The previous ``spine_regs`` fails the phase at the first arm write with a new source (channel 0 lane 5 in place of channel 1 lane 9), and the mended arming with the previous holdoff commit fails at the holdoff case (``signoff run --only lock,design,bench`` on each variant, commit ``5ed3b6d``)
+
+Release 1.5: a base for metal-only ECOs
+---------------------------------------
+
+Release 1.5 rolls single-shot arming into the RTL and designs spare cells into both levels. Rows B1 to B5 are the
+review of its plan; rows S1 to S8 are faults and weaknesses that its runs showed (``runs/release_1_5.rst``). The
+run of record is ``make -j 2 signoff THREADS=8`` at ``5ed3b6d``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - No run shows that the base can take a metal-only ECO: the rebuild places every cell again and no ECO is routed on it, so tie cuts, spare flop clocking, chain stitching and routing would first be tried on a real fix after tape-out, and every routed ECO of release 1.3's top had stopped once on DRT-1231 at ``u_spine.crossing_offset[147]``'s SE pin.
+     - high
+     - DRT-1231's cause, read on release 1.3's routed top: a gcell line, which is a worker's edge in the router's passes, crossed that M2 pin 17 nm from its end, and the pin's net had a wire vertex on the line inside the pin, so the worker on the short side held the pin and the wire's end but none of the pin's access points. Every routed ECO's set-up now destroys the wires of every net with such a pin (``release_edge_pins`` in ``flow/openroad/route_check.tcl``) and routes them again from their guides. A trial metal-only edit on each level's final database (``make spare-trial``) uses spares alone and changes no function.
+     - Release 1.4's ECO routed again with that one net's wire destroyed: 0 violations, no local repair. The trial on the run of record's final databases (``make spare-trial``): the partition routed 48, 6, 8, 0 violations with 2 pins released, the top 56, 23, 0 with 9, neither with a local repair; ``frozen`` and ``equiv`` pass at both.
+   * - B2
+     - The spare count window does not follow the cover: a count stated against the whole design or a spine estimate says nothing about the cover, and the top's corridor groups answer no register.
+     - medium
+     - Each level's count follows from its cover (the plan's section on spare cells) and is stated against its own cells in its final database, spares, partitions, register files, taps and fill excluded. Above 2.5% the level's settings give the reason, which the spare script prints.
+     - ``scripts/spare_cells.py`` on the partition's placed database in CI and on both final databases in ``make signoff``. In the run of record: partition 336 spares, 2.05% of 16,424 own cells; top 688, 2.96% of 23,259, with its reason printed; ``SPARES PASS`` at both levels.
+   * - B3
+     - A cluster 20 um away cannot serve a fix on the top's worst paths, in the event stage and the holdoff registers, where a minimum-size spare driving 40 um of wire loses tens of picoseconds at SS.
+     - medium
+     - Event clusters with x2 NAND2, NOR2 and BUF on two lines over the event stage and the holdoff registers, every such register within 10 um of a whole one (row S3).
+     - The spare script's 10 um cover of those registers. In the run of record the farthest event stage or holdoff register, ``trg_event[13]``, lies 8.37 um from an event cluster.
+   * - B4
+     - Unclocked, unchained spare flops break the full-scan rule, and the chain check and scan shift simulation, which expect every flop but the synchronizers' first stages in a chain, go red; a spare flop taken into use would stay outside full scan.
+     - medium
+     - Spare flops are full scan's second named exception in the stitching, the chain check and the scan shift simulation. A spare flop taken into use is hung on a ``clk`` leaf, given ``scan_en`` and stitched into the chain beside its leaf neighbour in the same metal edit, with its hold in shift checked at FF.
+     - The chain check and the scan shift simulation with the spares in, at both levels; the trial's stitched flop. In the run of record: ``SCAN SHIFT PASS`` through 5 and 23 chains with 42 and 240 spare flops outside them; on the trials the stitched flop's shift hold at FF is +16.4 ps (partition) and +15.0 ps (top) or more, and the chain checks pass with one spare flop stitched.
+   * - B5
+     - The rolled-in bench collides with the locked testbench: writing the patch's bench change into ``tb/`` fails ``signoff run --only lock``.
+     - medium
+     - The locked testbench is release 1.3's with the patch applied; ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/`` landed in one commit (``7f52d6b``).
+     - ``signoff lock`` and the bench on the rolled-in checkout: LOCK PASS, bench 16 of 16, latency 20 cycles; the run of record's ``bench`` at both levels. The run of record at ``5ed3b6d``, which also carries the mend of row E7: ``bench`` 16 of 16 at the top and the partition's runs, latency 20 cycles.
+   * - S1
+     - Single-shot arming added 8.7 um2 to the spine, and the floorplan, which sizes the spine region from its cells in steps of 0.432 um, widened the die to 723.600 um: 39,465 um2 against the locked 39,442 um2, and every north and south pin of the top moved.
+     - high
+     - The top's settings fix the spine region at release 1.3's 102.384 um, and the floorplan stops if the spine's cells would take more than 56% of it (54.2%).
+     - The first clean run at ``738496a`` (the miss); ``goals`` and ``make pin-check`` on the run of record. In the run of record the die is 39,442 um2 (``goals`` pass), and ``make pin-check`` reads pins, outline, obstructions and pin order unchanged against release 1.3's abstracts.
+   * - S2
+     - A sample wire from ``u_ch0`` crosses ``u_ch1`` to the spine, where no repeater can stand. The first run left it 199 um behind one BUFx12, 326 ps of slew at SS against 320 ps after route, though the global route stage's repair with its 50% margin had passed it.
+     - medium
+     - Design repair at the top bounds every net at 150 um (``max_wire_length``), so such a wire gets a repeater in the rows below the partition that it crosses. Why the global route stage's repair passed the net is not read.
+     - A scratch top through global route (longest net 134 um, no overflow); ``electrical`` on the run of record. In the run of record ``electrical`` passes at the top.
+   * - S3
+     - The register map's holdoff registers (``cfg_holdoff``, ``holdoff_staged_q``) lay at the spine's west edge from 40.8 um up, below the band of release 1.3's placement from which the one event line was derived; the first run left three of them up to 13.0 um from a whole event cluster.
+     - medium
+     - Two event lines at 43.0 um and 50.5 um, 8.5 um apart along them, cover the band from 39.0 um to the core's top edge, whatever the placer does inside it. 24 event clusters in place of 16.
+     - The spare script on a scratch top's placement (8.59 um) and on the run of record's final database. In the run of record 8.37 um (``trg_event[13]``).
+   * - S4
+     - The chains were cut from a walk down the clock tree into equal shares, and on release 1.5's first placement the cut put 110 um of wire from ``scan_in[0]`` to its chain's first flop, behind a hold cell, 20 ps of setup at SS below release 1.3 on the placement estimate.
+     - medium
+     - A share may start at any of its flops and go on round to the flop before it, whichever keeps its two ports nearest its ends.
+     - ``tests/scan_order``; the partition's global route at SS back to +87.4 ps on the same placement
+   * - S5
+     - The top's spare count is above 2.5% of its own cells, because the event lines' 10 um cover takes 384 cells.
      - low
-     - None. The interface note gives the arming to the cycle and the qualification from the next slot that the spine processes; a driver that changes the qualification writes it before it arms.
-     - Not covered to the slot: the phase's generator keeps every exact write that changes more than ``CTRL[13:12]`` at least 24 slots from any record
+     - None; the count's reason is in the top's settings and the spare script prints it.
+     - The spare script on the run of record's final database. 2.96% in the run of record.
+   * - S6
+     - The four-state reset check sees the reset of ``armed_before_q`` only by reading the flop at the first edge after each release, since no port shows it while ``trg_valid`` is low.
+     - low
+     - None; the check reads the spine's 22 control registers by name, and it failed once with that reset removed.
+     - ``scripts/reset_xcheck.py`` in ``make own-checks``
+   * - S7
+     - ``make hold-report`` stopped on the run of record's build with ``no min rise arrival at spare_e00_dff_0/CLK``: its clock pin list took every flop, and a spare flop's clock pin is on its cluster's tie net.
+     - low
+     - The clock pin list leaves out the spares by name (``spare_*``), as the scan shift and chain checks do.
+     - ``make hold-report`` on the run of record's build, which then counted both levels and read the setup bounds
+   * - S8
+     - The top's setup at SS came out at +36.2 ps in the run of record, 1.5 ps below release 1.5's bound of +37.7 ps (release 1.3's +42.7 ps less 5 ps), on release 1.3's worst path, from ``u_spine.u_event.remaining_low_q[1]`` to ``trg_event[2]``, with two placement repeaters on its fan-out nets. The global route stage had read +45.1 ps, against +58.0 ps in the run at ``571e755``.
+     - medium
+     - None yet; the locked WNS >= 0 is met. The row ``hold-report:trig_top:setup_ss`` in ``signoff/pending`` holds it.
+     - ``make hold-report`` (``SETUP FAIL trig_top: under +37.7 ps``) on the run of record's build

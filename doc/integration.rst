@@ -198,8 +198,10 @@ Scan
 and in the spine two on ``clk`` (bits 20 and 21) and one on ``ring_clk`` (bit 22). Partition ``u_chN`` uses bits
 5N to 5N+4 of the top's ``scan_in`` and ``scan_out``. ``scan_en`` and ``test_mode`` are high in shift, at 100 MHz on
 both clocks. ``scan_en`` must hold each value for at least ten ``clk`` cycles, which the constraints' multicycle on
-it assumes and the scan shift simulation asserts. Chain lengths: 768, 767, 767 and 767 flops on ``clk`` and 58 on
-``ring_clk`` in each partition, and 1,985, 1,985 and 58 in the spine, 16,536 scan flops in all.
+it assumes and the scan shift simulation asserts. Chain lengths: 767, 768, 767 and 767 flops on ``clk`` and 58 on
+``ring_clk`` in each partition, and 1,993, 1,992 and 58 in the spine, 16,551 scan flops in all. Full
+scan has two named exceptions: the synchronizers' first stages, and the spare flops, which hang on no clock and
+join no chain until a metal fix takes one into use.
 
 Both levels' chains are stitched by location after placement, and stitched again once the level's clock tree is
 built, in the order of a walk down the tree: each leaf's flops in a row, then the nearest leaf under the same
@@ -332,3 +334,56 @@ chip receives:
   netlist.
 - **Registers:** ``CTRL[12] single``, ``CTRL[13] arm`` and ``STATUS[1] armed``, as the interface note gives them for
   the ``eco1`` design. With ``single`` at 0 the top behaves as release 1.3's.
+
+What release 1.5 delivers
+-------------------------
+
+Release 1.5 is the base for metal-only ECOs: release 1.4's single-shot arming in the RTL and spare cells in both
+levels, as one full rebuild. Every view of both levels changes, since every cell is placed again. What the chip sees
+(the run of record at ``5ed3b6d``, ``runs/release_1_5.rst``):
+
+- **Unchanged:** the ports, the pin order and the register map (``CTRL[12] single``, ``CTRL[13] arm`` and
+  ``STATUS[1] armed`` are now the design's own), the latency (20 cycles to ``trg_valid``) and the throughput. The
+  partition's outline, pins, obstructions and budget, and the top's die and pins: unchanged (``make pin-check`` against release 1.3's abstracts: pins, outlines, obstructions and pin order).
+- **Register writes:** every field of a spine register write first acts on the slot after its landing, as the
+  interface note gives under Single-shot arming and Spine registers. In release 1.4 the arming bits of ``CTRL`` and
+  a ``HOLDOFF_HI`` commit acted two slots before the qualification fields of the same write; a driver that armed
+  and changed the source in one write lost the shot there.
+- **Changed:** both levels' GDS, netlists, SPEF, constraints as the timer reads them, and timing models. Their values follow the new placement and routing (inside the partition setup +112.0 ps at SS and hold +4.9 ps at FF); the partition's Liberty was not compared with release 1.4's.
+- **Scan:** the chains keep their ports and clocks. The spine's two chains on ``clk`` hold 1,993 and 1,992 flops (release 1.4: 1,987 and 1,986), since the mend of the write slot adds twelve flops; each partition's four hold 767, 768, 767 and 767 (release 1.4: 768, 767, 767 and 767), as the chains' cut now starts each share where its ports lie nearest. Spare flops are in no chain. Test programs take the order from the final netlists.
+- **Spares:** 336 in each partition (21 clusters, 2.05% of its own cells) and 688 in the top (68 clusters, 2.96%). They add area and leakage only, and every spare input is tied low through its cluster's own
+  TIELO, so no spare switches.
+
+Spare cells
+~~~~~~~~~~~
+
+Every spare is named ``spare_<cluster>_<cell>``: the cluster (``gNN`` general, ``eNN`` the top's event clusters with
+x2 NAND2, NOR2 and BUF, ``bNN`` the top's small groups of a buffer and delay cells) and the cell with its index
+(``spare_g03_nand2_1``, ``spare_e07_dff_0``). Each cluster's TIELO drives the net ``spare_<cluster>_low``, which
+ties every input of its cells, the flops' clock, data, scan input and scan enable included; outputs are open. The
+spares are placed FIRM and marked dont_touch, as are their tie nets. Every register of a level lies within 20 um
+(Manhattan) of every cell of one whole cluster, and every register of the top's event stage and holdoff within 10 um
+of a whole event cluster.
+
+A metal-only ECO uses them as follows:
+
+- Find the spare by query: the nearest cluster to the cells that the fix touches, ``spare_*_<cell>_*`` for the cell
+  type, in the tables below or by name in the final database.
+- Take each pin that the fix needs off the cluster's tie net and connect it to its net; leave the TIELO and the other
+  spares as they are. A spare output goes to the loads that the fix moves onto it.
+- A spare flop taken into use goes onto a leaf of its clock, takes ``scan_en`` on its SE and joins the chain
+  between a flop on the same leaf and that flop's successor, in the same edit; its hold in shift mode is checked at
+  FF.
+- Route the changed nets on the base's guides for the unchanged ones. The route set-up destroys the wires of nets
+  that end inside a pin that a gcell line cuts near its end, which otherwise stops the router with DRT-1231
+  (``release_edge_pins`` in ``flow/openroad/route_check.tcl``).
+- Sign off with a configuration whose ``[frozen]`` keeps ``base_layers``, ``ports``, ``pins``, ``pin_order`` and
+  ``outline``, and ``equiv`` against the base's final netlist, as ``signoff/trig_channel_trial.toml`` and
+  ``signoff/trig_top_trial.toml`` do for the trial edit (``make spare-trial``).
+
+The tables are generated by ``scripts/spare_cells.py`` from each level's final database in the run of record
+(``make spares``).
+
+.. include:: spares_trig_channel.rst
+
+.. include:: spares_trig_top.rst

@@ -91,3 +91,12 @@ Runs
    * - ``signoff run signoff/trig_top.toml --release`` on that run's databases, 1,058 s for the check
      - 25 of 30, 1 proved equivalent, 1 set aside (#15)
      - neither
+   * - the sign-off of release 1.5's run of record at ``5ed3b6d`` (``runs/release_1_5.rst``), 1,022 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither
+   * - ``signoff run signoff/trig_top.toml --record`` on that run's databases, 950 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither
+   * - ``signoff run signoff/trig_top.toml --release`` on that run's databases, 875 s for the check
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither
