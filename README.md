@@ -114,8 +114,6 @@ Weaknesses found and not yet removed (with their design review rows):
   whose spine lacked the twelve new flops. The whole placement differs, and
   why the event stage's worst path lost 6.5 ps against release 1.3 has not
   been read beyond its two repeaters.
-- `make hold-report` stopped on the spare flops' unclocked pins until the fix
-  that followed the run of record; the run's report used the fixed script.
 
 ## Hand-off views
 
@@ -163,7 +161,8 @@ levels, the floorplan, scan and spare checks and the tests in `tests/`.
   its files stay here outside `make` and CI.
 
 Sources are in `rtl/`, `model/`, `tb/`, `constraints/`, `flow/`, `signoff/`
-and `scripts/` (own checks). `build/` holds every result and is not committed.
+and `scripts/` (own checks); `eco/` holds release 1.4's ECO, outside `make`.
+`build/` holds every result and is not committed.
 
 ## Documents
 
