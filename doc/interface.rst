@@ -609,10 +609,10 @@ frame on. When both are zero the node acts on the frame: it holds it, crosses
 the access into the core by a four-phase request and acknowledge handshake with
 address and data held stable, and then sends the frame on with status ``01``
 and, for a read, the register value in the data word. A write returns its data
-word unchanged. A frame answered ``10`` or ``11`` returns its data word
-unchanged. While the node's copy of ``rst_n`` is asserted it answers with
-status ``10`` at once. A passing word leaves a node one ``ring_clk`` cycle
-after it arrives.
+word unchanged. A frame answered ``11`` returns its data word unchanged. The
+data word of a read answered ``10`` is undefined. While the node's copy of
+``rst_n`` is asserted it answers with status ``10`` at once. A passing word
+leaves a node one ``ring_clk`` cycle after it arrives.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -646,7 +646,7 @@ Bits without a field read 0 and ignore writes.
      - ``MIN_COUNT``
      - rw
      - 0x0000
-     - Minimum count of the range pass; 0 selects ``WINDOW`` / 1024
+     - Minimum count of the range pass; 0 selects the length of the searched window / 1024
    * - 0x04
      - ``FLOOR``
      - rw
