@@ -66,9 +66,9 @@ spare-trial-check-$(2): spare-trial-$(2) $$(SHIFT_LIBS)
 	exit $$$$status
 endef
 
-# The partition's final database comes from its routed ECO, whose guides are merged from the global route stage's and
+# Each level's final database comes from its routed ECO, whose guides are merged from the global route stage's and
 # its own.
 $(eval $(call spare_trial,trig_channel,channel,designs/trig_channel.json,$(CHANNEL_SETUP),$(CHANNEL)/5_3_eco.guide,\
   $(BUILD)/trig_channel_trial/6_final.v))
-$(eval $(call spare_trial,trig_top,top,design.json,$(TOP_SETUP) $(CHANNEL_VIEWS),$(TOP)/5_1_route.guide,\
+$(eval $(call spare_trial,trig_top,top,design.json,$(TOP_SETUP) $(CHANNEL_VIEWS),$(TOP)/5_3_eco.guide,\
   $(CHANNEL)/6_final.v $(BUILD)/trig_top_trial/6_final.v,$(CHANNEL)/trig_channel.lef,$(CHANNEL)/6_final.gds))
