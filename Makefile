@@ -199,12 +199,9 @@ $(eval $(call openroad_stage,TOP,eco-nets,5_3_eco_nets.txt,5_2_route.odb,eco_net
 $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
 $(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide flow/openroad/route_check.tcl,,$(REPAIR_CORNERS) THREADS=8))
 # The top's final stage reads the routed ECO, which repairs setup at SS to the level's ECO margin on the extracted
-# wires (eco_setup_margin in its settings) and hold at both corners. On release 1.5's run of record at 5ed3b6d the
-# routed database read +36.2 ps at SS against the project's +37.7 ps; the ECO on that database resized five cells on
-# the event stage's paths and added eight hold buffers, routed clean on its first attempt, and sign-off read +45.1 ps
-# at SS and +5.3 ps of hold at FF (runs/release_1_6.rst). The ECO takes the tree's non-default rules off and repairs a
-# stopped route locally, after it once left 470 spacing violations between the spine's gated clock nets and the rails
-# (runs/clean_run.rst, review row C33).
+# wires (eco_setup_margin in its settings) and hold at both corners. The ECO takes the clock tree's non-default rules
+# off and repairs a stopped route locally, so that its reroute leaves no spacing violation between the spine's gated
+# clock nets and the rails (review row C33).
 top-eco: $(TOP)/5_3_eco.odb
 $(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
 

@@ -87,8 +87,7 @@ set electrical_margin 50            ;# percent on capacitance and slew at global
 set max_wire_length 150
 # Setup repair on the routed wires, which the final stage reads. The routed ECO repairs every endpoint under this at
 # SS on the extracted wires: the project's +37.7 ps at SS (release 1.3's +42.7 ps less 5 ps), and 7 ps for the
-# changed nets' new wires. On release 1.5's run of record at 5ed3b6d the ECO's extraction read the routed database's
-# worst setup path at +36.2 ps, as sign-off did.
+# changed nets' new wires.
 set eco_setup_margin 45            ;# ps
 
 # ROUTING
