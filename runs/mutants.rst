@@ -100,3 +100,6 @@ Runs
    * - ``signoff run signoff/trig_top.toml --release`` on that run's databases, 875 s for the check
      - 25 of 30, 1 proved equivalent, 1 set aside
      - neither
+   * - alone at commit ``d7123b8`` (``--only mutants -j 4``, signoff 1.6d, beside the routed ECO's trial), 394 s
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither
