@@ -200,8 +200,8 @@ $(TOP)/5_3_eco_nets.spef: $(TOP)/5_3_eco_nets.txt ;
 $(eval $(call openroad_stage,TOP,eco,5_3_eco.odb,5_2_route.odb,eco,$(CHANNEL_VIEWS) $(TOP)/5_3_eco_nets.txt $(TOP)/5_3_eco_nets.spef $(TOP)/5_1_route.guide flow/openroad/route_check.tcl,,$(REPAIR_CORNERS) THREADS=8))
 # The top's final stage reads the routed ECO, which repairs setup at SS to the level's ECO margin on the extracted
 # wires (eco_setup_margin in its settings) and hold at both corners. The ECO takes the clock tree's non-default rules
-# off and repairs a stopped route locally, so that its reroute leaves no spacing violation between the spine's gated
-# clock nets and the rails (review row C33).
+# off before it routes, since with them its route left spacing violations between the spine's gated clock nets and
+# the rails (review rows C13 and C31), and it repairs a stopped route locally (review row C33).
 top-eco: $(TOP)/5_3_eco.odb
 $(eval $(call openroad_stage,TOP,final,6_final.odb,5_3_eco.odb,finish,$(CHANNEL_VIEWS) flow/openroad/limits.tcl,$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef,$(REPAIR_CORNERS)))
 
