@@ -268,7 +268,7 @@ first two clean runs showed (``runs/release_1_3.rst``).
    * - C13
      - The top's final stage read the routed database, and the routed ECO stood outside ``make signoff``. The clean run's routed top missed hold at FF by 0.05 ps at ``u_ch2/smp_data[2]``, which the repair at global route had left at its 5 ps margin on estimates.
      - medium
-     - The routed ECO's hold repair on the extracted wires mended it (133 hold buffers, hold +5.0 ps at FF), but its detailed route left 470 spacing violations on M1 and M2 between the spine's gated clock nets and the rails, so the final stage still reads the routed database. The cause of the loss is the global-route estimate of the spine's tree, 10.6 ps late at FF against its extracted wires while the trunks to the partitions agree, so the hold repair at global route gives the partitions' clock pins 11 ps more hold uncertainty.
+     - The routed ECO's hold repair on the extracted wires mended it (133 hold buffers, hold +5.0 ps at FF), but its detailed route left 470 spacing violations on M1 and M2 between the spine's gated clock nets and the rails, so the final stage went on reading the routed database until release 1.6, whose final stage reads the routed ECO once C31's fix had made it route clean. The cause of the loss is the global-route estimate of the spine's tree, 10.6 ps late at FF against its extracted wires while the trunks to the partitions agree, so the hold repair at global route gives the partitions' clock pins 11 ps more hold uncertainty.
      - ``runs/clean_run.rst``, the routed ECO; run of record (``runs/grt_hold_run.rst``): sign-off hold +2.0 ps at FF, setup +26.0 ps, 543 more hold buffers at global route, and the pending row removed
    * - C14
      - The flow's final stage read its extracted SPEF without a corner, which annotates the first corner only, so the FF corner of that session was timed without wires: the top's mean FF clock arrival read 315.5 ps there and 321.5 ps in a session of FF alone, and the clean run's final stage reported hold -4.5 ps at FF where sign-off read -0.05 ps.
@@ -508,5 +508,5 @@ run of record is ``make -j 2 signoff THREADS=8`` at ``5ed3b6d``.
    * - S8
      - The top's setup at SS came out at +36.2 ps in the run of record, 1.5 ps below release 1.5's bound of +37.7 ps (release 1.3's +42.7 ps less 5 ps), on release 1.3's worst path, from ``u_spine.u_event.remaining_low_q[1]`` to ``trg_event[2]``, with two placement repeaters on its fan-out nets. The global route stage had read +45.1 ps, against +58.0 ps in the run at ``571e755``.
      - medium
-     - None yet; the locked WNS >= 0 is met. The row ``hold-report:trig_top:setup_ss`` in ``signoff/pending`` holds it.
-     - ``make hold-report`` (``SETUP FAIL trig_top: under +37.7 ps``) on the run of record's build
+     - Release 1.6: the top's final stage reads the routed ECO, which repairs every endpoint under 45 ps at SS on the extracted wires (``eco_setup_margin``, the bound and 7 ps for the changed nets' new wires); the pending row is removed.
+     - ``make hold-report`` on release 1.5's run of record (``SETUP FAIL trig_top: under +37.7 ps``); release 1.6's run of record at ``217d933`` (``runs/release_1_6.rst``): five cells resized and eight hold buffers in the ECO, sign-off setup +45.1 ps at SS and hold +5.3 ps at FF, ``make hold-report`` passing the bound

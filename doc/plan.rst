@@ -880,3 +880,19 @@ Targets
 - Hold buffers at most 1,383 in the partition and 517 at the top, release
   1.3's plus 10%.
 - Spares as above, measured on both final databases.
+
+Release 1.6: the top's final stage reads its routed ECO
+-------------------------------------------------------
+
+Release 1.5's run of record met every locked limit at the top but read
++36.2 ps of setup at SS against the +37.7 ps above, on release 1.3's worst
+path from ``u_spine.u_event.remaining_low_q[1]`` to ``trg_event[2]``, and its
+top's final stage read the routed database. Release 1.6 changes the top's
+flow alone. The final stage reads the routed ECO (``5_3_eco.odb``), which
+repairs every endpoint under ``eco_setup_margin`` at SS on the extracted
+wires and hold at both corners, then routes the changed nets on the global
+route stage's guides for the others (Routed ECOs without help, above). The
+margin is 45 ps: the +37.7 ps, and 7 ps for the wires that the route then
+gives the changed nets, which the repair timed on estimates. RTL,
+constraints, the partition's flow and the targets are release 1.5's, and
+every view of the partition stays as it was.

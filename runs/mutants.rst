@@ -21,7 +21,8 @@ The survivors
   since the resets, so every head is taken in its first cycle and at most 4 of 8 credits are ever out, whichever
   synchronizer released first. This rests on reading the RTL (the align gate of the channel's input register, the
   spine's boot count); no simulation with skewed releases was run. A random drive of the top's ports over 1.8 million
-  cycles, with all five synchronizers releasing on one edge, found no waiting head and no store read. The
+  cycles, with all five synchronizers releasing on one edge, found no waiting head and no store read; its script
+  was a scratch one and is not in the tree, so that run cannot be repeated from it. The
   partition's own bench kills the counterparts of #16 and #25 there.
 
 Runs
