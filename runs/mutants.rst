@@ -104,3 +104,7 @@ Runs
    * - alone at commit ``d7123b8`` (``--only mutants -j 4``, signoff 1.6d, beside the routed ECO's trial), 394 s
      - 25 of 30, 1 proved equivalent, 1 set aside
      - neither
+   * - release 1.6's run of record at ``217d933``: its sign-off (900 s for the check), ``--record`` (843 s) and
+       ``--release`` (747 s) runs (``runs/release_1_6.rst``)
+     - 25 of 30, 1 proved equivalent, 1 set aside
+     - neither

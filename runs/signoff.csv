@@ -18,19 +18,19 @@ trig_channel,wire_length_um,84184.7
 trig_top,bench_cycles,6410
 trig_top,bench_latency_cycles,20
 trig_top,bench_samples_per_cycle,64
-trig_top,cell_area_um2,3662.64
+trig_top,cell_area_um2,3663.47
 trig_top,core_area_um2,38602.8
 trig_top,die_area_um2,39441.6
 trig_top,excepted_endpoints,2230
 trig_top,exceptions,11
-trig_top,hold_slack_ns,0.002126
+trig_top,hold_slack_ns,0.00534
 trig_top,max_delays_ns,11
 trig_top,period_ns,1
-trig_top,power_mw,121.956
-trig_top,setup_slack_ns,0.036208
+trig_top,power_mw,121.957
+trig_top,setup_slack_ns,0.045108
 trig_top,synth_cells,18727
 trig_top,timed_endpoints,18258
-trig_top,wire_length_um,200933
+trig_top,wire_length_um,200943
 trig_top_eco1,bench_cycles,6410
 trig_top_eco1,bench_latency_cycles,20
 trig_top_eco1,bench_samples_per_cycle,64
