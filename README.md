@@ -151,7 +151,7 @@ Xvfb (`xvfb-run`, for `make pictures`) and ASAP7 from OpenROAD-flow-scripts in
 Only SIGNOFF PASS at every level, with the own checks passing, signs the
 design off. A pending row marked `tool:` is a fault of the command itself.
 
-The test command is `bash .ci/run` (also `make ci`), about 7 minutes (394 s at `37b39e1` on 15 cores, alone).
+The test command is `bash .ci/run` (also `make ci`), about 7 minutes (388 s at `1ecbb69` on 15 cores, alone).
 It runs `lock`, `design`, `bench`, `coverage` and `mutants` on the top, the
 partition's flow through global placement, `signoff run --early` on both
 levels, the floorplan, scan and spare checks and the tests in `tests/`.
